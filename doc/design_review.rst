@@ -1,0 +1,99 @@
+Sylhet-BPU design review
+========================
+
+The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Later rows come from changes made while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With a request every cycle, one 64x64 macro had to write a later block's checkpoint and an earlier block's counters at one edge. A macro has one write address, so one write was lost each cycle.
+     - Serious
+     - Each queue macro is written at one stage only: checkpoints in cycle *n* + 2, training fields in cycle *n* + 5.
+     - Bench run ``full_queue``: a request every cycle, then a redirect and a resolution naming every entry in flight, against the model.
+   * - R2
+     - On one shared update channel a mispredicted block needed a redirect and a resolution, so 100 blocks with 5 redirects took 105 cycles (952 trainings per 1,000 cycles).
+     - Serious
+     - Resolution and redirect are separate channels that may be valid in one cycle, and the queue is split by reader. The lane is block-address bits 7:5 for every table so that the training fields fit three macros.
+     - Bench run ``workload``: a resolution every cycle and redirects in about 5% of cycles, printing ``trainings_per_kcycle`` from the TRAININGS counter.
+   * - R3
+     - After CTRL was written to 5, a configuration reset with no register traffic left the gated register file at 5. A core reset with idle traffic likewise left the threshold, monitor and history segments unchanged.
+     - Serious
+     - Every clock-gate enable includes its domain's reset.
+     - Bench run ``resets``: each reset alone after every state has been changed, then register reads and predictions against the model. Gate-level runs from random starts.
+   * - R4
+     - An asynchronous ``rst_n`` behind a synchronizer released the block two or three cycles after the pin, so a request in the first cycle after release was lost and a later redirect restored an entry that was never written.
+     - Serious
+     - Both resets are synchronous inputs registered at their pins. ``interface.rst`` names the first accepting cycle *A*. The queue's valid bits gate repairs as well as trainings.
+     - Bench run ``resets``: a request, a resolution and a redirect in cycle *A* and in cycle *A* - 1, and a redirect naming an unwritten entry.
+   * - R5
+     - A counter read was in flight when ``rst_n`` fell. Whether it completed with old data, cleared data or after the reset depended on clock phase.
+     - Medium
+     - The core side of the register crossing is outside the core reset. A transfer already taken completes with the value captured before the reset, and no new one is taken during the reset.
+     - Bench run ``regs``: a core reset asserted at each phase of a counter read.
+   * - R6
+     - The macros' Liberty holds 50 ps on every input. A separate macro tree 165 ps late needed about 13 hold buffers on each of 2,580 inputs, and an early one broke sign-off's port-skew window at the queue macros.
+     - Serious
+     - The macros' clock pins hang on leaves of the register tree, within 30 ps of their feeding flops.
+     - Clock-tree run in ``runs/``: macro against flop arrival and the hold-buffer count.
+   * - R7
+     - 46% of the free area reads about 64% in sign-off's measure, which counts the macros, and the plan did not say which was meant.
+     - Moderate
+     - Utilization is standard-cell area over the core area outside the macros, 46% at the floorplan, measured by ``scripts/check_floorplan.py``, with sign-off's figure recorded beside it.
+     - The floorplan check in CI.
+   * - R8
+     - Clock-to-output, 60 um of wire, five full-adder levels, a 9-bit add and the threshold compare came to about 960 ps in LVT in cycle *n* + 3 and missed in RVT, while cycles *n* + 2 and *n* + 4 used under 450 ps.
+     - Moderate
+     - The weak compare and the override move to cycle *n* + 4, beside the transport west.
+     - Placed timing at SS, recorded in ``runs/``.
+   * - M1
+     - The queue fields added to 380 bits, not 381, and the macro inputs to 2,580, not 2,592.
+     - Minor
+     - Corrected. ``plan.rst`` derives both widths from the table count.
+     - Review of ``plan.rst``.
+   * - M2
+     - With slot 0 predicted taken, slot 1 could still raise an override although it is never reached.
+     - Minor
+     - Slot 1's taken, override and weak are cleared when slot 0 is predicted taken.
+     - Bench run ``collisions``, against the model.
+   * - M3
+     - The response already on the pins in a redirect's own cycle cannot be withdrawn.
+     - Minor
+     - ``interface.rst`` says so: the request of cycle *R* - 5 is answered, those of *R* - 4 to *R* are dropped.
+     - Bench run ``collisions``.
+   * - M4
+     - With ``scan_en`` fixed in the flow, shift paths through gated flops got no hold repair.
+     - Minor
+     - The flow's SDC leaves ``scan_en`` free. Sign-off's mode SDCs fix it.
+     - Shift-mode hold at sign-off.
+   * - M5
+     - The guess-only window after reset had no stated end.
+     - Minor
+     - Requests of cycles *A* to *A* + 128 are guess-only. The request of cycle *A* + 129 is the first that the tables answer.
+     - Bench run ``sweep``: requests in cycles *A* + 128 and *A* + 129.
+   * - M6
+     - ``cells = 100000`` lets synthesis reach 150,000 cells before the size check fails.
+     - Minor
+     - None. It is a ceiling at twice the estimate, and synthesis settings alone move the count by half.
+     - The size check at sign-off.
+   * - S1
+     - A redirect in 5% of cycles dropped the request in its own cycle before it was counted, so a workload measured 950 predictions per 1,000 cycles against the required 1,000.
+     - Serious
+     - Every request outside reset is accepted, counted and inserted into the history. The redirect drops it later, with the four before it.
+     - Bench run ``workload``: ``predictions_per_kcycle`` from the PREDICTIONS counter, checked against responses plus five per redirect.
+   * - S2
+     - Response fields were undefined while ``rsp_valid`` was low, so a fault that changed them there could not be seen by any test.
+     - Minor
+     - The response fields are 0 while ``rsp_valid`` is low.
+     - Every bench run compares all response outputs in every cycle.
+   * - S3
+     - The core's copy of CTRL had no defined value after a core reset alone. Resetting it with the core would have lost a value written by software.
+     - Medium
+     - The core's copy of CTRL is written only by transfers, and a configuration reset sends the default by itself.
+     - Bench run ``resets``: CTRL kept across a core reset, default re-sent after a configuration reset.
