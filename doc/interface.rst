@@ -98,18 +98,18 @@ Prediction
 
 A request in cycle *n* gets its response in cycle *n* + 5 unless a redirect or a core reset drops it. Responses leave in request order, one per cycle at most.
 
-Each block is predicted from ``NUM_TABLES`` tables of 4-bit two's complement counters (12 in this release, T0 to T11). Each table holds 1,024 entries of two counters, one per slot. An entry index has ten bits. The upper seven select a row and are a hash of the block address with the table's folded history. The lower three, the lane, are ``req_pc[7:5]`` for every table. The row of table *t* is::
+Each block is predicted from ``NUM_TABLES`` tables of 4-bit two's complement counters (13 in this release, T0 to T12). Each table holds 1,024 entries of two counters, one per slot. An entry index has ten bits. The upper seven select a row and are a hash of the block address with the table's folded history. The lower three, the lane, are ``req_pc[7:5]`` for every table. The row of table *t* is::
 
    row_t = pc[14:8] ^ rotl7(pc[21:15], t mod 7) ^ F_t
 
-where ``rotl7(x, k)`` rotates a 7-bit value left by *k*, ``F_0`` is zero and ``F_t`` is the 7-bit fold of history length ``L(k)`` with *k* = *t* in short mode. In long mode T2, T4, T6 and T8 use *k* = 12, 13, 14 and 15 instead. The fifteen lengths are:
+where ``rotl7(x, k)`` rotates a 7-bit value left by *k*, ``F_0`` is zero and ``F_t`` is the 7-bit fold of history length ``L(k)`` with *k* = *t* in short mode. In long mode T2, T4, T6 and T8 use *k* = 13, 14, 15 and 16 instead. The sixteen lengths are:
 
-==== == == == == == == == == == === === === === === ===
-k    1  2  3  4  5  6  7  8  9  10  11  12  13  14  15
-L(k) 2  4  6  8  10 14 20 28 42 60  88  128 188 274 400
-==== == == == == == == == == == === === === === === ===
+==== == == == == == == == == == === === === === === === ===
+k    1  2  3  4  5  6  7  8  9  10  11  12  13  14  15  16
+L(k) 2  4  6  8  10 14 18 24 34 48  68  98  138 198 282 400
+==== == == == == == == == == == === === === === === === ===
 
-For slot *s*, ``sum_s`` is the sum over the tables of (2 *c* + 1), where *c* is the slot's counter at the entry (range -180 to 180). The predictor's own direction is ``dir_s = (sum_s >= 0)`` and the slot is weak when ``|sum_s| <= theta``. With ``guess_s = req_taken[s]`` and ``cond_s = req_cond[s]``:
+For slot *s*, ``sum_s`` is the sum over the tables of (2 *c* + 1), where *c* is the slot's counter at the entry (range -195 to 195). The predictor's own direction is ``dir_s = (sum_s >= 0)`` and the slot is weak when ``|sum_s| <= theta``. With ``guess_s = req_taken[s]`` and ``cond_s = req_cond[s]``:
 
 - ``pred_s = cond_s ? dir_s : guess_s``
 - ``rsp_taken[0] = pred_0`` and ``rsp_taken[1] = pred_1 & ~pred_0``, because slot 1 is not reached when slot 0 is taken
@@ -137,7 +137,7 @@ Redirect
 
 A redirect in cycle *R* restores the history to the state just after the named block, as if that block had inserted ``rdr_target_hash`` when ``rdr_end_taken`` is 1, and nothing otherwise. The restored history is the one that the block hashed with (taken as it stood before the block's own insertion), followed by that insertion. A request in cycle *R* + 1 or later hashes with the restored history.
 
-The redirect also drops the requests of cycles *R* - 4 to *R*. They get no response. The response of the request of cycle *R* - 5 is already on the pins in cycle *R* and is not withdrawn. The request of cycle *R* is still counted as a prediction.
+The redirect also drops the requests of cycles *R* - 4 to *R*. They get no response. The response of the request of cycle *R* - 5 is already on the pins in cycle *R* and is not withdrawn. The request of cycle *R* is still counted as a prediction. A dropped request makes no queue write after edge *R* + 1: the requests of cycles *R* - 4 to *R* - 2 have stored their checkpoints (at edges *R* - 1 to *R* + 1), those of cycles *R* - 1 and *R* store none, and none of the five stores its training fields.
 
 A redirect is always accepted outside reset. It restores nothing when its entry has not been written since the core reset (the history is then left as it is), but it still drops the five requests.
 
@@ -154,9 +154,9 @@ Counters of slots that are not updated are not written, so they keep whatever th
 
 The new counters are written to the tables at edge *T* + 4. A request in cycle *T* + 3 or later reads them, one in cycle *T* + 2 or earlier does not.
 
-The threshold ``theta`` starts at ``NUM_TABLES`` (12) and a signed count ``tc`` at 0. Each trained resolution adds the number of updated mispredicted slots to ``tc`` and subtracts the number of updated correct ones. A total of 63 or more raises ``theta`` by one (at most 255) and clears ``tc``. A total of -64 or less lowers ``theta`` by one (at least 0) and clears ``tc``. The new values hold from cycle *T* + 2.
+The threshold ``theta`` starts at ``NUM_TABLES`` (13) and a signed count ``tc`` at 0. Each trained resolution adds the number of updated mispredicted slots to ``tc`` and subtracts the number of updated correct ones. A total of 63 or more raises ``theta`` by one (at most 255) and clears ``tc``. A total of -64 or less lowers ``theta`` by one (at least 0) and clears ``tc``. The new values hold from cycle *T* + 2.
 
-The aliasing monitor keeps one tag bit for each of the 1,024 entries of table T10 and an alias count ``ac`` from 0 to 255. A block's tag is the XOR of ``req_pc[47:22]``. For each resolution that updates at least one slot, the monitor compares the stored tag of the block's T10 entry with the block's tag. A mismatch raises ``ac`` by one and a match lowers it by one, both saturating. The block's tag is then stored. The mode turns long when ``ac`` reaches 255 and short when it reaches 0. These changes hold from cycle *T* + 3, so requests from cycle *T* + 2 on use the new mode. CTRL.MODE can force either mode.
+The aliasing monitor keeps one tag bit for each of the 1,024 entries of table T11 and an alias count ``ac`` from 0 to 255. A block's tag is the XOR of ``req_pc[47:22]``. For each resolution that updates at least one slot, the monitor compares the stored tag of the block's T11 entry with the block's tag. A mismatch raises ``ac`` by one and a match lowers it by one, both saturating. The block's tag is then stored. The mode turns long when ``ac`` reaches 255 and short when it reaches 0. These changes hold from cycle *T* + 3, so requests from cycle *T* + 2 on use the new mode. CTRL.MODE can force either mode.
 
 A resolution is ignored when its entry has not been written since the core reset, when its block was guess-only because of the clear window, or when CTRL.TRAIN is 0 in cycle *T* + 1. An ignored resolution changes nothing and is not counted.
 
@@ -165,11 +165,11 @@ The block stores its entry's fields at edge *n* + 6 and its history checkpoint a
 Reset
 -----
 
-``rst_n`` is sampled at every rising edge of ``clk``, and the block is in reset in each cycle that follows an edge at which it was sampled low. Let cycle *X* be the first in which ``rst_n`` is low. The request of cycle *X* - 4 is still answered (in cycle *X* + 1), and requests from cycle *X* - 3 on get no response. Let cycle *E* be the first in which ``rst_n`` is high again. The core ports accept requests, resolutions and redirects from cycle *A* = *E* + 1. Inputs in cycle *E* and earlier are ignored.
+``rst_n`` is sampled at every rising edge of ``clk``, and the block is in reset in each cycle that follows an edge at which it was sampled low. Let cycle *X* be the first in which ``rst_n`` is low. Inputs of cycle *X* are still taken as usual, so a redirect in cycle *X* drops the response of cycle *X* + 1. Otherwise the request of cycle *X* - 4 is still answered (in cycle *X* + 1), and requests from cycle *X* - 3 on get no response. Every other effect of inputs from cycle *X* - 3 on is cleared by the reset. Let cycle *E* be the first in which ``rst_n`` is high again. The core ports accept requests, resolutions and redirects from cycle *A* = *E* + 1. Inputs in cycle *E* and earlier are ignored.
 
 A core reset alone clears the history, the queue entries, the tables (by the clear sweep), ``theta``, ``tc``, the monitor tags, ``ac`` and the mode, and the event counters. It does not change CTRL, and does not disturb a register transfer already started (see Register port).
 
-After a core reset the block writes zero to every counter, one row per cycle. Requests of cycles *A* to *A* + 128 are guess-only and their resolutions are ignored. The request of cycle *A* + 129 is the first that is predicted from the tables, and it reads every counter as 0. STATUS.CLEARING reads 1 until cycle *A* + 129.
+After a core reset the block writes zero to every counter, one row per cycle. Requests of cycles *A* to *A* + 128 are guess-only and their resolutions are ignored. The request of cycle *A* + 129 is the first that is predicted from the tables, and it reads every counter as 0. STATUS.CLEARING is 1 during the reset and in cycles *A* to *A* + 129, and 0 from cycle *A* + 130.
 
 ``cfg_rst_n`` is sampled at every rising edge of ``cfg_clk`` in the same way. A configuration reset alone returns CTRL to its default, drops any transfer in progress on the register port (``reg_ack`` is 0 during the reset) and then sends the default CTRL to the core side by itself. Prediction goes on throughout, with the old CTRL until the default lands. If *E'* is the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is high again, the register port samples ``reg_req`` from cycle *E'* + 1 on, and acknowledges the first request once the default has landed.
 
@@ -191,7 +191,9 @@ Addr Name        Access Contents
 7    reserved    RO     reads 0
 ==== =========== ====== ============================================================================
 
-CTRL.MODE selects the history lengths: 0 and 3 follow the monitor, 1 forces short and 2 forces long. STATUS.LONG gives the mode in use. Writes to read-only addresses are acknowledged and change nothing.
+CTRL.MODE selects the history lengths: 0 and 3 follow the monitor, 1 forces short and 2 forces long. The monitor keeps counting while a mode is forced. STATUS.LONG gives the mode in use, in the same core cycle. Writes to read-only addresses are acknowledged and change nothing.
+
+The core-side values change at fixed cycles. PREDICTIONS counts the request of cycle *n* from cycle *n* + 2, and REDIRECTS the redirect of cycle *R* from cycle *R* + 2. TRAININGS and MISPREDICTS count the resolution of cycle *T* from cycle *T* + 3. STATUS shows ``theta`` from cycle *T* + 2 and ``ac`` and LONG from cycle *T* + 3, as given under Training.
 
 ID, CTRL and the reserved address are answered in the ``cfg_clk`` domain. STATUS and the counters live in the core domain, and a CTRL write must reach the core's copy of CTRL. Each of these uses one four-phase crossing to the core and back, so its acknowledge takes a few cycles of both clocks. A read of STATUS or a counter returns the value in the core cycle at which the core side takes the request. A CTRL write is acknowledged only after the core's copy has changed, and the new value is in force from that core cycle on.
 
@@ -200,27 +202,44 @@ While the core is in reset the core side takes no new request, so a read of STAT
 Requests that meet
 ------------------
 
-============================================================= ======================================================================
-Case                                                          Outcome
-============================================================= ======================================================================
-A table read and a training write to one row at one edge      The read returns the old contents (request of cycle *T* + 2)
-Two blocks in flight share an entry and both train            Each starts from the counters that it read, so the later resolution's write wins
-A queue write and a read of one entry at one edge             The read returns the entry as it was before the write
-Resolution and redirect in one cycle, same block              Both are served, the training as for the resolution alone and the repair as for the redirect alone
-Resolution and redirect in one cycle, different blocks        Both are served
-Redirects in back-to-back cycles                              Each drops its five requests. The history ends as the later one restores it
-Request in the redirect's cycle *R*                           Counted, inserts, then dropped with no response
-Request in cycle *R* + 1, *R* + 2 or *R* + 3                  Hashes with the restored history and is answered normally
-Redirect or resolution for a block whose response has not left Order is free for the queue, and is not used by the fetch target queue. The entry is read as it stands: a redirect sees the block's checkpoint from cycle *n* + 3 on and a resolution its fields from cycle *n* + 6 on, and otherwise the entry's earlier contents
-Redirect or resolution for an entry never written since reset Ignored, except that the redirect still drops five requests
-Clear sweep against requests                                  Requests of cycles *A* to *A* + 128 are guess-only
-Clear sweep against resolutions                               Resolutions of guess-only blocks are ignored, so none meets the sweep
-Mode switch with blocks in flight                             Blocks keep the entries that they read, and train them. Requests from cycle *T* + 2 use the new mode
-Register access during the configuration reset                Not acknowledged. ``reg_req`` is sampled again after the reset as above
-Register access to the core during the core reset             Waits until the reset ends. One already taken completes with the value from before the reset
-============================================================= ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A table read and a training write to one row at one edge
+     - The read returns the old contents (request of cycle *T* + 2)
+   * - Two blocks in flight share an entry and both train
+     - Each starts from the counters that it read, so the later resolution's write wins
+   * - A queue write and a read of one entry at one edge
+     - The read returns the entry as it was before the write
+   * - Resolution and redirect in one cycle, same block
+     - Both are served, the training as for the resolution alone and the repair as for the redirect alone
+   * - Resolution and redirect in one cycle, different blocks
+     - Both are served
+   * - Redirects in back-to-back cycles
+     - Each drops its five requests. The history ends as the later one restores it
+   * - Request in the redirect's cycle *R*
+     - Counted, inserts, then dropped with no response
+   * - Request in cycle *R* + 1, *R* + 2 or *R* + 3
+     - Hashes with the restored history and is answered normally
+   * - Redirect or resolution for a block whose response has not left
+     - Order is free for the queue, and is not used by the fetch target queue. The entry is read as it stands: a redirect sees the block's checkpoint from cycle *n* + 3 on and a resolution its fields from cycle *n* + 6 on, and otherwise the entry's earlier contents
+   * - Redirect or resolution for an entry never written since reset
+     - Ignored, except that the redirect still drops five requests
+   * - Clear sweep against requests
+     - Requests of cycles *A* to *A* + 128 are guess-only
+   * - Clear sweep against resolutions
+     - Resolutions of guess-only blocks are ignored, so none meets the sweep
+   * - Mode switch with blocks in flight
+     - Blocks keep the entries that they read, and train them. Requests from cycle *T* + 2 use the new mode
+   * - Register access during the configuration reset
+     - Not acknowledged. ``reg_req`` is sampled again after the reset as above
+   * - Register access to the core during the core reset
+     - Waits until the reset ends. One already taken completes with the value from before the reset
 
 Throughput
 ----------
 
-The block accepts one request and one resolution every cycle, whatever the redirect rate. A sustained run with a request and a resolution every cycle and a redirect in about 5% of cycles gives 1,000 predictions and 1,000 trainings per 1,000 cycles, counted by PREDICTIONS and TRAININGS. Responses then number 1,000 per 1,000 cycles less five for each redirect.
+The block accepts one request and one resolution every cycle, whatever the redirect rate. A sustained run with a request and a resolution every cycle and a redirect in about 5% of cycles gives 1,000 predictions and 1,000 trainings per 1,000 cycles, counted by PREDICTIONS and TRAININGS. Responses then number 1,000 per 1,000 cycles less five for each redirect, when redirects are at least five cycles apart.

@@ -1,7 +1,7 @@
 Sylhet-BPU plan
 ===============
 
-Sylhet-BPU is the conditional-branch direction predictor beside the fetch unit of each core. Every cycle it takes one 32-byte fetch block with up to two conditional slots, predicts both from twelve tables of 4-bit signed counters, and answers in the fifth cycle with a direction and an override flag for each slot. It is an untagged geometric-history predictor in the O-GEHL style (A case for (partially) TAgged GEometric history length branch prediction, as cited in Branch Prediction Is Not A Solved Problem, section Modern branch prediction algorithms). The history is a path history of target hashes, updated speculatively and repaired from per-block checkpoints (Branch Prediction Is Not A Solved Problem, sections Update latency and Path History). The block is laid out flat in ASAP7 as ``sylhet_bpu`` and closes at 1,176 ps at SS, 0.63 V, 100 C.
+Sylhet-BPU is the conditional-branch direction predictor beside the fetch unit of each core. Every cycle it takes one 32-byte fetch block with up to two conditional slots, predicts both from thirteen tables of 4-bit signed counters, and answers in the fifth cycle with a direction and an override flag for each slot. It is an untagged geometric-history predictor in the O-GEHL style (A case for (partially) TAgged GEometric history length branch prediction, as cited in Branch Prediction Is Not A Solved Problem, section Modern branch prediction algorithms). The history is a path history of target hashes, updated speculatively and repaired from per-block checkpoints (Branch Prediction Is Not A Solved Problem, sections Update latency and Path History). The block is laid out flat in ASAP7 as ``sylhet_bpu`` and closes at 1,176 ps at SS, 0.63 V, 100 C.
 
 What the ports and registers show is specified in ``interface.rst``. This note covers how the block is built and why its sizes are what they are.
 
@@ -30,14 +30,30 @@ Cycle        Work
 *T* + 3      table write registers drive the macros, which write at edge *T* + 4
 ============ ================================================================================================
 
+Table count
+-----------
+
+The table count is the block's sizing parameter (``NUM_TABLES``, 10 to 13). Its checkpoint, training fields and queue macro count follow from it, and the throughput does not change. Synthesis at the real clock gave these counts (``runs/table_count.rst``):
+
+====== ================= =========== ================
+Tables Synthesized cells Registers   Queue macros
+====== ================= =========== ================
+10     16,692            3,688       5
+11     16,918            3,793       5
+12     17,434            3,898       6
+13     17,878            4,003       7
+====== ================= =========== ================
+
+Every count lies far below the 50,000 cells that the requirements estimate. We take 13 tables, the count nearest 50,000. The block then holds 20 macros.
+
 Units
 -----
 
 =================== ==================================================================================
 Module              Contents
 =================== ==================================================================================
-``bpu_history``     1,024-bit path history buffer, pointer, fifteen folds, the fold-out selects, repair
-``bpu_index``       twelve row hashes
+``bpu_history``     1,024-bit path history buffer, pointer, sixteen folds, the fold-out selects, repair
+``bpu_index``       thirteen row hashes
 ``bpu_table``       one per table: macro wrapper, lane select, write registers
 ``bpu_sum``         two adder trees, decision, override
 ``bpu_queue``       checkpoint and training-field macros, staging, valid bits
@@ -53,16 +69,16 @@ History
 
 The buffer holds 512 pairs written two bits at a time, so the pointer has 9 bits. The newest pair sits at the pointer, and the pair of age *a* at pointer - *a*. Insertion writes the new pair at pointer + 1 and advances the pointer. A fold of length *L* (7 bits) rotates by two, takes the new pair in at bits 1:0, and drops the pair that leaves the window at bits (*L* mod 7) and ((*L* + 1) mod 7). The leaving pair lies at pointer - *L*/2 + 1 before the write. The three lengths of 6 bits or less are shift registers of their own and need no select.
 
-The other twelve folds each select one pair out of 512 with the one pointer. Their offsets are constants, so each select is built on a copy of the buffer wiring rotated by its offset, and all twelve share the pointer's decode. The pointer advance, these selects, the fold XOR and the repair multiplexer form the one-cycle loop, which is the block's hardest path.
+The other thirteen folds each select one pair out of 512 with the one pointer. Their offsets are constants, so each select is built on a copy of the buffer wiring rotated by its offset, and all thirteen share the pointer's decode. The pointer advance, these selects, the fold XOR and the repair multiplexer form the one-cycle loop, which is the block's hardest path.
 
 The buffer depth follows from the longest fold and the blocks in flight. A fold of 400 bits reaches 200 pairs back, and a repair can move the pointer back by up to 64 pairs (one per queue entry), so the oldest pair that a select can need lies 264 pairs behind the newest. 512 pairs leave 248 pairs of margin.
 
-A checkpoint holds the pointer, the three short histories, the twelve folds and the twelve pairs that leave them at the block's own insertion. A repair therefore rebuilds the folds without a buffer select. In the cycle after a redirect the checkpoint is read, and if the block ended taken its target hash is inserted with the stored leaving pairs and written at the restored pointer + 1.
+A checkpoint holds the pointer, the three short histories, the thirteen folds and the thirteen pairs that leave them at the block's own insertion. A repair therefore rebuilds the folds without a buffer select. In the cycle after a redirect the checkpoint is read, and if the block ended taken its target hash is inserted with the stored leaving pairs and written at the restored pointer + 1.
 
 Queue width
 -----------
 
-The checkpoint takes 9 + 12 + 12 x 7 + 12 x 2 = 129 bits and the training fields 12 x 7 + 3 + 12 x 8 + 2 + 2 + 1 + 1 = 189 bits. Three 64-bit macros hold each (192 bits). Each macro is written at one stage only (checkpoints in cycle *n* + 2, training fields in cycle *n* + 5), because a macro has one write address, and the split gives the redirect and the resolution their own read ports. For *T* tables the checkpoint is 9 *T* + 21 bits and the training fields 15 *T* + 9 bits, so 10 and 11 tables need five macros and 13 need seven.
+The checkpoint takes 9 + 12 + 13 x 7 + 13 x 2 = 138 bits, which three 64-bit macros hold (192 bits). The training fields take 13 x 7 + 3 + 13 x 8 + 2 + 2 + 1 + 1 = 204 bits, which need four (256 bits). Each macro is written at one stage only (checkpoints in cycle *n* + 2, training fields in cycle *n* + 5), because a macro has one write address, and the split gives the redirect and the resolution their own read ports. For *T* tables the checkpoint is 9 *T* + 21 bits and the training fields 15 *T* + 9 bits, so 10 and 11 tables need five macros, 12 need six and 13 need seven.
 
 Stage timing
 ------------
@@ -72,10 +88,10 @@ The period is 1,176 ps, less 35 ps of setup uncertainty. Cell and net delays car
 =========================== ============================================================================ ===========
 Path                        Contents                                                                     Estimate
 =========================== ============================================================================ ===========
-History loop                pointer decode and fanout, 512-to-1 select, fold XOR, repair multiplexer       600 ps
+History loop                pointer decode and fanout, 512-to-1 select, fold XOR, repair multiplexer     600 ps
 Row hash to macro           fold register, three XOR levels, wire to the east columns, macro setup 50 ps   400 ps
 Macro to lane register      macro clock-to-output 218 ps, 8-to-1 lane select beside the macro            400 ps
-Adder tree                  twelve 4-bit counters, carry-save levels, 9-bit add                          550 ps
+Adder tree                  thirteen 4-bit counters, carry-save levels, 9-bit add                        550 ps
 Decide and transport        threshold compare, override, 100 um of wire to the west pins                 400 ps
 Trainer                     queue macro read, saturation and masks                                       500 ps
 =========================== ============================================================================ ===========
@@ -106,7 +122,7 @@ Clock gates (the kit's ICG cell) gate the history buffer in 16 segments, the pip
 Floorplan
 ---------
 
-The outline is 1.5:1 with the long side west, against the fetch unit. Utilization is standard-cell area over the core area outside the macros, 46% at the floorplan. The macros take 12 x 8.36 x 33.6 + 6 x 8.36 x 28.0 = 4,775 um2. The core follows from the first synthesis as 4,775 um2 + cell area / 0.46.
+The outline is 1.5:1 with the long side west, against the fetch unit. Utilization is standard-cell area over the core area outside the macros, 46% at the floorplan. The macros take 13 x 8.36 x 33.6 + 7 x 8.36 x 28.0 = 5,290 um2. The core follows from the synthesized cell area as 5,290 um2 + cell area / 0.46.
 
 The request, response, resolution and redirect pins sit on the west edge in the fetch unit's bit order, which the project keeps as ``flow/west_pins.txt``. The register port, clocks, resets and scan sit on the south edge. The history unit and the row hashes stand west of centre close to the request pins, and the queue macros beside them because the checkpoint flows between the two. The table macros stand in columns in the east half around the adder trees and the trainer. Every macro pin is on its west edge in M4, so a macro is R0 (pins west) or MY (pins east). Two columns can face each other across a channel that holds their lane selects and write registers. A channel is at least 14 um wide and a macro is either flush with the core edge or 14 um from it, because shorter rows beside a macro get no well taps.
 
@@ -115,4 +131,4 @@ The macros' clock pins hang on leaves of the register tree, so each macro is clo
 Power grid
 ----------
 
-Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps that also cross the macros' M4 supply pins, and M8 and M9 straps that carry power alone and hold the block's supply pins on M9. The static IR-drop limit is 2.5% per rail (17.5 mV at the typical 0.7 V), with 1.5 mW for each counter macro and 1.0 mW for each queue macro, 24 mW in all for the macros. The drop of the chip's grid above the block adds to this figure, so the block keeps its own share well inside the limit.
+Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps that also cross the macros' M4 supply pins, and M8 and M9 straps that carry power alone and hold the block's supply pins on M9. The static IR-drop limit is 2.5% per rail (17.5 mV at the typical 0.7 V), with 1.5 mW for each counter macro and 1.0 mW for each queue macro, 26.5 mW in all for the macros. The drop of the chip's grid above the block adds to this figure, so the block keeps its own share well inside the limit.

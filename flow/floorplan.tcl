@@ -1,0 +1,76 @@
+source flow/common.tcl
+open_design netlist
+source flow/macros.tcl
+
+# CORE SIZE
+# The core is sized for the cell area after the scan swap, so the measure holds once scan flops are in.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_master_map [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_master_map [$master getName]]]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+proc core_for {width} {
+    set width [expr {ceil($width / $::site_width) * $::site_width}]
+    list $width [expr {ceil($::core_aspect * $width / $::row_height) * $::row_height}]
+}
+set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+lassign [core_for [expr {sqrt($core_area / $core_aspect)}]] core_width core_height
+set planned_width $core_width
+
+# A given core width, for comparing arrangements on one core.
+if {[info exists ::env(CORE_WIDTH)]} { lassign [core_for $::env(CORE_WIDTH)] core_width core_height }
+
+# The macros must fit under their spacing rules; where the target leaves too little room, the core
+# grows at the same aspect and the floorplan records by how much.
+while {![llength [set plan [plan_macros $macro_arrangement $core_width $core_height]]]} {
+    lassign [core_for [expr {$core_width + 10 * $site_width}]] core_width core_height
+}
+set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {$core_width > $planned_width} {
+    puts [format "Floorplan: the %s arrangement needs a core %.1f%% wider than the utilization target gives" \
+        $macro_arrangement [expr {100 * ($core_width / $planned_width - 1)}]]
+}
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# MACROS
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_y1 [expr {$core_margin + $core_height}]
+set core_h $core_height
+foreach column $plan { place_column {*}$column }
+
+# PINS
+source flow/pins.tcl
+
+# FIGURES
+set record [open $build_dir/floorplan.txt w]
+puts $record "arrangement $macro_arrangement"
+puts $record [format "cell_area_um2 %.1f" $cell_area]
+puts $record [format "macro_area_um2 %.1f" $macro_area]
+puts $record [format "planned_core_um %.3f %.3f" $planned_width [lindex [core_for $planned_width] 1]]
+puts $record [format "core_um %.3f %.3f" $core_width $core_height]
+puts $record [format "die_um %.3f %.3f" $die_width $die_height]
+puts $record [format "utilization_pct %.2f" [expr {100 * $utilization}]]
+close $record
+
+save_stage 1_floorplan

@@ -1,0 +1,97 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set site asap7sc7p5t
+
+# LIBRARIES
+# LVT is named first and is the only Vt whose sequential library is read, so flops and clock gates are LVT.
+set logic_vts {L R SL}
+proc lib_files {corner} {
+    set dir $::platform_dir/lib/NLDM
+    set vt_names {L LVT R RVT SL SLVT}
+    set files {}
+    foreach vt $::logic_vts {
+        set name [dict get $vt_names $vt]
+        lappend files $dir/asap7sc7p5t_AO_${name}_${corner}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz \
+            $dir/asap7sc7p5t_OA_${name}_${corner}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_SIMPLE_${name}_${corner}_nldm_211120.lib.gz
+        if {$vt eq "L"} { lappend files $dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib }
+    }
+    # The macros have a typical view only; the constraints derate it.
+    foreach master $::macro_masters { lappend files $dir/$master.lib }
+    return $files
+}
+
+# Small drive strengths are left out to ease routing, as the platform does. Flops that the scan swap
+# cannot replace are barred, and scan flops come only from that swap.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* DFFL*_ASAP7_75t_*}
+
+# SYNTHESIS
+set num_tables 13
+
+# FLOORPLAN
+set core_aspect 1.5                          ;# height over width, long side west
+set target_utilization 0.46                  ;# cell area over core area less macros
+set core_margin 2.16                         ;# die edge to core edge, room for pins
+set row_height 0.270
+set site_width 0.054
+
+# MACROS
+set table_pattern {gen_table\[[0-9]+\]\.u_table\.u_ram\.u_macro}
+set checkpoint_pattern {u_queue\.gen_checkpoint\[[0-9]+\]\.u_ram\.u_macro}
+set train_pattern {u_queue\.gen_train\[[0-9]+\]\.u_ram\.u_macro}
+set macro_arrangement facing                 ;# facing or wall, see flow/macros.tcl
+if {[info exists ::env(MACRO_ARRANGEMENT)]} { set macro_arrangement $::env(MACRO_ARRANGEMENT) }
+set macro_channel 16.2                       ;# 14 um of rows between facing columns, plus both halos
+set macro_edge_gap 15.12                     ;# 14 um of rows to the core edge unless flush, plus the halo
+set macro_halo 1.08                          ;# placement keep-out round each macro
+set macro_orientations {R0 MY}
+
+# PINS
+set west_pin_file flow/west_pins.txt
+set west_pin_layer M4
+set south_pin_layer M5
+set pin_depth 0.24
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_halo 1.08
+
+# POWER GRID
+set pdn_rail_width 0.018
+set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set pdn_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+
+# SCAN
+set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_chains {clk 7 cfg_clk 1}            ;# chains per clock, numbered in this order
+set sync_pattern {*_sync.stage*}             ;# flops of the bpu_sync synchronizers
+set scan_strip_width 20                      ;# width of one north or south run of a chain
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# PLACEMENT
+set place_density 0.62
+set place_pad_left 1
+set place_pad_right 1
+
+# REPAIR
+set slew_margin 10                           ;# percent
+set cap_margin 10                            ;# percent
+set setup_margin 0                           ;# ps
+set hold_margin 5                            ;# ps
+set repair_max_utilization 80                ;# percent
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7

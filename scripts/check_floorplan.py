@@ -1,0 +1,461 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+TARGET_UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.01
+EDGE_GAP_UM = 14.0
+CHANNEL_UM = 14.0
+MACRO_ORIENTATIONS = {"N", "FN"}      # R0 and MY
+CHAINS_PER_CLOCK = {"clk": 7, "cfg_clk": 1}
+TOP_SIGNAL_LAYER = 7
+PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "ENDCAP PRE", "ENDCAP POST", "CORE ENDCAP"}
+SETTINGS = ["cell_lefs", "macro_lefs", "target_utilization", "macro_halo",
+            "macro_channel", "macro_edge_gap", "macro_orientations", "signal_layers",
+            "clock_layers", "scan_chains", "sync_pattern"]
+
+
+def read_settings(path):
+    """Evaluate the settings file in tclsh, as the flow does, and return the named variables."""
+    script = (f"source {{{path}}}\n"
+              "foreach name {" + " ".join(SETTINGS) + "} {\n"
+              "    if {![info exists $name]} { puts \"missing $name\"; exit 1 }\n"
+              "    puts \"$name\\t[set $name]\"\n"
+              "}\n")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"FAIL settings: {path} could not be read: {result.stdout}{result.stderr}")
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        values[name] = value
+    return values
+
+
+def tcl_list(text):
+    return text.split()
+
+
+def read_lefs(paths):
+    """Size and class of each macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) == 2:
+                    name = words[1]
+                    masters.setdefault(name, {"class": "", "size": (0.0, 0.0)})
+                elif name and words[0] == "CLASS":
+                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and words[1:] == [name]:
+                    name = None
+    return masters
+
+
+def statements(text):
+    """DEF statements of a section, as word lists."""
+    return [part.split() for part in text.split(";") if part.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {}}
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    if units:
+        design["units"] = int(units.group(1))
+    scale = float(design["units"])
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        sys.exit(f"FAIL def: {path} has no DIEAREA")
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+    for row in re.finditer(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                           r"\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        design["rows"].append({"x": int(row.group(3)) / scale, "y": int(row.group(4)) / scale,
+                               "count": int(row.group(6)), "step": int(row.group(8)) / scale,
+                               "site": row.group(2)})
+
+    def section(name):
+        found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    for words in statements(section("COMPONENTS")):
+        if words[0] != "-":
+            continue
+        component = {"master": words[2], "status": None, "x": None, "y": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                component.update(status=word, x=int(words[index + 2]) / scale,
+                                 y=int(words[index + 3]) / scale, orient=words[index + 5])
+        design["components"][words[1]] = component
+
+    for words in statements(section("PINS")):
+        if words[0] != "-":
+            continue
+        pin = {"net": None, "use": "SIGNAL", "layer": None, "x": None, "y": None}
+        for index, word in enumerate(words):
+            if word == "NET":
+                pin["net"] = words[index + 1]
+            elif word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "LAYER" and pin["layer"] is None:
+                pin["layer"] = words[index + 1]
+            elif word in ("PLACED", "FIXED", "COVER"):
+                pin["x"] = int(words[index + 2]) / scale
+                pin["y"] = int(words[index + 3]) / scale
+        design["pins"][words[1]] = pin
+
+    for words in statements(section("NETS")):
+        if words[0] != "-":
+            continue
+        terms = []
+        for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[2:])):
+            terms.append((match.group(1), match.group(2)))
+        design["nets"][words[1]] = terms
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, item, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
+        if not ok:
+            self.failures += 1
+
+
+def layer_number(name):
+    found = re.fullmatch(r"M(\d+)", name or "")
+    return int(found.group(1)) if found else None
+
+
+def row_height(design, masters):
+    sites = {row["site"] for row in design["rows"]}
+    return max(masters[site]["size"][1] for site in sites) if sites <= set(masters) else 0.0
+
+
+def core_box(design, masters):
+    """The rows' bounding box, which is the core, since rows are cut only round macros."""
+    if not design["rows"]:
+        return None
+    x0 = min(row["x"] for row in design["rows"])
+    y0 = min(row["y"] for row in design["rows"])
+    x1 = max(row["x"] + row["count"] * row["step"] for row in design["rows"])
+    y1 = max(row["y"] for row in design["rows"]) + row_height(design, masters)
+    return x0, y0, x1, y1
+
+
+def check_utilization(design, masters, settings, checker):
+    target = float(settings["target_utilization"])
+    checker.check("utilization target", abs(target - TARGET_UTILIZATION) < 1e-9,
+                  f"settings {100 * target:.1f}%, plan {100 * TARGET_UTILIZATION:.1f}%")
+    core = core_box(design, masters)
+    if core is None:
+        checker.check("utilization", False, "the layout has no rows")
+        return
+    x0, y0, x1, y1 = core
+    cell_area = macro_area = 0.0
+    unknown = set()
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            unknown.add(component["master"])
+            continue
+        width, height = master["size"]
+        if master["class"].startswith("BLOCK"):
+            macro_area += width * height
+        elif master["class"] not in PHYSICAL_CLASSES:
+            cell_area += width * height
+    checker.check("cell masters", not unknown, f"{len(unknown)} masters without LEF {sorted(unknown)[:5]}")
+    free = (x1 - x0) * (y1 - y0) - macro_area
+    utilization = cell_area / free if free > 0 else float("inf")
+    checker.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"{100 * utilization:.2f}% of the core less macros "
+                  f"(cells {cell_area:.1f} um2, core {x1 - x0:.2f} x {y1 - y0:.2f} um, macros {macro_area:.1f} um2), "
+                  f"target {100 * TARGET_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+
+
+def macros_of(design, masters):
+    found = {}
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master and master["class"].startswith("BLOCK"):
+            width, height = master["size"]
+            if component["orient"] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            found[name] = (component, (component["x"], component["y"], component["x"] + width, component["y"] + height))
+    return found
+
+
+def check_macros(design, masters, settings, checker):
+    macros = macros_of(design, masters)
+    checker.check("macro count", len(macros) > 0, f"{len(macros)} macros")
+    placed = {name: box for name, (component, box) in macros.items() if component["status"] in ("FIXED", "FIRM", "PLACED")}
+    checker.check("macros placed", len(placed) == len(macros), f"{len(macros) - len(placed)} unplaced")
+
+    wrong = [f"{name} {component['orient']}" for name, (component, _) in macros.items()
+             if component["orient"] not in MACRO_ORIENTATIONS]
+    checker.check("macro orientation", not wrong, f"all R0 or MY" if not wrong else f"{wrong[:4]}")
+    allowed = set(tcl_list(settings["macro_orientations"]))
+    checker.check("macro orientation settings", allowed <= {"R0", "MY"}, f"settings allow {sorted(allowed)}")
+
+    core = core_box(design, masters)
+    if core is None:
+        return
+    x0, y0, x1, y1 = core
+    close = []
+    for name, box in placed.items():
+        for edge, gap in (("west", box[0] - x0), ("south", box[1] - y0), ("east", x1 - box[2]), ("north", y1 - box[3])):
+            if gap < -1e-3 or 1e-3 < gap < EDGE_GAP_UM - 1e-3:
+                close.append(f"{name} {gap:.2f} um from the {edge} edge")
+    checker.check("macro edge spacing", not close, "flush or at least 14 um" if not close else "; ".join(close[:4]))
+
+    narrow = []
+    boxes = sorted(placed.items(), key=lambda item: item[1][0])
+    for index, (name, box) in enumerate(boxes):
+        for other, other_box in boxes[index + 1:]:
+            overlap_y = min(box[3], other_box[3]) - max(box[1], other_box[1])
+            if overlap_y <= 1e-3:
+                continue
+            gap = other_box[0] - box[2]
+            if -1e-3 > gap and other_box[0] < box[2] - 1e-3:
+                narrow.append(f"{name} overlaps {other}")
+            elif 1e-3 < gap < CHANNEL_UM - 1e-3:
+                narrow.append(f"{name} and {other} {gap:.2f} um apart")
+    checker.check("macro channels", not narrow, "abutting or at least 14 um apart" if not narrow else "; ".join(narrow[:4]))
+
+    channel, edge_gap = float(settings["macro_channel"]), float(settings["macro_edge_gap"])
+    checker.check("spacing settings", channel >= CHANNEL_UM and edge_gap >= EDGE_GAP_UM,
+                  f"channel {channel} um, edge gap {edge_gap} um, least {CHANNEL_UM} um")
+    halo = float(settings["macro_halo"])
+    checker.check("halo settings", halo > 0, f"{halo} um")
+    rows_in = 0
+    for row in design["rows"]:
+        row_box = (row["x"], row["y"], row["x"] + row["count"] * row["step"], row["y"] + row_height(design, masters))
+        for box in placed.values():
+            if (row_box[0] < box[2] + halo - 1e-3 and row_box[2] > box[0] - halo + 1e-3
+                    and row_box[1] < box[3] + halo - 1e-3 and row_box[3] > box[1] - halo + 1e-3):
+                rows_in += 1
+                break
+    checker.check("row keep-out", rows_in == 0, f"{rows_in} rows within the {halo} um halo of a macro")
+    cells_in = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if not master or master["class"].startswith("BLOCK") or component["x"] is None:
+            continue
+        width, height = master["size"]
+        for box in placed.values():
+            if (component["x"] < box[2] + halo - 1e-3 and component["x"] + width > box[0] - halo + 1e-3
+                    and component["y"] < box[3] + halo - 1e-3 and component["y"] + height > box[1] - halo + 1e-3):
+                cells_in.append(name)
+                break
+    checker.check("cell keep-out", not cells_in, f"{len(cells_in)} cells within a macro halo {cells_in[:3]}")
+
+
+def check_pins(design, pin_file, checker):
+    with open(pin_file) as handle:
+        west = [line.strip() for line in handle if line.strip()]
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    fetch = [name for name in signals if re.match(r"(req|rsp|res|rdr)_", name)]
+    missing = sorted(set(fetch) - set(west))
+    unknown = [name for name in west if name not in signals]
+    checker.check("west pin list", not missing and not unknown,
+                  f"{len(west)} bits" if not missing and not unknown else f"missing {missing[:4]}, unknown {unknown[:4]}")
+
+    off_west = [name for name in west if name in signals and (signals[name]["x"] is None or signals[name]["x"] > die_x0 + 1.0)]
+    checker.check("west pins on the west edge", not off_west, f"{len(off_west)} elsewhere {off_west[:4]}")
+    heights = [signals[name]["y"] for name in west if name in signals and signals[name]["y"] is not None]
+    ordered = all(upper > lower for upper, lower in zip(heights, heights[1:]))
+    checker.check("west pin order", ordered and len(heights) == len(west), "north to south as listed")
+
+    south = [name for name in signals if name not in west]
+    off_south = [name for name in south if signals[name]["y"] is None or signals[name]["y"] > die_y0 + 1.0]
+    checker.check("other pins on the south edge", not off_south and south, f"{len(south)} pins, {len(off_south)} elsewhere {off_south[:4]}")
+
+    high = [name for name, pin in signals.items() if (layer_number(pin["layer"]) or 99) > TOP_SIGNAL_LAYER]
+    checker.check("pin layers", not high, f"all signal pins on M1 to M{TOP_SIGNAL_LAYER}" if not high else f"{high[:4]}")
+
+
+def check_layers(settings, checker):
+    for name in ("signal_layers", "clock_layers"):
+        bounds = [layer_number(part) for part in settings[name].split("-")]
+        ok = len(bounds) == 2 and None not in bounds and 1 <= bounds[0] <= bounds[1] <= TOP_SIGNAL_LAYER
+        checker.check(f"routing layers {name}", ok, f"{settings[name]}, allowed M1 to M{TOP_SIGNAL_LAYER}")
+
+
+def check_scan(design, settings, checker):
+    components = design["components"]
+    pins_of_net = design["nets"]
+    net_of = {}
+    for net, terms in pins_of_net.items():
+        for term in terms:
+            net_of[term] = net
+
+    output_pins = ("Y", "QN", "GCLK", "H", "L")
+
+    def driver(net):
+        for component, pin in pins_of_net.get(net, []):
+            if component != "PIN" and pin in output_pins:
+                return component
+        return None
+
+    def clock_of(flop):
+        """The clock port behind a clock pin, through clock gates and buffers."""
+        net = net_of.get((flop, "CLK"))
+        for _ in range(32):
+            if net is None:
+                return None
+            ports = [pin for component, pin in pins_of_net.get(net, []) if component == "PIN"]
+            if ports:
+                return ports[0]
+            cell = driver(net)
+            if cell is None:
+                return None
+            net = net_of.get((cell, "CLK" if components[cell]["master"].startswith("ICG") else "A"))
+        return None
+
+    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    plain = [name for name, component in components.items() if component["master"].startswith("DFF")]
+    checker.check("scan flops", flops and not plain, f"{len(flops)} scan flops, {len(plain)} without scan")
+
+    def data_loads(net, depth=3):
+        """Flops whose D a net reaches, through buffers and inverters."""
+        found = []
+        for component, pin in pins_of_net.get(net, []):
+            if component == "PIN":
+                continue
+            if pin == "D" and component in flops:
+                found.append(component)
+            elif pin == "A" and depth > 1 and re.match(r"(BUF|INV)", components[component]["master"]):
+                found += data_loads(net_of.get((component, "Y")), depth - 1)
+        return found
+
+    def follow(net):
+        """Scan inputs and output ports reached from a net through buffers and inverters, which
+        repair may put on a chain."""
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in pins_of_net.get(current, []):
+                if component == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                elif pin == "SI" and component in flops:
+                    found.append((component, pin))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", components[component]["master"]):
+                    out = net_of.get((component, "Y"))
+                    if out:
+                        queue.append(out)
+        return found
+
+    chains = []
+    broken = []
+    in_chain = set()
+    index = 0
+    while f"scan_in[{index}]" in design["pins"] or f"scan_in\\[{index}\\]" in design["pins"]:
+        port = f"scan_in[{index}]"
+        net = design["pins"].get(port, design["pins"].get(f"scan_in\\[{index}\\]"))["net"]
+        chain = []
+        while True:
+            reached = follow(net)
+            inputs = [term for term in reached if term[0] != "PIN"]
+            outputs = [term for term in reached if term[0] == "PIN"]
+            if len(inputs) == 1 and not outputs:
+                flop = inputs[0][0]
+                if flop in in_chain:
+                    broken.append(f"chain {index} meets {flop} again")
+                    break
+                chain.append(flop)
+                in_chain.add(flop)
+                net = net_of.get((flop, "QN"))
+                continue
+            if outputs and not inputs and outputs[0][1] in (f"scan_out[{index}]", f"scan_out\\[{index}\\]"):
+                chains.append(chain)
+            else:
+                broken.append(f"chain {index} ends at {reached[:3]} after {len(chain)} flops")
+            break
+        index += 1
+
+    checker.check("scan chains complete", not broken, f"{len(chains)} chains" if not broken else "; ".join(broken[:3]))
+    expected = sum(CHAINS_PER_CLOCK.values())
+    checker.check("scan chain count", len(chains) == expected, f"{len(chains)}, plan {expected}")
+    missed = len(flops - in_chain)
+    checker.check("scan flops stitched", missed == 0, f"{missed} scan flops outside every chain")
+
+    per_clock = defaultdict(int)
+    mixed = []
+    for number, chain in enumerate(chains):
+        clocks = {clock_of(flop) for flop in chain}
+        if len(clocks) != 1:
+            mixed.append(f"chain {number} on {sorted(map(str, clocks))}")
+            continue
+        per_clock[clocks.pop()] += 1
+    checker.check("scan chain domains", not mixed, "one clock a chain" if not mixed else "; ".join(mixed[:3]))
+    checker.check("scan chains per clock", dict(per_clock) == CHAINS_PER_CLOCK,
+                  f"{dict(per_clock)}, plan {CHAINS_PER_CLOCK}")
+    planned = dict(zip(tcl_list(settings["scan_chains"])[::2], map(int, tcl_list(settings["scan_chains"])[1::2])))
+    checker.check("scan chain settings", planned == CHAINS_PER_CLOCK, f"settings {planned}")
+
+    # A synchronizer's first stage feeds the D of its second stage; its chain must go on to that flop.
+    pattern = re.compile(settings["sync_pattern"].replace("\\", "").replace(".", r"\.").replace("*", ".*"))
+    sync = {flop for flop in flops if pattern.fullmatch(flop.replace("\\", ""))}
+    bad_ends = []
+    pairs = 0
+    for chain in chains:
+        for position, flop in enumerate(chain):
+            if flop not in sync:
+                continue
+            seconds = [component for component in data_loads(net_of.get((flop, "QN"))) if component in sync]
+            if not seconds:
+                continue
+            pairs += 1
+            if position + 1 == len(chain) or chain[position + 1] != seconds[0]:
+                bad_ends.append(flop)
+    checker.check("synchronizer stages", sync and not bad_ends,
+                  f"{pairs} first stages, each followed by its second" if not bad_ends else f"{bad_ends[:3]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--floorplan", required=True, help="floorplan with scan flops, for the utilization")
+    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--pins", required=True, help="west pin order, one port bit a line")
+    args = parser.parse_args()
+
+    if "FLOW_HOME" not in os.environ:
+        sys.exit("FAIL setup: FLOW_HOME is not set, so the kit's LEF files cannot be found")
+    settings = read_settings(args.settings)
+    masters = read_lefs(tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"]))
+    design = read_def(args.def_file)
+
+    checker = Checker()
+    check_utilization(read_def(args.floorplan), masters, settings, checker)
+    check_macros(design, masters, settings, checker)
+    check_pins(design, args.pins, checker)
+    check_layers(settings, checker)
+    check_scan(design, settings, checker)
+    total = checker.failures
+    print(f"{'FAILED' if total else 'PASSED'}: {total} of the floorplan and scan checks failed")
+    return 1 if total else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
