@@ -97,3 +97,18 @@ The plan was reviewed against the requirements and the specification's limits be
      - Medium
      - The core's copy of CTRL is written only by transfers, and a configuration reset sends the default by itself.
      - Bench run ``resets``: CTRL kept across a core reset, default re-sent after a configuration reset.
+   * - S4
+     - From power-up, requests sent after the clear window but before the default CTRL reached the core gave unknown response fields, because the core's copy of CTRL has no reset.
+     - Medium
+     - None in the logic, because a reset of the copy would undo software's CTRL at every core reset. ``interface.rst`` requires requests to wait for the register port's first acknowledge after power-up.
+     - Four-state simulation (``make four-state``), which waits for that acknowledge. The hazard was seen in the same run without the wait.
+   * - S5
+     - The 46% utilization of the plan needs an 86.7 x 130.1 um core at 13 tables (2,751 um2 of cells), in which 20 macros with their 14 um channels and edge gaps do not fit.
+     - Moderate
+     - The core is sized from the macro arrangement. The utilization is reported in both measures and the miss stands in ``signoff/pending``.
+     - Floorplan check in CI (``scripts/check_floorplan.py``).
+   * - S6
+     - In random traffic a redirect named a block that an earlier redirect had already flushed. The folds came back from its checkpoint, but the next leaving bits came from buffer positions that the newer path had overwritten, so the history differed from the block's own.
+     - Medium
+     - None in the logic, because the fetch target queue never names a flushed block. ``interface.rst`` states it as a rule of the redirect port, and the bench keeps to it.
+     - Bench runs ``random`` and ``workload``, whose redirects name only blocks on the current path.

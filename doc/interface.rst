@@ -160,18 +160,22 @@ The aliasing monitor keeps one tag bit for each of the 1,024 entries of table T1
 
 A resolution is ignored when its entry has not been written since the core reset, when its block was guess-only because of the clear window, or when CTRL.TRAIN is 0 in cycle *T* + 1. An ignored resolution changes nothing and is not counted.
 
-The block stores its entry's fields at edge *n* + 6 and its history checkpoint at edge *n* + 3. The fetch target queue names a block in a resolution or redirect no earlier than cycle *n* + 6, the cycle after its response, and reuses an index only after its resolution.
+The block stores its entry's fields at edge *n* + 6 and its history checkpoint at edge *n* + 3. The fetch target queue names a block in a resolution or redirect no earlier than cycle *n* + 6, the cycle after its response, and reuses an index only after its resolution or after a redirect has flushed its block.
+
+A redirect flushes every block younger than the one it names. A redirect names a block on the current path: one in flight that no earlier redirect has flushed, or an entry never written since the core reset. The history buffer keeps only the current path, so a restore to a flushed block would take its folds from the checkpoint but its later leaving bits from positions that the newer path has overwritten. A resolved block is still on the current path, and a redirect to it restores its history exactly while its checkpoint is at most 312 insertions old (the buffer's 512 pairs less the 200 of the longest fold). A redirect to an older block than an earlier redirect's is allowed.
 
 Reset
 -----
 
 ``rst_n`` is sampled at every rising edge of ``clk``, and the block is in reset in each cycle that follows an edge at which it was sampled low. Let cycle *X* be the first in which ``rst_n`` is low. Inputs of cycle *X* are still taken as usual, so a redirect in cycle *X* drops the response of cycle *X* + 1. Otherwise the request of cycle *X* - 4 is still answered (in cycle *X* + 1), and requests from cycle *X* - 3 on get no response. Every other effect of inputs from cycle *X* - 3 on is cleared by the reset. Let cycle *E* be the first in which ``rst_n`` is high again. The core ports accept requests, resolutions and redirects from cycle *A* = *E* + 1. Inputs in cycle *E* and earlier are ignored.
 
+After power-up both resets must be applied. The core's copy of CTRL has no reset of its own and is loaded by the default that the configuration side sends after its reset, so requests must wait until the register port has acknowledged its first transfer. Until then the response fields can be unknown.
+
 A core reset alone clears the history, the queue entries, the tables (by the clear sweep), ``theta``, ``tc``, the monitor tags, ``ac`` and the mode, and the event counters. It does not change CTRL, and does not disturb a register transfer already started (see Register port).
 
 After a core reset the block writes zero to every counter, one row per cycle. Requests of cycles *A* to *A* + 128 are guess-only and their resolutions are ignored. The request of cycle *A* + 129 is the first that is predicted from the tables, and it reads every counter as 0. STATUS.CLEARING is 1 during the reset and in cycles *A* to *A* + 129, and 0 from cycle *A* + 130.
 
-``cfg_rst_n`` is sampled at every rising edge of ``cfg_clk`` in the same way. A configuration reset alone returns CTRL to its default, drops any transfer in progress on the register port (``reg_ack`` is 0 during the reset) and then sends the default CTRL to the core side by itself. Prediction goes on throughout, with the old CTRL until the default lands. If *E'* is the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is high again, the register port samples ``reg_req`` from cycle *E'* + 1 on, and acknowledges the first request once the default has landed.
+``cfg_rst_n`` is sampled at every rising edge of ``cfg_clk`` in the same way. A configuration reset alone returns CTRL to its default, drops any transfer in progress on the register port (with *X'* the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is low, ``reg_ack`` and ``reg_rdata`` are 0 from cycle *X'* + 2 until the reset ends) and then sends the default CTRL to the core side by itself. Prediction goes on throughout, with the old CTRL until the default lands. If *E'* is the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is high again, the register port samples ``reg_req`` from cycle *E'* + 1 on, and acknowledges the first request once the default has landed.
 
 Register port
 -------------
@@ -225,7 +229,7 @@ Requests that meet
    * - Request in cycle *R* + 1, *R* + 2 or *R* + 3
      - Hashes with the restored history and is answered normally
    * - Redirect or resolution for a block whose response has not left
-     - Order is free for the queue, and is not used by the fetch target queue. The entry is read as it stands: a redirect sees the block's checkpoint from cycle *n* + 3 on and a resolution its fields from cycle *n* + 6 on, and otherwise the entry's earlier contents
+     - Order is free for the queue, and is not used by the fetch target queue. The entry is read as it stands: a redirect sees the block's checkpoint from cycle *n* + 3 on and a resolution its fields from cycle *n* + 6 on, and otherwise the entry's earlier contents (for a redirect, the earlier block's checkpoint, with the limits given under Training)
    * - Redirect or resolution for an entry never written since reset
      - Ignored, except that the redirect still drops five requests
    * - Clear sweep against requests
