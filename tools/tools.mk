@@ -5,8 +5,18 @@ THREADS := 8
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # LAYOUT
-# OpenROAD cannot read this tool's databases, so every stage also writes a DEF.
+# OpenROAD cannot read this tool's databases, so every stage also writes a DEF. Options that only
+# this tool takes are sourced by flow/common.tcl from LAYOUT_OPTIONS.
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+export LAYOUT_OPTIONS := tools/layout.tcl
 
-# PICTURES
+# PICTURES AND GDS
 VIEWER = openroad -no_splash -threads $(THREADS) -exit
+STREAM = klayout -zz -r
+
+# Every command that the flow, the checks and CI call.
+TOOL_COMMANDS := signoff verilator gatesyn laypnr eqcheck poppy openroad klayout
+tools-present:
+	@for command in $(TOOL_COMMANDS); do \
+		command -v $$command >/dev/null 2>&1 || { echo "$$command is not installed"; exit 1; }; \
+	done; echo "tools present: $(TOOL_COMMANDS)"

@@ -1,0 +1,121 @@
+# FOLDERS AND STAGES
+# The equivalence checker refuses a path through a symbolic link, and build/ is one in some checkouts.
+CHECK_BUILD = $(shell realpath -m build)
+EQUIV_DIR = $(CHECK_BUILD)/equiv
+SCAN_DIR = $(CHECK_BUILD)/scan
+EQUIV_STAGE ?= 4_gplace
+SCAN_STAGE ?= 5_place
+CASES = tests/cases
+
+# TOOLS
+REFERENCE = gatesyn tools/equiv_ref.tcl
+EQUIVALENCE = tools/equiv.sh
+SIMULATE = poppy sim --threads $(THREADS) -nospecify
+
+SIGNOFF_CHECKS += equiv scan-shift four-state
+
+.PHONY: equiv scan-shift four-state bad-inputs equiv-bad scan-shift-bad four-state-bad
+
+# A bad input passes only if its check fails with the line that the case expects.
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@$(2) > $(3) 2>&1; status=$$?; cat $(3); \
+	if [ $$status -ne 0 ] && grep -q -F -f $(CASES)/$(1)/expect.txt $(3); then \
+		echo "PASS $(1): the bad input failed as expected"; \
+	else \
+		echo "FAIL $(1): exit $$status without the line of $(CASES)/$(1)/expect.txt"; exit 1; \
+	fi
+endef
+
+# NETLISTS FROM THE LAYOUT
+EQUIV_RUN = $(EQUIV_DIR)/$(EQUIV_STAGE)
+
+$(EQUIV_RUN)/layout.v: $(BUILD)/$(EQUIV_STAGE).odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=$(EQUIV_STAGE) NETLIST_OUT=$@ $(LAYOUT) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(SCAN_DIR)/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE).odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=$(SCAN_STAGE) NETLIST_OUT=$@ $(LAYOUT) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# EQUIVALENCE
+$(EQUIV_RUN)/job.yaml: $(RTL_FILES) flow/settings.tcl tools/equiv_ref.tcl tools/eqcheck_job.yaml
+	@mkdir -p $(@D)
+	EQUIV_RUN=$(EQUIV_RUN) $(REFERENCE) > $(EQUIV_RUN)/reference.log 2>&1
+
+# The netlist copy drops scan_out from its ports, as the reference does.
+$(EQUIV_RUN)/in/net.v: $(EQUIV_RUN)/layout.v
+	@mkdir -p $(@D)
+	perl -0777 -pe 's/^(module\s+\w+\s*\()(.*?)\);/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . ");"/mse; \
+		s/^(\s*)output(\s+\[\d+:0\])\s+scan_out;/$${1}wire$${2} scan_out;/m' $< > $@
+
+equiv: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/net.v
+	@$(EQUIVALENCE) $(EQUIV_RUN)
+
+# SCAN SHIFT
+# The kit has models of its RVT cells only. The LVT and SLVT cells share their logic, so renamed
+# copies stand in for them.
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+$(SCAN_DIR)/models.f: tools/equiv.mk
+	@mkdir -p $(SCAN_DIR)/cells
+	for file in $(CELL_MODELS)/asap7sc7p5t_*.v; do \
+		for vt in L SL; do \
+			sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $$file > $(SCAN_DIR)/cells/$$(basename $$file .v)_$$vt.v || exit 1; \
+		done; \
+	done
+	ls $(CELL_MODELS)/asap7sc7p5t_*.v $(SCAN_DIR)/cells/*.v tb/models/fakeregfile_*.sv > $@
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SCAN_DIR)/models.f --bench tb/scan_shift_tb.sv \
+	--simulator "$(SIMULATE) --top scan_shift_tb"
+
+scan-shift: $(SCAN_DIR)/$(SCAN_STAGE).v $(SCAN_DIR)/models.f
+	@$(SCAN_SHIFT) --netlist $< --out $(SCAN_DIR)/shift
+
+# FOUR-STATE RUN
+$(SCAN_DIR)/four_state/rtl.f: $(RTL_FILES) tools/equiv.mk
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) tb/models/*.sv tb/four_state_tb.sv > $@
+
+$(SCAN_DIR)/four_state/netlist.f: $(SCAN_DIR)/models.f $(NETLIST)
+	@mkdir -p $(@D)
+	{ cat $<; echo $(NETLIST); echo tb/four_state_tb.sv; } > $@
+
+FOUR_STATE = python3 scripts/four_state.py --simulator "$(SIMULATE) --top four_state_tb"
+
+four-state: $(SCAN_DIR)/four_state/rtl.f $(SCAN_DIR)/four_state/netlist.f
+	@$(FOUR_STATE) --out $(SCAN_DIR)/four_state --run rtl=$(SCAN_DIR)/four_state/rtl.f \
+		--run netlist=$(SCAN_DIR)/four_state/netlist.f
+
+# BAD INPUTS
+bad-inputs: equiv-bad scan-shift-bad four-state-bad
+
+equiv-bad: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/net.v
+	@rm -rf $(EQUIV_DIR)/gate_changed
+	@mkdir -p $(EQUIV_DIR)/gate_changed/in
+	@cp $(EQUIV_RUN)/job.yaml $(EQUIV_DIR)/gate_changed
+	@cp $(EQUIV_RUN)/in/ref.v $(EQUIV_RUN)/in/ref.v.boxes $(EQUIV_DIR)/gate_changed/in
+	@sed -f $(CASES)/equiv_gate_changed/edit.sed $(EQUIV_RUN)/in/net.v > $(EQUIV_DIR)/gate_changed/in/net.v
+	@! cmp -s $(EQUIV_RUN)/in/net.v $(EQUIV_DIR)/gate_changed/in/net.v \
+		|| { echo "FAIL equiv_gate_changed: the edit changed nothing"; exit 1; }
+	$(call expect_failure,equiv_gate_changed,$(EQUIVALENCE) $(EQUIV_DIR)/gate_changed,$(EQUIV_DIR)/gate_changed/result.txt)
+
+scan-shift-bad: $(SCAN_DIR)/$(SCAN_STAGE).v $(SCAN_DIR)/models.f
+	@for case in scan_chain_broken scan_enable_stuck; do \
+		mkdir -p $(SCAN_DIR)/$$case; \
+		sed -f $(CASES)/$$case/edit.sed $< > $(SCAN_DIR)/$$case/netlist.v; \
+		! cmp -s $< $(SCAN_DIR)/$$case/netlist.v || { echo "FAIL $$case: the edit changed nothing"; exit 1; }; \
+	done
+	$(call expect_failure,scan_chain_broken,$(SCAN_SHIFT) --netlist $(SCAN_DIR)/scan_chain_broken/netlist.v \
+		--out $(SCAN_DIR)/scan_chain_broken,$(SCAN_DIR)/scan_chain_broken/result.txt)
+	$(call expect_failure,scan_enable_stuck,$(SCAN_SHIFT) --netlist $(SCAN_DIR)/scan_enable_stuck/netlist.v \
+		--out $(SCAN_DIR)/scan_enable_stuck,$(SCAN_DIR)/scan_enable_stuck/result.txt)
+
+four-state-bad: $(SCAN_DIR)/four_state/rtl.f
+	@rm -rf $(SCAN_DIR)/four_state_unreset
+	@mkdir -p $(SCAN_DIR)/four_state_unreset
+	@cp --parents $(RTL_FILES) $(SCAN_DIR)/four_state_unreset
+	@patch -s -d $(SCAN_DIR)/four_state_unreset -p1 < $(CASES)/four_state_unreset/rtl.patch
+	@sed 's|^rtl/|$(SCAN_DIR)/four_state_unreset/rtl/|' $< > $(SCAN_DIR)/four_state_unreset/rtl.f
+	$(call expect_failure,four_state_unreset,$(FOUR_STATE) --out $(SCAN_DIR)/four_state_unreset \
+		--run rtl=$(SCAN_DIR)/four_state_unreset/rtl.f,$(SCAN_DIR)/four_state_unreset/result.txt)
