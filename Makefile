@@ -4,9 +4,11 @@ RTL_FILES := rtl/bpu_pkg.sv rtl/bpu_clock_gate.sv rtl/bpu_sync.sv rtl/bpu_ram_12
 	rtl/bpu_history.sv rtl/bpu_index.sv rtl/bpu_table.sv rtl/bpu_sum.sv rtl/bpu_queue.sv rtl/bpu_train.sv \
 	rtl/bpu_regs.sv rtl/$(TOP).sv
 NETLIST ?= $(BUILD)/synth/$(TOP).v
-FLOW_SETUP := flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/common.tcl
 
 include tools/tools.mk
+
+FLOW_SETUP := flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/common.tcl $(LAYOUT_OPTIONS)
+STAMPS := $(BUILD)/stamps
 
 export TOP NETLIST THREADS RTL_FILES
 export BUILD_DIR := $(BUILD)
@@ -20,63 +22,181 @@ define run_stage
 	@tail -3 $(BUILD)/logs/$(1).log
 endef
 
-.PHONY: all synth floorplan grid scan gplace place ci-floorplan check check-test vt-mix picture compare-arrangements clean-flow
+# STAGE STAMPS
+# A stage's stamp holds the sha256 of each input file and the settings it takes from make, and is
+# rewritten only when that text changes. Stages depend on their stamps alone, so a stage is redone
+# when the content of an input changes and never for a date alone.
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
-all: place check vt-mix picture
+$(eval $(call stamp,synth,$(RTL_FILES) flow/settings.tcl constraints/flow.sdc constraints/common.tcl tools/synth.tcl,$(SYNTHESIZE) NUM_TABLES=$(NUM_TABLES)))
+$(eval $(call stamp,1_floorplan,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/west_pins.txt \
+	$(FLOW_SETUP),$(LAYOUT) MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT) CORE_WIDTH=$(CORE_WIDTH)))
+$(eval $(call stamp,2_grid,$(BUILD)/1_floorplan.odb flow/grid.tcl $(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,3_scan,$(BUILD)/2_grid.odb flow/scan_swap.tcl $(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,4_gplace,$(BUILD)/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl \
+	$(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,5_place,$(BUILD)/4_gplace.odb flow/place.tcl $(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,6_cts,$(BUILD)/5_place.odb flow/cts.tcl $(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,7_groute,$(BUILD)/6_cts.odb flow/global_route.tcl $(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,8_route,$(BUILD)/7_groute.odb flow/detail_route.tcl $(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,9_final,$(BUILD)/8_route.odb flow/final.tcl $(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,gds,$(BUILD)/9_final.def flow/stream_gds.py flow/settings.tcl,$(STREAM)))
+$(eval $(call stamp,picture,$(BUILD)/9_final.def flow/picture.tcl flow/settings.tcl,$(VIEWER)))
+$(eval $(call stamp,place_picture,$(BUILD)/5_place.def flow/picture.tcl flow/settings.tcl,$(VIEWER)))
+
+# A stage that fails leaves no result behind, so the next run does it again.
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture place-picture \
+	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
+	compare-arrangements clean-flow FORCE
+
+all: gds picture check vt-mix clock-report
 
 # SYNTHESIS
 # The table count comes from flow/settings.tcl unless NUM_TABLES is given.
 synth: $(NETLIST)
-$(BUILD)/synth/$(TOP).v: $(RTL_FILES) $(FLOW_SETUP) tools/synth.tcl
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
 	$(call run_stage,synth,SYNTH_DIR=$(BUILD)/synth SDC=constraints/flow.sdc $(SYNTHESIZE))
 
 # LAYOUT
 floorplan: $(BUILD)/1_floorplan.odb
-$(BUILD)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/west_pins.txt $(FLOW_SETUP)
+$(BUILD)/1_floorplan.odb: $(STAMPS)/1_floorplan
 	$(call run_stage,1_floorplan,$(LAYOUT) flow/floorplan.tcl)
 
 grid: $(BUILD)/2_grid.odb
-$(BUILD)/2_grid.odb: $(BUILD)/1_floorplan.odb flow/grid.tcl $(FLOW_SETUP)
+$(BUILD)/2_grid.odb: $(STAMPS)/2_grid
 	$(call run_stage,2_grid,$(LAYOUT) flow/grid.tcl)
 
 scan: $(BUILD)/3_scan.odb
-$(BUILD)/3_scan.odb: $(BUILD)/2_grid.odb flow/scan_swap.tcl $(FLOW_SETUP)
+$(BUILD)/3_scan.odb: $(STAMPS)/3_scan
 	$(call run_stage,3_scan,$(LAYOUT) flow/scan_swap.tcl)
 
 gplace: $(BUILD)/4_gplace.odb
-$(BUILD)/4_gplace.odb: $(BUILD)/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl $(FLOW_SETUP)
+$(BUILD)/4_gplace.odb: $(STAMPS)/4_gplace
 	$(call run_stage,4_gplace,$(LAYOUT) flow/global_place.tcl)
 
 place: $(BUILD)/5_place.odb
-$(BUILD)/5_place.odb: $(BUILD)/4_gplace.odb flow/place.tcl $(FLOW_SETUP)
+$(BUILD)/5_place.odb: $(STAMPS)/5_place
 	$(call run_stage,5_place,$(LAYOUT) flow/place.tcl)
 
+cts: $(BUILD)/6_cts.odb
+$(BUILD)/6_cts.odb: $(STAMPS)/6_cts
+	$(call run_stage,6_cts,$(LAYOUT) flow/cts.tcl)
+
+groute: $(BUILD)/7_groute.odb
+$(BUILD)/7_groute.odb: $(STAMPS)/7_groute
+	$(call run_stage,7_groute,$(LAYOUT) flow/global_route.tcl)
+
+route: $(BUILD)/8_route.odb
+$(BUILD)/8_route.odb: $(STAMPS)/8_route
+	$(call run_stage,8_route,$(LAYOUT) flow/detail_route.tcl)
+
+final: $(BUILD)/9_final.odb
+$(BUILD)/9_final.odb: $(STAMPS)/9_final
+	$(call run_stage,9_final,$(LAYOUT) flow/final.tcl)
+
+# Every stage writes its DEF beside its database.
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+
+# GDS AND PICTURES
+gds: $(BUILD)/9_final.gds
+$(BUILD)/9_final.gds: $(STAMPS)/gds
+	$(call run_stage,gds,$(STREAM) flow/stream_gds.py -rd def=$(BUILD)/9_final.def -rd gds=$@)
+
+picture: $(BUILD)/9_final.png
+$(BUILD)/9_final.png: $(STAMPS)/picture
+	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/9_final.def IMAGE=$@ $(VIEWER) flow/picture.tcl)
+
+place-picture: $(BUILD)/5_place.png
+$(BUILD)/5_place.png: $(STAMPS)/place_picture
+	$(call run_stage,place_picture,QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/5_place.def IMAGE=$@ $(VIEWER) flow/picture.tcl)
+
 # CHECKS
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(BUILD)/4_gplace.def --floorplan $(BUILD)/3_scan.def \
+	--settings flow/settings.tcl --pins flow/west_pins.txt --pending signoff/pending
+
 ci-floorplan: check-test check
 
 check-test:
 	python3 tests/test_check_floorplan.py
 
 check: $(BUILD)/4_gplace.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/4_gplace.def --floorplan $(BUILD)/3_scan.def \
-		--settings flow/settings.tcl --pins flow/west_pins.txt
+	$(FLOORPLAN_CHECK)
 
-vt-mix: $(BUILD)/5_place.odb
-	python3 scripts/vt_mix.py $(NETLIST) $(BUILD)/5_place.def
+# Unconstrained endpoints, names that match nothing, illegal cells or macros and open supplies, in every mode.
+LAYOUT_CHECK_SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
+layout-checks: $(BUILD)/4_gplace.odb
+	@mkdir -p $(BUILD)/logs; status=0; \
+	for sdc in $(LAYOUT_CHECK_SDC); do \
+		log=$(BUILD)/logs/check_layout_$$(basename $$sdc .sdc).log; \
+		CHECK_SDC=$$sdc $(LAYOUT) flow/check_layout.tcl > $$log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL) ' $$log || { tail -5 $$log; status=1; }; \
+	done; exit $$status
 
-picture: $(BUILD)/5_place.png
-$(BUILD)/5_place.png: $(BUILD)/5_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/5_place.def IMAGE=$@ $(VIEWER) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+ci-layout: layout-checks check-test check
 
-# The second arrangement runs on its own smallest core, and the first again on that core as well.
-compare-arrangements: $(BUILD)/5_place.odb
-	$(MAKE) place BUILD=$(BUILD)/wall MACRO_ARRANGEMENT=wall NETLIST=$(NETLIST)
-	$(MAKE) place BUILD=$(BUILD)/facing_wide MACRO_ARRANGEMENT=facing NETLIST=$(NETLIST) \
-		CORE_WIDTH=$$(awk '/^core_um/ {print $$2}' $(BUILD)/wall/floorplan.txt)
-	for run in $(BUILD) $(BUILD)/facing_wide $(BUILD)/wall; do \
+vt-mix: $(BUILD)/9_final.odb
+	python3 scripts/vt_mix.py $(NETLIST) $(BUILD)/9_final.def
+
+clock-report: $(BUILD)/9_final.odb
+	@mkdir -p $(BUILD)/reports
+	STAGE=9_final $(LAYOUT) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; status=$$?; \
+		cat $(BUILD)/reports/clock.txt; exit $$status
+
+# SIGN-OFF
+# The project's own checks run after the sign-off command, each to the end whatever the others gave.
+# Equivalence and simulation checks join through SIGNOFF_CHECKS from their own make include.
+SIGNOFF_CHECKS += vt-mix check clock-report
+-include tools/equiv.mk
+
+signoff: gds picture
+	@status=0; \
+	signoff run -j $(THREADS) --out $(BUILD)/signoff signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
+
+# Constraints and taps of the placed layout, as CI judges them.
+signoff-early: $(BUILD)/4_gplace.odb
+	signoff run -j $(THREADS) --out $(BUILD)/signoff_early --early $(BUILD)/4_gplace.def signoff/$(TOP).toml
+
+# ARRANGEMENTS
+# Each arrangement runs on its own smallest core.
+ARRANGEMENTS := facing mixed
+compare-arrangements: $(NETLIST)
+	for arrangement in $(ARRANGEMENTS); do \
+		$(MAKE) place BUILD=$(BUILD)/arrangement_$$arrangement MACRO_ARRANGEMENT=$$arrangement NETLIST=$(NETLIST) \
+			|| exit 1; \
+	done
+	for arrangement in $(ARRANGEMENTS); do \
+		run=$(BUILD)/arrangement_$$arrangement; \
 		echo "$$run" $$(grep -E '^(arrangement|core_um|utilization_pct)' $$run/floorplan.txt) \
 			$$(cat $$run/reports/place_timing.txt); \
 	done > $(BUILD)/arrangement_figures.txt
+	cat $(BUILD)/arrangement_figures.txt
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/logs $(BUILD)/reports
+	rm -rf $(BUILD)/synth $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/*.png $(BUILD)/logs \
+		$(BUILD)/reports $(STAMPS)
+
+# CONTINUOUS INTEGRATION
+# Each step runs to its end whatever the others gave, and the last line counts them.
+CI_STEPS := ci-function ci-layout equiv signoff-early bad-inputs
+CI_FUNCTION_CHECKS := lock,design,bench
+
+ci-function:
+	signoff run -j $(THREADS) --out build/signoff/ci_function --only $(CI_FUNCTION_CHECKS) signoff/$(TOP).toml
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
+		else failed=$$((failed + 1)); echo "CI step $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -13,15 +13,23 @@ foreach corner {ss ff} {
     foreach lib [lib_files [string toupper $corner]] { read_liberty -corner $corner $lib }
 }
 
+# Options of the router's own come from the tool folder, keyed by command.
+set tool_options [dict create]
+if {[info exists ::env(LAYOUT_OPTIONS)]} { source $::env(LAYOUT_OPTIONS) }
+proc tool_options {command} {
+    if {[dict exists $::tool_options $command]} { return [dict get $::tool_options $command] }
+    return {}
+}
+
 # Open a stage's database, or link the netlist for the first stage.
-proc open_design {stage} {
+proc open_design {stage {sdc constraints/flow.sdc}} {
     if {$stage eq "netlist"} {
         read_verilog $::env(NETLIST)
         link_design $::top
     } else {
         read_db $::build_dir/$stage.odb
     }
-    read_sdc constraints/flow.sdc
+    read_sdc $sdc
     source $::platform_dir/setRC.tcl
     # The platform gives M8 and M9 no resistance, which stops drop analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
@@ -30,7 +38,29 @@ proc open_design {stage} {
     if {$stage ne "netlist"} { set_routing_layers -signal $::signal_layers -clock $::clock_layers }
 }
 
+# Extraction reaches the timer only through a SPEF file.
+proc extract_for_timing {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    read_spef $::build_dir/$name.spef
+}
+
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
+}
+
+# Slack figures and the worst paths of a stage.
+proc report_stage {stage} {
+    set timing [open $::report_dir/${stage}_timing.txt w]
+    puts $timing [format "setup_wns_ss_ps %.1f" [worst_slack -max -corner ss]]
+    puts $timing [format "setup_tns_ss_ps %.1f" [total_negative_slack -max -corner ss]]
+    puts $timing [format "hold_wns_ff_ps %.1f" [worst_slack -min -corner ff]]
+    puts $timing [format "hold_tns_ff_ps %.1f" [total_negative_slack -min -corner ff]]
+    close $timing
+    report_checks -path_delay max -corner ss -group_path_count 10 -format end > $::report_dir/${stage}_setup_ends.txt
+    report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap fanout} \
+        > $::report_dir/${stage}_setup_paths.txt
+    report_checks -path_delay min -corner ff -group_path_count 10 -format end > $::report_dir/${stage}_hold_ends.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_drv.txt
 }

@@ -20,9 +20,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# The core height is a whole number of rows that also lies on the macro grid, so that a column
+# flush with the north edge keeps its pins on tracks. Both are counted in nanometres.
+set height_step [expr {round($row_height * 1000)}]
+while {$height_step % round($macro_grid * 1000)} { incr height_step [expr {round($row_height * 1000)}] }
+set height_step [expr {$height_step / 1000.0}]
 proc core_for {width} {
     set width [expr {ceil($width / $::site_width) * $::site_width}]
-    list $width [expr {ceil($::core_aspect * $width / $::row_height) * $::row_height}]
+    list $width [expr {ceil($::core_aspect * $width / $::height_step) * $::height_step}]
 }
 set core_area [expr {$cell_area / $target_utilization + $macro_area}]
 lassign [core_for [expr {sqrt($core_area / $core_aspect)}]] core_width core_height
@@ -58,6 +63,21 @@ set core_y0 $core_margin
 set core_y1 [expr {$core_margin + $core_height}]
 set core_h $core_height
 foreach column $plan { place_column {*}$column }
+
+# PIN ACCESS
+# M5 is kept off a strip over the pin edge of each macro. A via from M5 onto a pin needs an M4
+# patch inside the macro, where it breaks the spacing to the macro's own M4 supply pins, so the
+# router reaches every pin along M4 from outside instead.
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [lmap edge $macro_pin_strip { expr {round($edge * $dbu)} }] outer inner
+foreach inst [concat $tables $checkpoints $trains] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $outer}] [$box yMin] [expr {[$box xMin] + $inner}] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $inner}] [$box yMin] [expr {[$box xMax] - $outer}] [$box yMax]
+    }
+}
 
 # PINS
 source flow/pins.tcl

@@ -21,13 +21,10 @@ check_placement
 estimate_parasitics -placement
 
 # REPORTS
-set timing [open $report_dir/place_timing.txt w]
-puts $timing [format "setup_wns_ss_ps %.1f" [worst_slack -max -corner ss]]
-puts $timing [format "setup_tns_ss_ps %.1f" [total_negative_slack -max -corner ss]]
-puts $timing [format "hold_wns_ff_ps %.1f" [worst_slack -min -corner ff]]
-puts $timing [format "hold_tns_ff_ps %.1f" [total_negative_slack -min -corner ff]]
+report_stage place
 
 # Worst setup path of each group the macro arrangement moves.
+set timing [open $report_dir/place_timing.txt a]
 set groups [dict create \
     index [list -to [get_pins -hierarchical {gen_table*/raddr_in* gen_table*/ren_in}]] \
     lane [list -through [get_pins -hierarchical gen_table*/rdata_out*]] \
@@ -39,11 +36,6 @@ dict for {group selection} $groups {
     puts $timing [format "%s_wns_ss_ps %.1f" $group [get_property [lindex $ends 0] slack]]
 }
 close $timing
-
-report_checks -path_delay max -corner ss -group_path_count 10 -format end > $report_dir/place_setup_ends.txt
-report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap fanout} > $report_dir/place_setup_paths.txt
-report_checks -path_delay min -corner ff -group_path_count 10 -format end > $report_dir/place_hold_ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
 report_design_area
 
 # CELL COUNT

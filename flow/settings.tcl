@@ -7,6 +7,8 @@ set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set cell_gds [lmap vt {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set stream_tech $platform_dir/KLayout/asap7.lyt        ;# holds the layer map for the GDS
 set site asap7sc7p5t
 
 # LIBRARIES
@@ -47,11 +49,14 @@ set site_width 0.054
 set table_pattern {gen_table\[[0-9]+\]\.u_table\.u_ram\.u_macro}
 set checkpoint_pattern {u_queue\.gen_checkpoint\[[0-9]+\]\.u_ram\.u_macro}
 set train_pattern {u_queue\.gen_train\[[0-9]+\]\.u_ram\.u_macro}
-set macro_arrangement facing                 ;# facing or wall, see flow/macros.tcl
+set macro_arrangement mixed                  ;# facing, wall or mixed, see flow/macros.tcl
 if {[info exists ::env(MACRO_ARRANGEMENT)]} { set macro_arrangement $::env(MACRO_ARRANGEMENT) }
 set macro_channel 16.2                       ;# 14 um of rows between facing columns, plus both halos
 set macro_edge_gap 15.12                     ;# 14 um of rows to the core edge unless flush, plus the halo
 set macro_halo 1.08                          ;# placement keep-out round each macro
+set macro_grid 0.048                         ;# M4 track pitch; an origin on it puts every macro pin on a track
+set macro_stack_gap 0.072                    ;# M4 wide-metal spacing between stacked macros off the grid
+set macro_pin_strip {-0.01 0.11}             ;# M5 keep-out over the pin edge, um inward from the edge
 set macro_orientations {R0 MY}
 
 # PINS
@@ -71,6 +76,7 @@ set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set pdn_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
 set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set pdn_m8_stack_rows 4                      ;# cut rows from M5 up to M8, so the M6 and M7 pads stay narrow
 
 # SCAN
 set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
@@ -92,6 +98,26 @@ set setup_margin 0                           ;# ps
 set hold_margin 5                            ;# ps
 set repair_max_utilization 80                ;# percent
 
+# CLOCK TREE
+set macro_clock_pins {rclk wclk}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40                ;# um
+set clock_max_skew 25                        ;# ps
+# Lead of each macro's clock over the flops that feed it, in ps on placement estimates. The queue
+# macros capture port paths and get none.
+set macro_clock_lead {fakeregfile_128x64 10 fakeregfile_64x64 0}
+set macro_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_hold_margin 10                     ;# ps
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25                    ;# share of each layer's tracks held back in global route
+set route_repair_rounds 2                    ;# repairs on extracted wires, each routed again
+set route_hold_floor 5                       ;# ps of hold on extracted wires under which they run
+
+# FILL
+set fill_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

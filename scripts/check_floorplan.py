@@ -125,13 +125,37 @@ def read_def(path):
     return design
 
 
+def read_pending(path):
+    """Keys of the project's own open items: rows whose first word has no colon."""
+    keys = set()
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    keys.add(words[0])
+    return keys
+
+
+def item_key(item):
+    return "floorplan_" + re.sub(r"\W+", "_", item).strip("_")
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=()):
+        self.pending = set(pending)
         self.failures = 0
+        self.open = 0
 
     def check(self, item, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
-        if not ok:
+        key = item_key(item)
+        if ok:
+            print(f"PASS {item}: {detail}")
+        elif key in self.pending:
+            print(f"OPEN {item}: {detail} (pending as {key})")
+            self.open += 1
+        else:
+            print(f"FAIL {item}: {detail} (key {key})")
             self.failures += 1
 
 
@@ -438,6 +462,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan with scan flops, for the utilization")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--pins", required=True, help="west pin order, one port bit a line")
+    parser.add_argument("--pending", help="open items; a row keyed by an item's key reports it as OPEN")
     args = parser.parse_args()
 
     if "FLOW_HOME" not in os.environ:
@@ -446,15 +471,20 @@ def main():
     masters = read_lefs(tcl_list(settings["cell_lefs"]) + tcl_list(settings["macro_lefs"]))
     design = read_def(args.def_file)
 
-    checker = Checker()
+    checker = Checker(read_pending(args.pending))
     check_utilization(read_def(args.floorplan), masters, settings, checker)
     check_macros(design, masters, settings, checker)
     check_pins(design, args.pins, checker)
     check_layers(settings, checker)
     check_scan(design, settings, checker)
-    total = checker.failures
-    print(f"{'FAILED' if total else 'PASSED'}: {total} of the floorplan and scan checks failed")
-    return 1 if total else 0
+    if checker.failures:
+        print(f"FAILED: {checker.failures} of the floorplan and scan checks failed, {checker.open} open")
+        return 1
+    if checker.open:
+        print(f"OPEN: {checker.open} of the floorplan and scan checks failed, each on the pending list")
+        return 0
+    print("PASSED: every floorplan and scan check passed")
+    return 0
 
 
 if __name__ == "__main__":

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/sylhet_bpu.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -57,3 +57,21 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 what = "unread_input"
 names = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "CTRL holds four bits; the port keeps the specification's 32-bit data"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack", "u_regs.cross_request"]
+reason = "request and acknowledge of the four-phase register channel, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_kind", "u_regs.cross_value"]
+to = ["u_regs.core_ctrl", "u_regs.hold"]
+reason = "channel payload, held stable while the request is up and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold"]
+to = ["u_regs.reg_rdata"]
+reason = "read data, captured before the acknowledge rises and held while it is up"

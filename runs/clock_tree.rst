@@ -1,0 +1,82 @@
+Clock tree: macro clocks
+========================
+
+The plan hangs the macros' clock pins on leaves of the register tree, within 30 ps of the flops
+that feed them. ``flow/cts.tcl`` takes the pins off ``clk`` before the tree is built and connects
+them afterwards. Figures below are from ``scripts/clock_report.tcl`` on extracted wires of the
+routed block unless marked otherwise. A positive lead means the macro is clocked before its feeders.
+
+Pins straight on a leaf
+-----------------------
+
+The first run connected ``rclk`` and ``wclk`` straight to the nearest leaf net. Each pin is 25 fF
+in the macros' Liberty, so the two outweigh the twenty flops of a leaf, and the leaf buffer could
+not drive them::
+
+    468.1  468.1   clock network delay (propagated)
+    298.9    0.0  468.1 ^ gen_table[0].u_table.u_ram.u_macro/rclk (fakeregfile_128x64)
+
+The macro was clocked 280 ps after its flops (placement estimate), and one pass of hold repair
+met 1,596 failing endpoints. Each macro now gets a clock buffer of its own beside its pins.
+
+Level and size of the macro buffer
+----------------------------------
+
+The buffer's level and size are chosen at the tree stage on placement estimates, by the lead that
+they give over a set of reference flops.
+
+========================================================= ============= ========= ============
+Run                                                       Macro leads   Outside   Hold buffers
+========================================================= ============= ========= ============
+Parent or grandparent, nearest leaf, gate nets as leaves  -13 to +127   13        3,593
+Parent only, nearest leaf, gate nets as leaves            -30 to +91    5         4,182
+Parent only, nearest leaf, flops only                     -35 to -9     4         5,413
+Parent or grandparent, nearest leaf, flops only           -38 to +23    3         4,686
+Parent or grandparent, feeding flops                      -25 to +27    0         4,592
+========================================================= ============= ========= ============
+
+Leads are at SS in ps, against each macro's feeding flops, and the window is 30 ps. Hold buffers
+are all cells named ``hold*``, those of placement included.
+
+In the first two runs, nets that drive only clock gates counted as leaves, so three macros hung
+high in the tree and came out 80 to 127 ps early. With flops alone as leaves, the largest buffer
+on the leaf's parent still clocked every macro 9 to 35 ps late, because its 50 fF load is slower
+to drive than a leaf's. Hold repair then padded the macro inputs, and the hold buffers rose by
+1,800. Letting the buffer hang one level higher brought the tables into the window. The queue
+macros stayed up to 38 ps late, because their feeders sit behind the staging clock gate and arrive
+later than the nearest leaf. Measuring the lead against the flops that actually feed each macro
+brought all twenty inside the window.
+
+The estimates stretch on extracted wires. The clock arrives at about 205 to 230 ps on placement
+estimates and at 265 to 310 ps extracted, and the leads of level-two buffers grow with it. The
+table macros aim at 10 ps and the queue macros at 0, which leaves room inside the window.
+
+Final block
+-----------
+
+The routed block (M2 rails, ``make clock-report``) gives::
+
+    clock    registers    ss_min   ss_mean    ss_max    ff_min   ff_mean    ff_max
+    clk           3949     266.8     279.4     310.3     130.2     137.6     149.9
+    cfg_clk         54      67.0      67.4      68.5      31.5      31.8      32.1
+
+    Registers on functional port paths against the mean arrival of their clock
+    clock    registers      ss_spread      ff_spread
+    clk             90   -4.9..30.9     -0.2..12.4
+    cfg_clk         47   -0.4..1.2      -0.3..0.3
+
+    gen_table[1].u_table.u_ram.u_macro                  39      26.1      12.6 BUFx8_ASAP7_75t_L
+    gen_table[5].u_table.u_ram.u_macro                  44      27.3      12.7 BUFx8_ASAP7_75t_L
+    u_queue.gen_train[0].u_ram.u_macro                  71     -25.8     -13.0 BUFx16f_ASAP7_75t_L
+
+    Hold buffers: 5218
+
+The three macros shown are those furthest from their feeders. All twenty lie within 30 ps. The
+request registers at the west pins (``s1_pc``) are the latest port registers, 31 ps after the mean
+at SS. Sign-off read a port skew of 27.8 ps and a clock skew of 39.9 ps, and passed its clock checks.
+
+Not checked
+-----------
+
+The lead is chosen on placement estimates only. A macro whose feeders move in later repairs can
+drift, which the clock report would show as a miss of the window.

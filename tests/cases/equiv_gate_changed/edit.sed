@@ -1,0 +1,1 @@
+0,/^ *XOR2x2_ASAP7_75t_R /s/^\( *\)XOR2x2_ASAP7_75t_R /\1XNOR2x2_ASAP7_75t_R /
