@@ -17,31 +17,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": true}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "sylhet_bpu_tb",
-    "files": ["model/bpu_model.sv", "tb/sylhet_bpu_tb.sv"],
+    "files": [
+      "model/bpu_model.sv",
+      "tb/sylhet_bpu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=meet",
+      "+test=flight",
+      "+test=reset",
+      "+test=regs",
+      "+test=saturate",
+      "+test=mode"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/bpu_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_predictions_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "A case for (partially) TAgged GEometric history length branch prediction, cited in Branch Prediction Is Not A Solved Problem, section Modern branch prediction algorithms",
-    "Branch Prediction Is Not A Solved Problem, sections Update latency, History maintenance, Path History and Multi-branch ahead",
-    "The IBM z15 High Frequency Mainframe Branch Predictor, section Direction Prediction"
-  ]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_predictions_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A case for (partially) TAgged GEometric history length branch prediction, cited in Branch Prediction Is Not A Solved Problem, section Modern branch prediction algorithms",
+      "Branch Prediction Is Not A Solved Problem, sections Update latency, History maintenance, Path History and Multi-branch ahead",
+      "The IBM z15 High Frequency Mainframe Branch Predictor, section Direction Prediction"
+    ]
+  }
 }
