@@ -16,7 +16,7 @@ The plan was reviewed against the requirements and the specification's limits be
      - With a request every cycle, one 64x64 macro had to write a later block's checkpoint and an earlier block's counters at one edge. A macro has one write address, so one write was lost each cycle.
      - Serious
      - Each queue macro is written at one stage only: checkpoints in cycle *n* + 2, training fields in cycle *n* + 5.
-     - Bench run ``full_queue``: a request every cycle, then a redirect and a resolution naming every entry in flight, against the model.
+     - Bench run ``flight``: a request every cycle, then a redirect and a resolution naming every entry in flight, against the model.
    * - R2
      - On one shared update channel a mispredicted block needed a redirect and a resolution, so 100 blocks with 5 redirects took 105 cycles (952 trainings per 1,000 cycles).
      - Serious
@@ -26,12 +26,12 @@ The plan was reviewed against the requirements and the specification's limits be
      - After CTRL was written to 5, a configuration reset with no register traffic left the gated register file at 5. A core reset with idle traffic likewise left the threshold, monitor and history segments unchanged.
      - Serious
      - Every clock-gate enable includes its domain's reset.
-     - Bench run ``resets``: each reset alone after every state has been changed, then register reads and predictions against the model. Gate-level runs from random starts.
+     - Bench run ``reset``: each reset alone after every state has been changed, then register reads and predictions against the model. Gate-level runs from random starts.
    * - R4
      - An asynchronous ``rst_n`` behind a synchronizer released the block two or three cycles after the pin, so a request in the first cycle after release was lost and a later redirect restored an entry that was never written.
      - Serious
      - Both resets are synchronous inputs registered at their pins. ``interface.rst`` names the first accepting cycle *A*. The queue's valid bits gate repairs as well as trainings.
-     - Bench run ``resets``: a request, a resolution and a redirect in cycle *A* and in cycle *A* - 1, and a redirect naming an unwritten entry.
+     - Bench run ``reset``: a request, a resolution and a redirect in cycle *A* and in cycle *A* - 1, and a redirect naming an unwritten entry.
    * - R5
      - A counter read was in flight when ``rst_n`` fell. Whether it completed with old data, cleared data or after the reset depended on clock phase.
      - Medium
@@ -61,12 +61,12 @@ The plan was reviewed against the requirements and the specification's limits be
      - With slot 0 predicted taken, slot 1 could still raise an override although it is never reached.
      - Minor
      - Slot 1's taken, override and weak are cleared when slot 0 is predicted taken.
-     - Bench run ``collisions``, against the model.
+     - Bench run ``meet``, against the model.
    * - M3
      - The response already on the pins in a redirect's own cycle cannot be withdrawn.
      - Minor
      - ``interface.rst`` says so: the request of cycle *R* - 5 is answered, those of *R* - 4 to *R* are dropped.
-     - Bench run ``collisions``.
+     - Bench run ``meet``.
    * - M4
      - With ``scan_en`` fixed in the flow, shift paths through gated flops got no hold repair.
      - Minor
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements and the specification's limits be
      - The guess-only window after reset had no stated end.
      - Minor
      - Requests of cycles *A* to *A* + 128 are guess-only. The request of cycle *A* + 129 is the first that the tables answer.
-     - Bench run ``sweep``: requests in cycles *A* + 128 and *A* + 129.
+     - Bench run ``reset``: requests in cycles *A* + 128 and *A* + 129 after each core reset.
    * - M6
      - ``cells = 100000`` lets synthesis reach 150,000 cells before the size check fails.
      - Minor
@@ -96,7 +96,7 @@ The plan was reviewed against the requirements and the specification's limits be
      - The core's copy of CTRL had no defined value after a core reset alone. Resetting it with the core would have lost a value written by software.
      - Medium
      - The core's copy of CTRL is written only by transfers, and a configuration reset sends the default by itself.
-     - Bench run ``resets``: CTRL kept across a core reset, default re-sent after a configuration reset.
+     - Bench run ``reset``: CTRL kept across a core reset, default re-sent after a configuration reset.
    * - S4
      - From power-up, requests sent after the clear window but before the default CTRL reached the core gave unknown response fields, because the core's copy of CTRL has no reset.
      - Medium

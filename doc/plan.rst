@@ -122,13 +122,23 @@ Clock gates (the kit's ICG cell) gate the history buffer in 16 segments, the pip
 Floorplan
 ---------
 
-The outline is 1.5:1 with the long side west, against the fetch unit. Utilization is standard-cell area over the core area outside the macros, 46% at the floorplan. The macros take 13 x 8.36 x 33.6 + 7 x 8.36 x 28.0 = 5,290 um2. The core follows from the synthesized cell area as 5,290 um2 + cell area / 0.46.
+The outline is 1.5:1 with the long side west, against the fetch unit. The requirements start utilization at 46%, which the plan took as standard-cell area over the core area outside the macros. The macros take 13 x 8.36 x 33.6 + 7 x 8.36 x 28.0 = 5,290 um2, and the scan-swapped cells 2,751 um2, so 46% would give a core of 86.7 x 130.1 um. The 20 macros do not fit there under their own rules, so the core is sized from the macro arrangement instead.
 
-The request, response, resolution and redirect pins sit on the west edge in the fetch unit's bit order, which the project keeps as ``flow/west_pins.txt``. The register port, clocks, resets and scan sit on the south edge. The history unit and the row hashes stand west of centre close to the request pins, and the queue macros beside them because the checkpoint flows between the two. The table macros stand in columns in the east half around the adder trees and the trainer. Every macro pin is on its west edge in M4, so a macro is R0 (pins west) or MY (pins east). Two columns can face each other across a channel that holds their lane selects and write registers. A channel is at least 14 um wide and a macro is either flush with the core edge or 14 um from it, because shorter rows beside a macro get no well taps.
+The rules come from the macros. Every macro pin is on its west edge in M4, so a macro is R0 (pins west) or MY (pins east). Two columns can face each other across a channel that holds their lane selects and write registers. A channel is at least 14 um of rows, and a macro is either flush with the core edge or 14 um from it, because shorter rows beside a macro get no well taps.
 
-The macros' clock pins hang on leaves of the register tree, so each macro is clocked within 30 ps of the flops that feed it. This holds hold repair to a few buffers per macro input and keeps the queue macros, which capture the redirect and resolution pins, inside sign-off's port-skew window.
+We place from the data flow (``runs/floorplan.rst`` compares two arrangements):
+
+- The table macros stand in columns of four (134.4 um) in the east. The east column is R0 and flush with the east edge, and the others form back-to-back pairs (MY beside R0), each facing a channel.
+- The table left over shares a column with three training-field macros. The last column holds the fourth training-field macro and the three checkpoint macros and faces west, towards the history unit, because the checkpoint flows between the two.
+- The west 25 um hold the history unit, the row hashes, the port registers and the pins.
+
+A column of four tables and its 14 um edge gap set the height, 151.2 um, and the width follows as 99.8 um. This is the smallest core that the rules allow for this arrangement, and it holds the cells at 28.1% of the free area. The miss against 46% is listed in ``signoff/pending``.
+
+The request, response, resolution and redirect pins sit on the west edge in the fetch unit's bit order, which the project keeps as ``flow/west_pins.txt`` (north to south: ``req_``, ``rsp_``, ``res_``, ``rdr_``, most significant bit first). The register port, clocks, resets and scan sit on the south edge.
+
+Each macro has a clock buffer of its own on a leaf of the register tree, near the flops that feed it. All 20 macros are clocked within 30 ps of their feeders, which holds hold repair down and keeps the queue macros, which capture the redirect and resolution pins, inside sign-off's port-skew window (``runs/clock_tree.rst``).
 
 Power grid
 ----------
 
-Signals route on M1 to M7. The grid has M1 rails, M5 and M6 straps that also cross the macros' M4 supply pins, and M8 and M9 straps that carry power alone and hold the block's supply pins on M9. The static IR-drop limit is 2.5% per rail (17.5 mV at the typical 0.7 V), with 1.5 mW for each counter macro and 1.0 mW for each queue macro, 26.5 mW in all for the macros. The drop of the chip's grid above the block adds to this figure, so the block keeps its own share well inside the limit.
+Signals route on M1 to M7. The grid has rails on M1 and M2, M5 and M6 straps that also cross the macros' M4 supply pins, and M8 and M9 straps that carry power alone and hold the block's supply pins on M9. The static IR-drop limit is 2.5% per rail (17.5 mV at the typical 0.7 V), with 1.5 mW for each counter macro and 1.0 mW for each queue macro, 26.5 mW in all for the macros. The drop of the chip's grid above the block adds to this figure, so the block keeps its own share well inside the limit.
