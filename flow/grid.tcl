@@ -33,10 +33,33 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $pdn_m8_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
-# The core grid's straps run over the macros; this grid only adds the vias to their M4 supply pins.
-define_pdn_grid -name macros -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+# MACRO GRIDS
+# Each macro draws about 9 mA, far more than the cells around it, so it gets straps of its own.
+# Wide M5 straps cross its M4 supply pins and reach M8 in stacks of their own. A grid that stacks
+# from M5 to M8 clears the core's M6 straps over the macro, so it draws M6 straps again, shifted to
+# the core's M6 pitch from the macro's own origin. One grid is made for each macro for that reason.
+# The grids take no halo, because the macro columns abut in pairs and a halo lets each grid clip
+# its neighbour's straps. The instance option takes a regular expression, so the name is escaped.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m6_pitch [dict get $pdn_m6 pitch]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set macro_y0 [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    set m6_offset [expr {fmod($core_y0 + [dict get $pdn_m6 offset] - $macro_y0, $m6_pitch)}]
+    if {$m6_offset < 0} { set m6_offset [expr {$m6_offset + $m6_pitch}] }
+    set grid macro_[incr macro_count]
+    define_pdn_grid -name $grid -macro -instances [list "^[regsub -all {\W} [$inst getName] {\\&}]\$"] -halo 0
+    add_pdn_stripe -grid $grid -layer M5 -width [dict get $pdn_macro_m5 width] \
+        -spacing [dict get $pdn_macro_m5 spacing] -pitch [dict get $pdn_macro_m5 pitch] \
+        -offset [dict get $pdn_macro_m5 offset]
+    add_pdn_stripe -grid $grid -layer M6 -width [dict get $pdn_m6 width] -spacing [dict get $pdn_m6 spacing] \
+        -pitch $m6_pitch -offset $m6_offset
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows $pdn_macro_stack_rows
+}
 
 pdngen
 check_power_grid -net VDD

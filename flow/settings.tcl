@@ -74,9 +74,11 @@ set tap_halo 1.08
 set pdn_rail_width 0.018
 set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set pdn_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
-set pdn_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set pdn_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
+set pdn_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
 set pdn_m8_stack_rows 4                      ;# cut rows from M5 up to M8, so the M6 and M7 pads stay narrow
+set pdn_macro_m5 {width 0.312 spacing 0.072 pitch 1.6 offset 0.788}   ;# from the macro origin, clear of the pin strip
+set pdn_macro_stack_rows 8                   ;# M6 and M7 pads 0.6 um tall, under the 0.64 um limit
 
 # SCAN
 set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}

@@ -15,9 +15,10 @@ mixed, macros off the M4 tracks        detailed route +106.3  0     +10.2  2 edg
 mixed, macro pins reached from M5      detailed route +92.7   0     +10.0  1 edge    3,091      not run   ``routing.rst``
 mixed, M5 kept off the pin edges       GDS            +117.0  0     +8.6   none      0          93        ``routing.rst``
 mixed, M2 rails, short M5 to M8 stacks GDS            +41.0   0     +11.7  none      0          0         ``routing.rst``
+mixed, macro grids, M8 and M9 at 10.8  GDS            +71.7   0     +6.9   none      0          0         ``ir_drop.rst``
 ====================================== ============== ======= ===== ====== ========= ========== ========= ======================
 
-The last two rows are sign-off's figures, with cell areas of 3,353 um2 and 3,400 um2, and the
-others are the flow's at global route. The first two rows ran with the final grid, the middle two
-before it. The clock tree runs between them are in ``clock_tree.rst``, and the placement figures of
-the two arrangements in ``floorplan.rst``.
+The last three rows are sign-off's figures, with cell areas of 3,353 um2, 3,400 um2 and
+3,351 um2, and the others are the flow's at global route. The first two rows ran with the grid of
+the sixth row, and the third and fourth with an earlier one. The clock tree runs between them are
+in ``clock_tree.rst``, and the placement figures of the two arrangements in ``floorplan.rst``.
