@@ -187,7 +187,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # Each step runs to its end whatever the others gave, and the last line counts them.
 CI_STEPS := ci-function ci-layout equiv signoff-early bad-inputs
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run -j $(THREADS) --out build/signoff/ci_function --only $(CI_FUNCTION_CHECKS) signoff/$(TOP).toml
