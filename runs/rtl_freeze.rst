@@ -1,0 +1,17 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``08929c4`` (13 tables). Since then no RTL file has changed.
+
+No RTL round was needed for timing. The first placement at 13 tables met setup at SS with +84.6 ps (ideal clocks, scan flops, clock gates, OCV and uncertainty in), against the milestone's bound of -59 ps, and every later stage kept a positive margin (``runs.rst``). Scan needed no RTL change either, because the scan ports stand in the RTL and the chains are stitched in the layout. The testbench, once it followed the redirect rule of the specification, passed on this RTL unchanged.
+
+The outline that the frozen netlist gives with the rules of the floorplan (``floorplan.rst``):
+
+============ ====================
+Die          104.112 x 155.520 um
+Core         99.792 x 151.200 um
+Macros       5,290.2 um2 (20)
+Cells        2,751 um2 after the scan swap, 3,351 um2 placed and routed
+============ ====================
+
+The core holds the cells at 28.1% of its area outside the macros, not the 46% of the plan, as ``floorplan.rst`` explains. After the freeze an RTL change needs a reason from a report, a review or a failing test, recorded where it lands.
