@@ -1,7 +1,7 @@
 Sylhet-BPU design review
 ========================
 
-The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Later rows come from changes made while the specification was written.
+The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, and rows P1 and P2 from a second reading of the plan against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +95,13 @@ The plan was reviewed against the requirements and the specification's limits be
    * - S3
      - The core's copy of CTRL had no defined value after a core reset alone. Resetting it with the core would have lost a value written by software.
      - Medium
-     - The core's copy of CTRL is written only by transfers, and a configuration reset sends the default by itself.
+     - The core reset leaves the copy alone. The configuration reset sets it to the default (row P2), and a configuration reset also sends the default by itself afterwards.
      - Bench run ``reset``: CTRL kept across a core reset, default re-sent after a configuration reset.
    * - S4
-     - From power-up, requests sent after the clear window but before the default CTRL reached the core gave unknown response fields, because the core's copy of CTRL has no reset.
+     - From power-up, requests sent after the clear window but before the default CTRL reached the core gave unknown response fields, because the core's copy of CTRL had no reset.
      - Medium
-     - None in the logic, because a reset of the copy would undo software's CTRL at every core reset. ``interface.rst`` requires requests to wait for the register port's first acknowledge after power-up.
-     - Four-state simulation (``make four-state``), which waits for that acknowledge. The hazard was seen in the same run without the wait.
+     - Superseded by row P2: the configuration reset now sets the copy through a synchronizer, and the rule that requests wait for the first register acknowledge is gone.
+     - Four-state simulation (``make four-state``), now with requests from cycle *A* while the configuration reset is still asserted.
    * - S5
      - The 46% utilization of the plan needs an 86.7 x 130.1 um core at 13 tables (2,751 um2 of cells), in which 20 macros with their 14 um channels and edge gaps do not fit.
      - Moderate
@@ -112,3 +112,13 @@ The plan was reviewed against the requirements and the specification's limits be
      - Medium
      - None in the logic, because the fetch target queue never names a flushed block. ``interface.rst`` states it as a rule of the redirect port, and the bench keeps to it.
      - Bench runs ``random`` and ``workload``, whose redirects name only blocks on the current path.
+   * - P1
+     - With a request every cycle, each redirect drops five requests that can never be resolved. Had their entries stayed in use until a resolution, a fetch target queue that keeps the rule would lose five entries at every redirect and stop after 13 redirects.
+     - Serious
+     - None in the logic. A redirect frees the entries of the blocks that it flushes and drops, and ``interface.rst`` now states that they may be named again from cycle *R* + 1, while the replaced blocks' queue writes are still in the pipeline (an entry freed by a resolution from *T* + 1). Queue writes follow request order, so the new block's writes come last.
+     - Bench run ``reuse``, and a random run that reuses each freed entry at once.
+   * - P2
+     - Nothing reset the core side of the register channel, so with the core reset ending 1 us before the configuration reset, the core predicted and trained for about 850 cycles with a random CTRL. A test that releases both resets together does not show it.
+     - Serious
+     - The configuration reset is brought into ``clk`` through a two-flop synchronizer. It clears the core side's acknowledge, holds off new transfers and sets the core's copy of CTRL to its default, so the core starts with the default whichever reset ends first.
+     - Bench run ``powerup`` (core reset first, configuration reset about 1 us later, traffic from cycle *A*) and the four-state simulation, both seen to fail on the earlier logic.

@@ -139,7 +139,7 @@ A redirect in cycle *R* restores the history to the state just after the named b
 
 The redirect also drops the requests of cycles *R* - 4 to *R*. They get no response. The response of the request of cycle *R* - 5 is already on the pins in cycle *R* and is not withdrawn. The request of cycle *R* is still counted as a prediction. A dropped request makes no queue write after edge *R* + 1: the requests of cycles *R* - 4 to *R* - 2 have stored their checkpoints (at edges *R* - 1 to *R* + 1), those of cycles *R* - 1 and *R* store none, and none of the five stores its training fields.
 
-A redirect is always accepted outside reset. It restores nothing when its entry has not been written since the core reset (the history is then left as it is), but it still drops the five requests.
+A redirect is always accepted outside reset and is counted in REDIRECTS. It restores nothing when its entry has not been written since the core reset (the history is then left as it is), but it still drops the five requests and is still counted.
 
 Training
 --------
@@ -158,9 +158,13 @@ The threshold ``theta`` starts at ``NUM_TABLES`` (13) and a signed count ``tc`` 
 
 The aliasing monitor keeps one tag bit for each of the 1,024 entries of table T11 and an alias count ``ac`` from 0 to 255. A block's tag is the XOR of ``req_pc[47:22]``. For each resolution that updates at least one slot, the monitor compares the stored tag of the block's T11 entry with the block's tag. A mismatch raises ``ac`` by one and a match lowers it by one, both saturating. The block's tag is then stored. The mode turns long when ``ac`` reaches 255 and short when it reaches 0. These changes hold from cycle *T* + 3, so requests from cycle *T* + 2 on use the new mode. CTRL.MODE can force either mode.
 
-A resolution is ignored when its entry has not been written since the core reset, when its block was guess-only because of the clear window, or when CTRL.TRAIN is 0 in cycle *T* + 1. An ignored resolution changes nothing and is not counted.
+A resolution is ignored when its entry has not been written since the core reset, when its block was guess-only because of the clear window, or when CTRL.TRAIN is 0 in cycle *T* + 1. An ignored resolution changes nothing and is not counted. Every other resolution is trained and counted in TRAININGS, also one with ``res_cond`` = 00, which updates no counter.
 
-The block stores its entry's fields at edge *n* + 6 and its history checkpoint at edge *n* + 3. The fetch target queue names a block in a resolution or redirect no earlier than cycle *n* + 6, the cycle after its response, and reuses an index only after its resolution or after a redirect has flushed its block.
+A block predicted while CTRL.PREDICT was 0 is answered with its guesses, but it still reads the tables and stores its own directions (from its sums) and weak flags, and a resolution trains it from those.
+
+The block stores its entry's fields at edge *n* + 6 and its history checkpoint at edge *n* + 3. The fetch target queue names a block in a resolution or redirect no earlier than cycle *n* + 6, the cycle after its response, and reuses an index only after its resolution or after a redirect has flushed or dropped its block.
+
+A resolution in cycle *T* frees its entry, and a request may name that entry again from cycle *T* + 1 on. A redirect in cycle *R* frees the entries of every block that it flushes and of the requests that it drops, and a request may name any of them again from cycle *R* + 1 on, while the replaced blocks' own queue writes are still in the pipeline. Queue writes follow request order: the new block's checkpoint is stored at edge *R* + 4 at the earliest and its fields at edge *R* + 7, after every write of the blocks that it replaces, and a dropped request writes nothing after edge *R* + 1. A resolution or redirect naming a reused entry in cycle *n* + 6 or later therefore finds the new block's fields and checkpoint.
 
 A redirect flushes every block younger than the one it names. A redirect names a block on the current path: one in flight that no earlier redirect has flushed, or an entry never written since the core reset. The history buffer keeps only the current path, so a restore to a flushed block would take its folds from the checkpoint but its later leaving bits from positions that the newer path has overwritten. A resolved block is still on the current path, and a redirect to it restores its history exactly while its checkpoint is at most 312 insertions old (the buffer's 512 pairs less the 200 of the longest fold). A redirect to an older block than an earlier redirect's is allowed.
 
@@ -169,13 +173,13 @@ Reset
 
 ``rst_n`` is sampled at every rising edge of ``clk``, and the block is in reset in each cycle that follows an edge at which it was sampled low. Let cycle *X* be the first in which ``rst_n`` is low. Inputs of cycle *X* are still taken as usual, so a redirect in cycle *X* drops the response of cycle *X* + 1. Otherwise the request of cycle *X* - 4 is still answered (in cycle *X* + 1), and requests from cycle *X* - 3 on get no response. Every other effect of inputs from cycle *X* - 3 on is cleared by the reset. Let cycle *E* be the first in which ``rst_n`` is high again. The core ports accept requests, resolutions and redirects from cycle *A* = *E* + 1. Inputs in cycle *E* and earlier are ignored.
 
-After power-up both resets must be applied. The core's copy of CTRL has no reset of its own and is loaded by the default that the configuration side sends after its reset, so requests must wait until the register port has acknowledged its first transfer. Until then the response fields can be unknown.
+After power-up both resets must be applied, with both clocks running, and they may end in either order. The configuration reset also reaches the core side through a two-flop synchronizer on ``clk``: it holds the core side of the register channel idle and sets the core's copy of CTRL to its default. The copy holds the default from the fourth rising edge of ``clk`` after the ``cfg_clk`` edge that first samples ``cfg_rst_n`` low (at the latest), and keeps it until a CTRL write lands. Requests are therefore predicted and trained with the default CTRL from cycle *A* on, whichever reset ends first, as long as that ``cfg_clk`` edge came at least four ``clk`` periods before cycle *A*, as it does when both resets are asserted together at power-up.
 
 A core reset alone clears the history, the queue entries, the tables (by the clear sweep), ``theta``, ``tc``, the monitor tags, ``ac`` and the mode, and the event counters. It does not change CTRL, and does not disturb a register transfer already started (see Register port).
 
 After a core reset the block writes zero to every counter, one row per cycle. Requests of cycles *A* to *A* + 128 are guess-only and their resolutions are ignored. The request of cycle *A* + 129 is the first that is predicted from the tables, and it reads every counter as 0. STATUS.CLEARING is 1 during the reset and in cycles *A* to *A* + 129, and 0 from cycle *A* + 130.
 
-``cfg_rst_n`` is sampled at every rising edge of ``cfg_clk`` in the same way. A configuration reset alone returns CTRL to its default, drops any transfer in progress on the register port (with *X'* the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is low, ``reg_ack`` and ``reg_rdata`` are 0 from cycle *X'* + 2 until the reset ends) and then sends the default CTRL to the core side by itself. Prediction goes on throughout, with the old CTRL until the default lands. If *E'* is the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is high again, the register port samples ``reg_req`` from cycle *E'* + 1 on, and acknowledges the first request once the default has landed.
+``cfg_rst_n`` is sampled at every rising edge of ``cfg_clk`` in the same way. A configuration reset alone returns CTRL to its default on both sides and drops any transfer in progress on the register port (with *X'* the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is low, ``reg_ack`` and ``reg_rdata`` are 0 from cycle *X'* + 2 until the reset ends). Prediction goes on throughout: the core's copy of CTRL keeps its old value (or takes a CTRL write already in flight) until at most the fourth rising edge of ``clk`` after edge *X'* + 1, and holds the default from then on, as above. A core-side transfer that the reset cut short is not completed. After the reset the configuration side sends the default CTRL to the core side once more by itself. If *E'* is the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is high again, the register port samples ``reg_req`` from cycle *E'* + 1 on, and acknowledges the first request once that transfer has landed.
 
 Register port
 -------------
@@ -185,7 +189,7 @@ A transfer is four-phase. The requester raises ``reg_req`` with ``reg_write``, `
 ==== =========== ====== ============================================================================
 Addr Name        Access Contents
 ==== =========== ====== ============================================================================
-0    ID          RO     ``0x5342_01NN``, NN = ``NUM_TABLES``
+0    ID          RO     ``0x5342_01NN``, NN = ``NUM_TABLES`` as a hex byte (``0x5342_010D``)
 1    CTRL        RW     [0] PREDICT (reset 1), [1] TRAIN (reset 1), [3:2] MODE (reset 0), others 0
 2    STATUS      RO     [0] CLEARING, [1] LONG, [15:8] ``theta``, [23:16] ``ac``, others 0
 3    PREDICTIONS RO     requests accepted since the core reset, 32 bits, wrapping

@@ -65,6 +65,12 @@ from = ["u_regs.core_ack", "u_regs.cross_request"]
 reason = "request and acknowledge of the four-phase register channel, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rst_q"]
+to = ["u_regs.u_cfg_rst_sync.stage1"]
+reason = "configuration reset, registered at its pin, into a two-flop synchronizer that resets the core side of the channel and the core copy of CTRL"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.cross_kind", "u_regs.cross_value"]
 to = ["u_regs.core_ctrl", "u_regs.hold"]
