@@ -60,7 +60,9 @@
       "+test=reset",
       "+test=regs",
       "+test=saturate",
-      "+test=mode"
+      "+test=mode",
+      "+test=reuse",
+      "+test=powerup"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,12 +37,12 @@ def run(name, sources, simulator, out, seed):
     if status != 0 or BENCH_PASS not in lines:
         print(f"FAIL four-state {name}: simulation exit {status} after {seconds:.0f} s, see {log_path}")
         return False
-    print(f"PASS four-state {name}: no output unknown after reset ({seconds:.0f} s)")
+    print(f"PASS four-state {name}: no output unknown from cycle A on ({seconds:.0f} s)")
     return True
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Four-state run from power-up: no output unknown after reset")
+    parser = argparse.ArgumentParser(description="Four-state run from power-up: no output unknown from cycle A on")
     parser.add_argument("--run", action="append", required=True, metavar="NAME=FILELIST",
                         help="a design view and the file list that builds it with the bench")
     parser.add_argument("--simulator", required=True, help="simulator command; the file list is appended")
