@@ -54,7 +54,7 @@ $(eval $(call stamp,place_picture,$(BUILD)/5_place.def flow/picture.tcl flow/set
 
 .PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture place-picture \
 	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
-	compare-arrangements clean-flow FORCE
+	compare-arrangements clean-flow views FORCE
 
 all: gds picture check vt-mix clock-report
 
@@ -200,3 +200,50 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# VIEWS
+# Hand-off views of the routed block for chip integration. The routed database and GDS are hashed into
+# the stamps but are no prerequisites, because a THREADS other than the layout's changes every stage's
+# stamp and would redo the layout. Run make gds first.
+VIEWS := build/views
+VIEW_CORNERS := ss ff
+VIEW_SDC := constraints/views.sdc constraints/flow.sdc constraints/common.tcl
+SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+
+define view_stamp
+$(VIEWS)/stamps/$(1): $(2) FORCE
+	@mkdir -p $(VIEWS)/stamps
+	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define run_view
+	@mkdir -p $(VIEWS)/logs
+	@start=$$(date +%s); \
+	$(2) > $(VIEWS)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEWS)/logs/times.txt
+endef
+
+$(eval $(call view_stamp,gds,,$(BUILD)/9_final.gds,cp))
+$(eval $(call view_stamp,abstract,flow/views.tcl flow/settings.tcl,$(BUILD)/9_final.odb,$(LAYOUT)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),flow/views.tcl flow/settings.tcl \
+	$(VIEW_SDC),$(BUILD)/9_final.odb,$(LAYOUT))))
+
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+	$(addprefix $(VIEWS)/sdc/,$(notdir $(SIGNOFF_SDC)))
+
+$(VIEWS)/$(TOP).gds: $(VIEWS)/stamps/gds
+	cp $(BUILD)/9_final.gds $@
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(VIEWS)/stamps/abstract
+	$(call run_view,abstract,VIEW=abstract VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
+
+# Each corner's session writes its SPEF and its timing model.
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/stamps/%
+	$(call run_view,$*,VIEW=$* VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
+
+# The sign-off modes, copied as they are, so func.sdc and shift.sdc still find common.tcl beside them.
+$(VIEWS)/sdc/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
