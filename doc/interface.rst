@@ -139,7 +139,7 @@ A redirect in cycle *R* restores the history to the state just after the named b
 
 The redirect also drops the requests of cycles *R* - 4 to *R*. They get no response. The response of the request of cycle *R* - 5 is already on the pins in cycle *R* and is not withdrawn. The request of cycle *R* is still counted as a prediction. A dropped request makes no queue write after edge *R* + 1: the requests of cycles *R* - 4 to *R* - 2 have stored their checkpoints (at edges *R* - 1 to *R* + 1), those of cycles *R* - 1 and *R* store none, and none of the five stores its training fields.
 
-A redirect is always accepted outside reset and is counted in REDIRECTS. It restores nothing when its entry has not been written since the core reset (the history is then left as it is), but it still drops the five requests and is still counted.
+A redirect is always accepted outside reset and is counted in REDIRECTS. It restores nothing when its entry has not been written since the core reset (the history is then left as it is) and flushes no other block, but it still drops the five requests, whose entries are freed, and is still counted.
 
 Training
 --------
