@@ -37,3 +37,22 @@ One mutant was set aside by the tool's rule (a constant in the clear sweep's lan
 - 17, ``u_regs.redirects[16]`` stuck at 0. No run redirected 65,536 times.
 - 28, ``channel_idle`` stuck at 1 in the launch of the default CTRL transfer after a configuration reset.
 - 98, ``!core_cfg_rst`` stuck at 1 in the core side's start of a transfer.
+
+Survivors
+---------
+
+Run ``saturate`` now drives a request, a trained and mispredicted resolution and a redirect to an entry never written in every cycle for about 66,500 cycles, and reads the four event counters over the register port before and after they pass 2^16. Run ``regs`` now also cuts core-side reads short with configuration resets of one and two cycles. A second mutant check on that bench (``signoff run --only lock,design,bench,mutants``, 4 threads, the same draw) gave:
+
+========================= ========= ===================== ==========
+Draw                      Caught    Survived              Bar
+========================= ========= ===================== ==========
+all modules               29 of 30  28                    26 of 30
+control logic             19 of 20  98                    14 of 20
+========================= ========= ===================== ==========
+
+Mutant 17 is caught by ``saturate``. The bench runs take 3.3 s in Verilator, ``saturate`` 2.2 s of it. The two survivors change nothing at the ports while the clocks run as specified, so no test within the specification can catch them:
+
+- 28 lets the default CTRL transfer start while the channel is still busy. In the settle state the request is always low, so the channel is busy only while the synchronized acknowledge is high. The acknowledge falls by the third ``clk`` edge after the configuration reset and reaches the ``cfg_clk`` side two edges later, well inside the 32 ``cfg_clk`` cycles of the settle state. It could differ only with a core clock period above about 50 ns. A probe over all twelve runs found no cycle at the end of the settle state with the channel busy.
+- 98 lets the core side start a transfer while the synchronized configuration reset is asserted. The start loads only the core copy of CTRL, whose reset wins, and the read hold register. The acknowledge stays low through that reset, and every acknowledged read loads the hold register again at its own start, so a value loaded during the reset never reaches ``reg_rdata``. The extended ``regs`` run makes the mutant act 23 times with no effect at the ports.
+
+Both terms are kept. The settle state's idle test guards a configuration reset that cuts a transfer short when the core clock is slow, and the start's reset term keeps the hold register from loading during a configuration reset.
