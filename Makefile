@@ -54,7 +54,7 @@ $(eval $(call stamp,place_picture,$(BUILD)/5_place.def flow/picture.tcl flow/set
 
 .PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture place-picture \
 	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
-	compare-arrangements clean-flow views FORCE
+	compare-arrangements clean-flow views kit eco signoff-eco FORCE
 
 all: gds picture check vt-mix clock-report
 
@@ -117,6 +117,35 @@ place-picture: $(BUILD)/5_place.png
 $(BUILD)/5_place.png: $(STAMPS)/place_picture
 	$(call run_stage,place_picture,QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/5_place.def IMAGE=$@ $(VIEWER) flow/picture.tcl)
 
+# ECO
+# The late kit update on the routed database. The updated kit is made from the installed one, and the
+# ECO reads it in place of the stock kit.
+KIT := build/kit
+ECO := build/eco
+ECO_SIGNOFF := build/signoff/eco
+export ECO_DIR := $(ECO)
+
+$(eval $(call stamp,kit,scripts/kit_update.py flow/settings.tcl flow/eco_settings.tcl,python3 $(FLOW_HOME)))
+$(eval $(call stamp,10_eco,$(BUILD)/9_final.odb $(KIT)/manifest.txt flow/eco.tcl flow/eco_settings.tcl \
+	flow/settings.tcl constraints/flow.sdc constraints/common.tcl,$(LAYOUT)))
+$(eval $(call stamp,eco_gds,$(ECO)/10_eco.def flow/stream_gds.py flow/settings.tcl,$(STREAM)))
+
+kit: $(KIT)/manifest.txt
+$(KIT)/manifest.txt: $(STAMPS)/kit
+	$(call run_stage,kit,python3 scripts/kit_update.py --threads $(THREADS))
+
+eco: $(ECO)/10_eco.gds
+$(ECO)/10_eco.odb: $(STAMPS)/10_eco
+	$(call run_stage,10_eco,$(LAYOUT) flow/eco.tcl)
+
+$(ECO)/10_eco.def $(ECO)/10_eco.v: $(ECO)/10_eco.odb ;
+
+$(ECO)/10_eco.gds: $(STAMPS)/eco_gds
+	$(call run_stage,eco_gds,$(STREAM) flow/stream_gds.py -rd def=$(ECO)/10_eco.def -rd gds=$@)
+
+signoff-eco: eco
+	signoff run -j $(THREADS) --out $(ECO_SIGNOFF) signoff/$(TOP)_eco.toml
+
 # CHECKS
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(BUILD)/4_gplace.def --floorplan $(BUILD)/3_scan.def \
 	--settings flow/settings.tcl --pins flow/west_pins.txt --pending signoff/pending
@@ -151,7 +180,8 @@ clock-report: $(BUILD)/9_final.odb
 
 # SIGN-OFF
 # The project's own checks run after the sign-off command, each to the end whatever the others gave.
-# Equivalence and simulation checks join through SIGNOFF_CHECKS from their own make include.
+# Equivalence and simulation checks join through SIGNOFF_CHECKS from their own make include. The ECO
+# and its own sign-off follow.
 SIGNOFF_CHECKS += vt-mix check clock-report
 -include tools/equiv.mk
 
@@ -159,6 +189,7 @@ signoff: gds picture
 	@status=0; \
 	signoff run -j $(THREADS) --out $(BUILD)/signoff signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Constraints and taps of the placed layout, as CI judges them.
