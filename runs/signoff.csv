@@ -20,3 +20,24 @@ sylhet_bpu,setup_slack_ns,0.071703
 sylhet_bpu,synth_cells,17858
 sylhet_bpu,timed_endpoints,20882
 sylhet_bpu,wire_length_um,154576
+sylhet_bpu_eco,bench_cycles,6312
+sylhet_bpu_eco,bench_mispredict_pct,18.97
+sylhet_bpu_eco,bench_predictions_per_kcycle,1000
+sylhet_bpu_eco,bench_redirects_per_kcycle,44
+sylhet_bpu_eco,bench_responses_per_kcycle,778
+sylhet_bpu_eco,bench_trainings_per_kcycle,1000
+sylhet_bpu_eco,bench_window_end_ns,7240.16
+sylhet_bpu_eco,bench_window_start_ns,2535.73
+sylhet_bpu_eco,cell_area_um2,3323.34
+sylhet_bpu_eco,core_area_um2,15088.6
+sylhet_bpu_eco,die_area_um2,16191.5
+sylhet_bpu_eco,excepted_endpoints,284
+sylhet_bpu_eco,exceptions,5
+sylhet_bpu_eco,hold_slack_ns,0.007789
+sylhet_bpu_eco,max_delays_ns,11.176
+sylhet_bpu_eco,period_ns,1.176
+sylhet_bpu_eco,power_mw,127.969
+sylhet_bpu_eco,setup_slack_ns,0.097539
+sylhet_bpu_eco,synth_cells,17847
+sylhet_bpu_eco,timed_endpoints,20890
+sylhet_bpu_eco,wire_length_um,161959
