@@ -233,9 +233,9 @@ ci:
 	test $$failed -eq 0
 
 # VIEWS
-# Hand-off views of the routed block for chip integration. The routed database and GDS are hashed into
-# the stamps but are no prerequisites, because a THREADS other than the layout's changes every stage's
-# stamp and would redo the layout. Run make gds first.
+# Hand-off views of the ECO's database on the updated kit, for chip integration. The database, GDS and
+# kit are hashed into the stamps but are no prerequisites, because a THREADS other than the layout's
+# changes every stage's stamp and would redo the layout. Run make eco first.
 VIEWS := build/views
 VIEW_CORNERS := ss ff
 VIEW_SDC := constraints/views.sdc constraints/flow.sdc constraints/common.tcl
@@ -255,17 +255,22 @@ define run_view
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEWS)/logs/times.txt
 endef
 
-$(eval $(call view_stamp,gds,,$(BUILD)/9_final.gds,cp))
-$(eval $(call view_stamp,abstract,flow/views.tcl flow/settings.tcl,$(BUILD)/9_final.odb,$(LAYOUT)))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),flow/views.tcl flow/settings.tcl \
-	$(VIEW_SDC),$(BUILD)/9_final.odb,$(LAYOUT))))
+VIEW_SETTINGS := flow/views.tcl flow/settings.tcl flow/eco_settings.tcl
+$(eval $(call view_stamp,gds,,$(ECO)/10_eco.gds,cp))
+$(eval $(call view_stamp,abstract,$(VIEW_SETTINGS),$(ECO)/10_eco.odb,$(LAYOUT)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),$(VIEW_SETTINGS) \
+	$(VIEW_SDC),$(ECO)/10_eco.odb $(KIT)/manifest.txt,$(LAYOUT))))
 
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-	$(addprefix $(VIEWS)/sdc/,$(notdir $(SIGNOFF_SDC)))
+	$(addprefix $(VIEWS)/sdc/,$(notdir $(SIGNOFF_SDC))) $(VIEWS)/west_pins.txt
 
 $(VIEWS)/$(TOP).gds: $(VIEWS)/stamps/gds
-	cp $(BUILD)/9_final.gds $@
+	cp $(ECO)/10_eco.gds $@
+
+$(VIEWS)/west_pins.txt: flow/west_pins.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(VIEWS)/stamps/abstract
 	$(call run_view,abstract,VIEW=abstract VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)

@@ -1,7 +1,7 @@
 Sylhet-BPU integration notes
 ============================
 
-Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 104.112 x 155.52 um with 20 register-file macros. ``make views`` writes the views that the chip needs into ``build/views``. It reads the routed, filled database of ``make gds`` but never rebuilds it, so ``make gds`` must have run first.
+Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 104.112 x 155.52 um with 20 register-file macros. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from the database of the late kit update (``make eco``, ``runs/eco.rst``) and timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views`` reads that database but never rebuilds it, so ``make eco`` must have run first.
 
 Views
 -----
@@ -9,16 +9,17 @@ Views
 ================================================ ===================================================================
 File                                             Contents
 ================================================ ===================================================================
-``sylhet_bpu.gds``                               the final layout, copied from ``build/flow/9_final.gds``
+``sylhet_bpu.gds``                               the final layout, copied from ``build/eco/10_eco.gds``
 ``sylhet_bpu.lef``                               abstract with 180 signal pins, VDD, VSS and obstructions
 ``sylhet_bpu.v``                                 routed netlist, 24,608 instances with the 20 macros
 ``sylhet_bpu_power.v``                           the same netlist with VDD and VSS ports and connections
 ``sylhet_bpu_ss.spef``, ``sylhet_bpu_ff.spef``   parasitics extracted from the routed wires
 ``sylhet_bpu_ss.lib``, ``sylhet_bpu_ff.lib``     timing models of the cell ``sylhet_bpu``
 ``sdc/func.sdc``, ``sdc/shift.sdc``              sign-off constraints, with the ``common.tcl`` that they source
+``west_pins.txt``                                west-edge pin order, north to south
 ================================================ ===================================================================
 
-The slow corner (ss) is the kit's SS at 0.63 V and 100 C, and the fast corner (ff) its FF at 0.77 V and 0 C. Each model is written in a session that reads only its own corner's Liberty, so that no delay of one corner reaches the other's model. The macros have a typical view only, which is read at both corners and derated by the constraints, as in the layout flow. The kit has one set of extraction rules, so both SPEF files hold the same wires and differ only in rounding.
+The slow corner (ss) is the kit's SS at 0.63 V and 100 C, and the fast corner (ff) its FF at 0.77 V and 0 C. Each model is written in a session that reads only its own corner's Liberty of the updated kit, so that no delay of one corner reaches the other's model. Extraction uses the updated rules. The macros have a typical view only, which is read at both corners and derated by the constraints, as in the layout flow. The kit has one set of extraction rules, so both SPEF files hold the same wires and differ only in rounding.
 
 Pins and supplies
 -----------------
@@ -78,15 +79,15 @@ Timing models
 
 The models are written from ``constraints/views.sdc``. It reads the layout flow's constraints, which leave ``scan_en`` free, so the arcs cover both modes. It leaves out the driving cell that the block's constraints put on every input, so that each arc starts at the pin. Each model holds the block's clock insertion as clock tree paths, so the chip should be timed with propagated clocks.
 
-The figures below come from the models of ``make views``. The first two rows were read back with ``report_checks`` on a wrapper of one instance, at 10 ps input slew, 4 fF load and propagated clocks, and the last two are values of the models' own tables.
+The figures below come from the models of ``make views`` on the ECO's database. The first two rows were read back with ``report_checks`` on a wrapper of one instance, at 10 ps input slew, 4 fF load and propagated clocks, and the last two are values of the models' own tables (insertion at the smallest slew of the table, rise and fall).
 
 ================================================ ================== ==================
 Figure                                           ss                 ff
 ================================================ ================== ==================
-``clk`` to ``rsp_valid``, min and max            290.5, 308.4 ps    166.1, 175.1 ps
-``req_valid`` setup and hold to ``clk``          33.3, 44.8 ps      -3.4, 48.4 ps
-``clk`` minimum period                           1,077.9 ps         632.9 ps
-``clk`` insertion at 0 ps slew, min to max       163.7 to 218.9 ps  94.4 to 132.5 ps
+``clk`` to ``rsp_valid``, min and max            292.6, 310.6 ps    167.2, 176.1 ps
+``req_valid`` setup and hold to ``clk``          42.8, 38.2 ps      0.4, 44.9 ps
+``clk`` minimum period                           1,092.8 ps         638.2 ps
+``clk`` insertion, min to max                    164.7 to 219.9 ps  94.9 to 133.2 ps
 ================================================ ================== ==================
 
 What the views leave out

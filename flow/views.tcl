@@ -1,7 +1,7 @@
 source flow/settings.tcl
+source flow/eco_settings.tcl
 
 set top $::env(TOP)
-set build_dir $::env(BUILD_DIR)
 set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)
 file mkdir $views_dir
@@ -13,9 +13,9 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 if {$view ne "abstract"} {
     define_corners $view
-    foreach lib [lib_files [string toupper $view]] { read_liberty -corner $view $lib }
+    foreach lib [lib_files [string toupper $view]] { read_liberty -corner $view $kit_dir/lib/[file tail $lib] }
 }
-read_db $build_dir/9_final.odb
+read_db $::env(ECO_DIR)/$eco_stage.odb
 
 if {$view eq "abstract"} {
     # ABSTRACT
@@ -32,7 +32,7 @@ if {$view eq "abstract"} {
     set_propagated_clock [all_clocks]
 
     # PARASITICS
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $views_dir/${top}_$view.spef
     read_spef $views_dir/${top}_$view.spef
 
