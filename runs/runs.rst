@@ -16,9 +16,12 @@ mixed, macro pins reached from M5      detailed route +92.7   0     +10.0  1 edg
 mixed, M5 kept off the pin edges       GDS            +117.0  0     +8.6   none      0          93        ``routing.rst``
 mixed, M2 rails, short M5 to M8 stacks GDS            +41.0   0     +11.7  none      0          0         ``routing.rst``
 mixed, macro grids, M8 and M9 at 10.8  GDS            +71.7   0     +6.9   none      0          0         ``ir_drop.rst``
+same, configuration reset synchronized GDS            +104.1  0     +7.8   none      0          0         ``rtl_freeze.rst``
+same, kit update by ECO                ECO            +97.5   0     +7.8   none      0          0         ``eco.rst``
 ====================================== ============== ======= ===== ====== ========= ========== ========= ======================
 
-The last three rows are sign-off's figures, with cell areas of 3,353 um2, 3,400 um2 and
-3,351 um2, and the others are the flow's at global route. The first two rows ran with the grid of
+The last five rows are sign-off's figures, with cell areas of 3,353 um2, 3,400 um2, 3,351 um2,
+3,323 um2 and 3,323 um2, and the others are the flow's at global route. The last row is timed on the
+updated kit of the late kit update, whose M1 to M5 wires carry 15% more capacitance. The first two rows ran with the grid of
 the sixth row, and the third and fourth with an earlier one. The clock tree runs between them are
 in ``clock_tree.rst``, and the placement figures of the two arrangements in ``floorplan.rst``.
