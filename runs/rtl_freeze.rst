@@ -3,7 +3,7 @@ RTL freeze
 
 The RTL was frozen at commit ``08929c4`` (13 tables). Two changes followed, each for a reason recorded below, and neither moved the outline.
 
-No RTL round was needed for timing. The first placement at 13 tables met setup at SS with +84.6 ps (ideal clocks, scan flops, clock gates, OCV and uncertainty in), against the milestone's bound of -59 ps, and every later stage kept a positive margin (``runs.rst``). Scan needed no RTL change either, because the scan ports stand in the RTL and the chains are stitched in the layout. The testbench, once it followed the redirect rule of the specification, passed on this RTL unchanged.
+No RTL round was needed for timing. The first placement at 13 tables met setup at SS with +84.6 ps (ideal clocks, scan flops, clock gates, OCV and uncertainty in), and every later stage kept a positive margin (``runs.rst``). Scan needed no RTL change either, because the scan ports stand in the RTL and the chains are stitched in the layout. The testbench, once it followed the redirect rule of the specification, passed on this RTL unchanged.
 
 The outline that the frozen netlist gives with the rules of the floorplan (``floorplan.rst``):
 
