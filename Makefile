@@ -35,7 +35,7 @@ endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/settings.tcl constraints/flow.sdc constraints/common.tcl tools/synth.tcl,$(SYNTHESIZE) NUM_TABLES=$(NUM_TABLES)))
 $(eval $(call stamp,1_floorplan,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/west_pins.txt \
-	$(FLOW_SETUP),$(LAYOUT) MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT) CORE_WIDTH=$(CORE_WIDTH)))
+	$(FLOW_SETUP),$(LAYOUT) MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT)))
 $(eval $(call stamp,2_grid,$(BUILD)/1_floorplan.odb flow/grid.tcl $(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,3_scan,$(BUILD)/2_grid.odb flow/scan_swap.tcl $(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,4_gplace,$(BUILD)/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl \
@@ -48,15 +48,16 @@ $(eval $(call stamp,9_final,$(BUILD)/8_route.odb flow/final.tcl $(FLOW_SETUP),$(
 $(eval $(call stamp,gds,$(BUILD)/9_final.def flow/stream_gds.py flow/settings.tcl,$(STREAM)))
 $(eval $(call stamp,picture,$(BUILD)/9_final.def flow/picture.tcl flow/settings.tcl,$(VIEWER)))
 $(eval $(call stamp,place_picture,$(BUILD)/5_place.def flow/picture.tcl flow/settings.tcl,$(VIEWER)))
+$(eval $(call stamp,routing_picture,$(BUILD)/9_final.def flow/picture.tcl flow/settings.tcl,$(VIEWER)))
 
 # A stage that fails leaves no result behind, so the next run does it again.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture place-picture \
+.PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture routing-picture place-picture \
 	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
 	compare-arrangements clean-flow views kit eco signoff-eco FORCE
 
-all: gds picture check vt-mix clock-report
+all: gds picture routing-picture check vt-mix clock-report
 
 # SYNTHESIS
 # The table count comes from flow/settings.tcl unless NUM_TABLES is given.
@@ -112,6 +113,11 @@ $(BUILD)/9_final.gds: $(STAMPS)/gds
 picture: $(BUILD)/9_final.png
 $(BUILD)/9_final.png: $(STAMPS)/picture
 	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/9_final.def IMAGE=$@ $(VIEWER) flow/picture.tcl)
+
+# The same view with the signal wires.
+routing-picture: $(BUILD)/9_final_routing.png
+$(BUILD)/9_final_routing.png: $(STAMPS)/routing_picture
+	$(call run_stage,routing_picture,QT_QPA_PLATFORM=offscreen ROUTING=1 DEF=$(BUILD)/9_final.def IMAGE=$@ $(VIEWER) flow/picture.tcl)
 
 place-picture: $(BUILD)/5_place.png
 $(BUILD)/5_place.png: $(STAMPS)/place_picture
@@ -185,7 +191,7 @@ clock-report: $(BUILD)/9_final.odb
 SIGNOFF_CHECKS += vt-mix check clock-report
 -include tools/equiv.mk
 
-signoff: gds picture
+signoff: gds picture routing-picture
 	@status=0; \
 	signoff run -j $(THREADS) --out $(BUILD)/signoff signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
@@ -197,17 +203,17 @@ signoff-early: $(BUILD)/4_gplace.odb
 	signoff run -j $(THREADS) --out $(BUILD)/signoff_early --early $(BUILD)/4_gplace.def signoff/$(TOP).toml
 
 # ARRANGEMENTS
-# Each arrangement runs on its own smallest core.
-ARRANGEMENTS := facing mixed
+# Each arrangement runs to global route on the same core.
+ARRANGEMENTS := checkpoints_west checkpoints_east
 compare-arrangements: $(NETLIST)
 	for arrangement in $(ARRANGEMENTS); do \
-		$(MAKE) place BUILD=$(BUILD)/arrangement_$$arrangement MACRO_ARRANGEMENT=$$arrangement NETLIST=$(NETLIST) \
+		$(MAKE) groute BUILD=$(BUILD)/arrangement_$$arrangement MACRO_ARRANGEMENT=$$arrangement NETLIST=$(NETLIST) \
 			|| exit 1; \
 	done
 	for arrangement in $(ARRANGEMENTS); do \
 		run=$(BUILD)/arrangement_$$arrangement; \
 		echo "$$run" $$(grep -E '^(arrangement|core_um|utilization_pct)' $$run/floorplan.txt) \
-			$$(cat $$run/reports/place_timing.txt); \
+			$$(cat $$run/reports/groute_timing.txt); \
 	done > $(BUILD)/arrangement_figures.txt
 	cat $(BUILD)/arrangement_figures.txt
 

@@ -1,7 +1,7 @@
 Sylhet-BPU design review
 ========================
 
-The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, and rows P1 and P2 from a second reading of the plan against the requirements.
+The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, and rows F1 to F5 from the review of the revised floorplan and of the late kit update.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The plan was reviewed against the requirements and the specification's limits be
    * - S5
      - The 46% utilization of the plan needs an 86.7 x 130.1 um core at 13 tables (2,751 um2 of cells), in which 20 macros with their 14 um channels and edge gaps do not fit.
      - Moderate
-     - The core is sized from the macro arrangement. The utilization is reported in both measures and the miss stands in ``signoff/pending``.
+     - Superseded by rows F3 and F4: the 14 um rule is withdrawn and the core is fixed at 86.4 x 129.6 um.
      - Floorplan check in CI (``scripts/check_floorplan.py``).
    * - S6
      - In random traffic a redirect named a block that an earlier redirect had already flushed. The folds came back from its checkpoint, but the next leaving bits came from buffer positions that the newer path had overwritten, so the history differed from the block's own.
@@ -122,3 +122,28 @@ The plan was reviewed against the requirements and the specification's limits be
      - Serious
      - The configuration reset is brought into ``clk`` through a two-flop synchronizer. It clears the core side's acknowledge, holds off new transfers and sets the core's copy of CTRL to its default, so the core starts with the default whichever reset ends first.
      - Bench run ``powerup`` (core reset first, configuration reset about 1 us later, traffic from cycle *A*) and the four-state simulation, both seen to fail on the earlier logic.
+   * - F1
+     - 18 functions exist only as xp33 (54 cells over three Vt flavours), and 8 more only at xp2 to xp5. A base that may use them can hold AOI222xp33, for which the updated kit has no cell of the same function, so the ECO has no size change to make and a rebuilt gate fails the frozen logic check.
+     - Serious
+     - ``flow/settings.tcl`` bars the 26 functions that exist in one weak drive only and allows every other xp cell, xp33 cells with stronger twins included.
+     - ``scripts/banned_cells.py`` on the base (every banned type found has an allowed replacement), the ECO's count of banned instances by type before and after, and the frozen check of the ECO's sign-off.
+   * - F2
+     - A macro's first M4 pin lies 0.060 um (128x64) or 0.108 um (64x64) above its origin. A 128x64 flipped in y and flush with the north edge has ``rdata_out[0]`` halfway between M4 tracks, which left 3,130 pins without access.
+     - Serious
+     - R0 and MY only, with every origin on the 0.048 um grid.
+     - Floorplan check items ``macro orientation`` and ``macro grid`` (the bad-input case fails both), and detailed routing with no violation.
+   * - F3
+     - At 1.5:1 the 2.16 um height steps give 49.7%, 46.6% and 43.8%. Rounding the height up gives 44.8%, and one more growth step takes the die to 12,419 um2, over the limit.
+     - Serious
+     - The core is fixed at 60 steps, 86.4 x 129.6 um, and the floorplan script stops if the macros do not fit instead of growing it. The channels and the west region are budgeted inside the 44.6 um left beside the columns.
+     - Floorplan check in CI and the die-area goal in sign-off.
+   * - F4
+     - With M5 straps at a 5.4 um pitch, two equal channels of 5.65 to 6.75 um leave rows that no VDD or VSS strap crosses, so their rails float.
+     - Serious
+     - A channel holds at least one strap pitch of rows and the strap pair (5.71 um, 7.87 um between macro faces). The east channel, the narrowest, has 7.97 um.
+     - Floorplan check items ``macro channels`` and ``spacing settings``, and sign-off's grid and IR-drop checks.
+   * - F5
+     - A macro's ``rclk`` and ``wclk`` (25 fF each) hung on a leaf clocked it 280 ps late and left 1,596 hold misses. Four hold buffers on each macro input would be 11,464 buffers at 13 tables.
+     - Moderate
+     - Each macro has a clock buffer of its own beside its pins, hung on the parent or grandparent of the nearest leaf, whichever brings it closest to its aim against the flops that feed it. The area plan counts the hold buffers of the built layout.
+     - Clock report after the tree (``make clock-report``: macro leads against their feeders within 30 ps, hold-buffer count) and the final utilization in ``runs/runs.rst``.

@@ -122,17 +122,79 @@ Clock gates (the kit's ICG cell) gate the history buffer in 16 segments, the pip
 Floorplan
 ---------
 
-The outline is 1.5:1 with the long side west, against the fetch unit. The requirements start utilization at 46%, which the plan took as standard-cell area over the core area outside the macros. The macros take 13 x 8.36 x 33.6 + 7 x 8.36 x 28.0 = 5,290 um2, and the scan-swapped cells 2,751 um2, so 46% would give a core of 86.7 x 130.1 um. The 20 macros do not fit there under their own rules, so the core is sized from the macro arrangement instead.
+The outline is 1.5:1 with the long side west, against the fetch unit. The requirements start
+utilization at 46%, which the plan takes as standard-cell area over the core area outside the
+macros, at the floorplan. The macros take 13 x 8.36 x 33.6 + 7 x 8.36 x 28.0 = 5,290 um2.
 
-The rules come from the macros. Every macro pin is on its west edge in M4, so a macro is R0 (pins west) or MY (pins east). Two columns can face each other across a channel that holds their lane selects and write registers. A channel is at least 14 um of rows, and a macro is either flush with the core edge or 14 um from it, because shorter rows beside a macro get no well taps.
+The core height is a whole number of 2.16 um steps, the smallest height that is both a whole
+number of rows and a multiple of the 0.048 um M4 pitch, so that a column flush with the north
+edge keeps every macro pin on a track. The netlist of the RTL freeze had 2,751 um2 of cells after
+the scan swap, for which 46% gives 60 steps rounded down, so the core is 86.4 x 129.6 um (46.6%),
+and the die with its 2.16 um margins is 90.72 x 133.92 um (12,149 um2, within the 12,400 um2
+limit). The neighbouring steps give 49.7% and 43.8%, so the floorplan script keeps the core at
+60 steps and stops if the macros do not fit, rather than growing it.
+
+Since the freeze the synthesis may use the kit's weak cells (``flow/settings.tcl`` bars only the
+functions that exist in one weak drive). The netlist now has 2,349 um2 of cells after the scan
+swap, so the same core reads 39.8% at the floorplan. A smaller core cannot hold the macro stack:
+the next step down is 127.44 um, under the 128.88 um of a column. The miss is listed in
+``signoff/pending``. Hold buffers and repair bring the routed layout to 2,829 um2, 47.9% of the
+free area.
+
+Macros
+~~~~~~
+
+Every macro pin is on the macro's west edge in M4, 0.060 um (128x64) or 0.108 um (64x64) above its
+origin. A macro is R0 (pins west) or MY (pins east), with its origin on the 0.048 um grid: a flip in
+y would put the pins between M4 tracks. Columns are flush with the north edge.
+
+- Three tables and a training-field macro take 3 x 33.6 + 28.08 = 128.88 um of the 129.6 um (a
+  64x64 macro takes 28.08 um because its height is off the grid and the next macro keeps the
+  M4 spacing). The 0.72 um strip below lies inside the macro halo, so it holds no rows.
+- Table 12 and the three checkpoints take 117.84 um, and the 11.76 um strip below holds rows
+  that join the west region's.
+- Five columns take 41.8 um of the 86.4 um width. From the west they stand R0, MY, R0, MY, R0,
+  so the first faces the west region, the others stand back to back in pairs, each channel is
+  faced from both sides, and the east column's back is on the core edge.
 
 We place from the data flow (``runs/floorplan.rst`` compares two arrangements):
 
-- The table macros stand in columns of four (134.4 um) in the east. The east column is R0 and flush with the east edge, and the others form back-to-back pairs (MY beside R0), each facing a channel.
-- The table left over shares a column with three training-field macros. The last column holds the fourth training-field macro and the three checkpoint macros and faces west, towards the history unit, because the checkpoint flows between the two.
-- The west 25 um hold the history unit, the row hashes, the port registers and the pins.
+- The west region holds the history unit, the row hashes, the port registers and the pins.
+- The checkpoint column (table 12 and checkpoints 0 to 2) stands first, next to the history,
+  because the checkpoint flows between the two.
+- Tables 0 to 11 follow in index order, three to a column, each column with one training-field
+  macro at its foot. The middle channel holds the lane selects of tables 0 to 5, the adder trees
+  and most of the trainer, and the east channel the lane selects and write registers of tables 6
+  to 11.
 
-A column of four tables and its 14 um edge gap set the height, 151.2 um, and the width follows as 99.8 um. This is the smallest core that the rules allow for this arrangement, and it holds the cells at 28.1% of the free area. The miss against 46% is listed in ``signoff/pending``.
+Channel budget
+~~~~~~~~~~~~~~
+
+The 44.6 um beside the columns is shared between the west region and the two channels before
+placement, from the cell area that each must hold. We measured it on the routed 28% layout with
+``scripts/region_area.py`` (fill and taps left out):
+
+=============================================== ========= ====== ===========================
+Region of the 28% layout                        Area      Share  Serves
+=============================================== ========= ====== ===========================
+West region and the strips over and under the
+two columns beside it                           1,808 um2 55%    history, index, pins, queue
+Channel facing tables 8 to 11 and table 12 with
+three training-field macros                     1,116 um2 34%    adder trees, trainer, lanes
+Channel between tables 0 to 3 and 4 to 7        346 um2   11%    lanes, table writes
+=============================================== ========= ====== ===========================
+
+The middle channel takes the role of the first channel, and the east channel that of the second.
+After the halos (1.08 um on the west region's one face, 2.16 um in a channel) 39.2 um of rows are
+left. Shared by area, the east channel would get 4.2 um of rows. A channel needs at least one M5
+strap pitch of rows (5.4 um plus the 0.312 um strap pair), or a row can miss every strap, so the
+east channel gets 5.81 um of rows (7.968 um between faces), and the other two share the rest by
+their area: 20.76 um for the west region (21.84 um) and 12.43 um for the middle channel (14.59 um,
+the rest after the grid steps of the columns). On the routed layout the strips are 52%, 48% and
+39% full (``runs/floorplan.rst``).
+
+Every row segment gets its tap endcaps, and taps stand every 25 um along a row, so every cell
+has a tap within 30 um.
 
 The request, response, resolution and redirect pins sit on the west edge in the fetch unit's bit order, which the project keeps as ``flow/west_pins.txt`` (north to south: ``req_``, ``rsp_``, ``res_``, ``rdr_``, most significant bit first). The register port, clocks, resets and scan sit on the south edge.
 

@@ -64,3 +64,21 @@ proc report_stage {stage} {
     report_checks -path_delay min -corner ff -group_path_count 10 -format end > $::report_dir/${stage}_hold_ends.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_drv.txt
 }
+
+# Worst setup path of each group that the macro arrangement moves.
+proc report_groups {stage} {
+    set timing [open $::report_dir/${stage}_timing.txt a]
+    set groups [dict create \
+        index [list -to [get_pins -hierarchical {gen_table*/raddr_in* gen_table*/ren_in}]] \
+        lane [list -through [get_pins -hierarchical gen_table*/rdata_out*]] \
+        sum [list -to [get_pins -hierarchical u_sum.sum*/D]] \
+        checkpoint [list -to [concat [get_pins -hierarchical u_queue.staging*/D] \
+            [get_pins -hierarchical u_queue.gen_checkpoint*/wdata_in*]]] \
+        response [list -to [get_ports rsp_*]]]
+    dict for {group selection} $groups {
+        if {![llength [lindex $selection 1]]} { error "no pins for the $group paths" }
+        set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack {*}$selection]
+        puts $timing [format "%s_wns_ss_ps %.1f" $group [get_property [lindex $ends 0] slack]]
+    }
+    close $timing
+}

@@ -2,8 +2,8 @@ source flow/common.tcl
 open_design netlist
 source flow/macros.tcl
 
-# CORE SIZE
-# The core is sized for the cell area after the scan swap, so the measure holds once scan flops are in.
+# CELL AREA
+# Counted after the scan swap, so the measure holds once scan flops are in.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -20,34 +20,23 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+
+# CORE SIZE
 # The core height is a whole number of rows that also lies on the macro grid, so that a column
-# flush with the north edge keeps its pins on tracks. Both are counted in nanometres.
+# flush with the north edge keeps its pins on tracks. Both are counted in nanometres. The core is
+# fixed by rule and never grows: if the macros do not fit, the floorplan stops.
 set height_step [expr {round($row_height * 1000)}]
 while {$height_step % round($macro_grid * 1000)} { incr height_step [expr {round($row_height * 1000)}] }
 set height_step [expr {$height_step / 1000.0}]
-proc core_for {width} {
-    set width [expr {ceil($width / $::site_width) * $::site_width}]
-    list $width [expr {ceil($::core_aspect * $width / $::height_step) * $::height_step}]
-}
-set core_area [expr {$cell_area / $target_utilization + $macro_area}]
-lassign [core_for [expr {sqrt($core_area / $core_aspect)}]] core_width core_height
-set planned_width $core_width
-
-# A given core width, for comparing arrangements on one core.
-if {[info exists ::env(CORE_WIDTH)]} { lassign [core_for $::env(CORE_WIDTH)] core_width core_height }
-
-# The macros must fit under their spacing rules; where the target leaves too little room, the core
-# grows at the same aspect and the floorplan records by how much.
-while {![llength [set plan [plan_macros $macro_arrangement $core_width $core_height]]]} {
-    lassign [core_for [expr {$core_width + 10 * $site_width}]] core_width core_height
+set core_height [expr {$core_height_steps * $height_step}]
+set core_width [expr {floor($core_height / $core_aspect / $site_width + 1e-6) * $site_width}]
+set plan [plan_macros $macro_arrangement $core_width $core_height]
+if {![llength $plan]} {
+    error [format "the %s arrangement does not fit a %.2f x %.2f um core" $macro_arrangement $core_width $core_height]
 }
 set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
-if {$core_width > $planned_width} {
-    puts [format "Floorplan: the %s arrangement needs a core %.1f%% wider than the utilization target gives" \
-        $macro_arrangement [expr {100 * ($core_width / $planned_width - 1)}]]
-}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -61,7 +50,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_y1 [expr {$core_margin + $core_height}]
-set core_h $core_height
 foreach column $plan { place_column {*}$column }
 
 # PIN ACCESS
@@ -87,7 +75,6 @@ set record [open $build_dir/floorplan.txt w]
 puts $record "arrangement $macro_arrangement"
 puts $record [format "cell_area_um2 %.1f" $cell_area]
 puts $record [format "macro_area_um2 %.1f" $macro_area]
-puts $record [format "planned_core_um %.3f %.3f" $planned_width [lindex [core_for $planned_width] 1]]
 puts $record [format "core_um %.3f %.3f" $core_width $core_height]
 puts $record [format "die_um %.3f %.3f" $die_width $die_height]
 puts $record [format "utilization_pct %.2f" [expr {100 * $utilization}]]

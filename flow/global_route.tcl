@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 
 # REPORTS
 report_stage groute
+report_groups groute
 report_design_area
 
 save_stage 7_groute

@@ -31,115 +31,55 @@ proc macro_pitch {inst} {
     grid_up [expr {$height + $::macro_stack_gap}]
 }
 
-# Macros in columns of at most the given height, filled top down and as evenly as that allows.
-proc columns_of {macros height} {
-    set macro_height [macro_pitch [lindex $macros 0]]
-    set per_column [expr {int($height / $macro_height)}]
-    if {$per_column < 1} { return {} }
-    set count [expr {([llength $macros] + $per_column - 1) / $per_column}]
-    set columns {}
-    set start 0
-    for {set column 0} {$column < $count} {incr column} {
-        set size [expr {[llength $macros] / $count + ($column < [llength $macros] % $count)}]
-        lappend columns [lrange $macros $start [expr {$start + $size - 1}]]
-        incr start $size
+# COLUMNS
+# Five columns of four macros, listed west to east and top down. Three tables and a training-field
+# macro fill the height, and the last table shares a column with the three checkpoints. The
+# checkpoint column stands nearest the history in the default arrangement and flush with the east
+# edge in the other. Each column is flush with the north edge.
+proc macro_columns {arrangement} {
+    set queue_column [concat [lrange $::tables 12 end] $::checkpoints]
+    set table_columns {}
+    foreach first {0 3 6 9} train $::trains {
+        lappend table_columns [concat [lrange $::tables $first [expr {$first + 2}]] [list $train]]
     }
-    return $columns
+    switch $arrangement {
+        checkpoints_west { return [concat [list $queue_column] $table_columns] }
+        checkpoints_east { return [concat $table_columns [list $queue_column]] }
+        default { error "unknown macro arrangement $arrangement" }
+    }
 }
 
-# Column placements {macros x orientation} in core coordinates for a core of width by height, or
-# an empty list if the arrangement does not fit there. The table block is flush with the east
-# edge, the queue columns stand west of it, and the open west part holds the history and index.
+# Column placements {macros x orientation} in core coordinates. The west region and the channels
+# take their budgeted widths, measured between macro faces, and the last column is flush with the
+# east edge. The columns alternate R0 and MY from the west, so the first faces the west region, the
+# pairs stand back to back, and every channel is faced from both sides. The plan is empty if the
+# columns do not fit the core.
 proc plan_macros {arrangement width height} {
-    set room [expr {$height - $::macro_edge_gap}]
-    if {$arrangement eq "mixed"} { return [plan_mixed $width $room] }
-    set table_columns [columns_of $::tables $room]
-    set queue_columns [columns_of [concat $::checkpoints $::trains] $room]
-    if {![llength $table_columns] || ![llength $queue_columns]} { return {} }
-    set table_w [lindex [macro_size [lindex $::tables 0]] 0]
-    set queue_w [lindex [macro_size [lindex $::checkpoints 0]] 0]
-
-    # TABLES
+    set columns [macro_columns $arrangement]
+    set gaps [concat [list $::west_region_width] $::channel_widths]
     set plan {}
-    set x [expr {$width - $table_w}]
-    set index 0
-    foreach column [lreverse $table_columns] {
-        switch $arrangement {
-            facing {
-                # Pairs face each other across a channel that holds the lane selects and write
-                # registers, and stand back to back with the next pair.
-                set orientation [expr {$index % 2 ? "MY" : "R0"}]
-                lappend plan [list $column $x $orientation]
-                set gap [expr {$index % 2 ? 0 : $::macro_channel}]
-            }
-            wall {
-                # Every column faces west and keeps its lane selects in the channel west of it.
-                set orientation R0
-                lappend plan [list $column $x $orientation]
-                set gap $::macro_channel
-            }
-            default { error "unknown macro arrangement $arrangement" }
-        }
-        set x [expr {$x - $gap - $table_w}]
-        incr index
-    }
-    # The queue's back abuts a west-most column facing east, or closes the channel of one facing west.
-    set x [expr {$x + $table_w}]
-
-    # QUEUE
-    # Checkpoints go nearest the history, all facing west.
-    foreach column [lreverse $queue_columns] {
-        set x [expr {$x - $queue_w}]
-        lappend plan [list $column $x R0]
-        set x [expr {$x - $::macro_channel}]
-    }
-    if {$x + $::macro_channel < $::macro_edge_gap} { return {} }
-    return $plan
-}
-
-# Columns are filled in turn from the east with the tables in index order, then the training-field
-# macros, then the checkpoints. The tables left over share a column with the queue, and the
-# checkpoints end nearest the history. The east column is R0 and flush with the edge, the others
-# stand back to back in pairs (MY | R0), so every channel is faced from both sides and the west-most
-# column faces the logic region.
-proc plan_mixed {width room} {
-    set columns {}
-    set column {}
-    set used 0.0
-    foreach inst [concat $::tables $::trains $::checkpoints] {
-        set height [macro_pitch $inst]
-        if {$height > $room} { return {} }
-        if {$used + $height > $room} {
-            lappend columns $column
-            set column {}
-            set used 0.0
-        }
-        lappend column $inst
-        set used [expr {$used + $height}]
-    }
-    lappend columns $column
-
-    set plan {}
-    set x $width
+    set x 0.0
     set index 0
     foreach column $columns {
-        if {$index % 2} { set x [expr {$x - $::macro_channel}] }
-        set x [expr {$x - [lindex [macro_size [lindex $column 0]] 0]}]
+        set column_height 0.0
+        foreach inst $column { set column_height [expr {$column_height + [macro_pitch $inst]}] }
+        if {$column_height > $height + 1e-6} { return {} }
+        if {$index % 2 == 0} { set x [expr {$x + [lindex $gaps [expr {$index / 2}]]}] }
+        set x [grid_up $x]
         lappend plan [list $column $x [expr {$index % 2 ? "MY" : "R0"}]]
+        set x [expr {$x + [lindex [macro_size [lindex $column 0]] 0]}]
         incr index
     }
-    if {$x < $::macro_edge_gap} { return {} }
+    # The east column's back takes whatever the grid leaves to the edge, less than one grid step.
+    set room [expr {$width - $x}]
+    if {$room < -1e-6 || $room > $::macro_grid} { return {} }
     return $plan
 }
 
-# Place a planned column, centred if both ends keep the edge gap, else flush with the north edge.
-# Every origin lies on the macro grid, which the north edge lies on too.
+# Macros of a planned column from the north edge down. Every origin lies on the macro grid, which
+# the north edge lies on too.
 proc place_column {macros x orientation} {
-    set height 0.0
-    foreach inst $macros { set height [expr {$height + [macro_pitch $inst]}] }
-    set top [grid_down [expr {$::core_y0 + ($::core_h + $height) / 2}]]
-    if {$::core_y1 - $top < $::macro_edge_gap || $top - $height - $::core_y0 < $::macro_edge_gap} { set top $::core_y1 }
-    set y $top
+    set y $::core_y1
     foreach inst $macros {
         set y [expr {$y - [macro_pitch $inst]}]
         place_macro -macro_name [$inst getName] -location [list [expr {$::core_x0 + $x}] $y] \

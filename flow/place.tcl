@@ -23,19 +23,7 @@ estimate_parasitics -placement
 # REPORTS
 report_stage place
 
-# Worst setup path of each group the macro arrangement moves.
-set timing [open $report_dir/place_timing.txt a]
-set groups [dict create \
-    index [list -to [get_pins -hierarchical {gen_table*/raddr_in* gen_table*/ren_in}]] \
-    lane [list -through [get_pins -hierarchical gen_table*/rdata_out*]] \
-    sum [list -to [get_pins -hierarchical u_sum.sum*/D]] \
-    checkpoint [list -to [concat [get_pins -hierarchical u_queue.staging*/D] [get_pins -hierarchical u_queue.gen_checkpoint*/wdata_in*]]]]
-dict for {group selection} $groups {
-    if {![llength [lindex $selection 1]]} { error "no pins for the $group paths" }
-    set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack {*}$selection]
-    puts $timing [format "%s_wns_ss_ps %.1f" $group [get_property [lindex $ends 0] slack]]
-}
-close $timing
+report_groups place
 report_design_area
 
 # CELL COUNT

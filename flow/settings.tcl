@@ -31,9 +31,19 @@ proc lib_files {corner} {
     return $files
 }
 
-# Small drive strengths are left out to ease routing, as the platform does. Flops that the scan swap
-# cannot replace are barred, and scan flops come only from that swap.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* DFFL*_ASAP7_75t_*}
+# CELLS BARRED
+# Functions that the kit has in one weak drive only (all but the last eight only as xp33). No timing
+# repair and no later size change can replace such a cell, and the kit update removes the xp33 ones.
+set weak_only_cells {
+    A2O1A1Ixp33 AOI222xp33 AOI311xp33 AOI321xp33 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33
+    OAI222xp33 OAI311xp33 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33
+    A2O1A1O1Ixp25 AOI322xp5 HAxp5 MAJIxp5 NAND5xp2 NOR5xp2 OAI211xp5 OAI221xp5
+}
+set dont_use [lmap name $weak_only_cells { string cat $name _ASAP7_75t_* }]
+
+# DFFHQx4 has no scan twin and the scan swap replaces no set, reset or low-enable flop, so these are
+# barred. Scan flops come only from that swap.
+lappend dont_use DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* DFFL*_ASAP7_75t_*
 
 # SYNTHESIS
 set num_tables 13
@@ -41,6 +51,7 @@ set num_tables 13
 # FLOORPLAN
 set core_aspect 1.5                          ;# height over width, long side west
 set target_utilization 0.46                  ;# cell area over core area less macros
+set core_height_steps 60                     ;# of 2.16 um, the plan's core for its 2,751 um2 of cells
 set core_margin 2.16                         ;# die edge to core edge, room for pins
 set row_height 0.270
 set site_width 0.054
@@ -49,10 +60,10 @@ set site_width 0.054
 set table_pattern {gen_table\[[0-9]+\]\.u_table\.u_ram\.u_macro}
 set checkpoint_pattern {u_queue\.gen_checkpoint\[[0-9]+\]\.u_ram\.u_macro}
 set train_pattern {u_queue\.gen_train\[[0-9]+\]\.u_ram\.u_macro}
-set macro_arrangement mixed                  ;# facing, wall or mixed, see flow/macros.tcl
+set macro_arrangement checkpoints_west       ;# or checkpoints_east, see flow/macros.tcl
 if {[info exists ::env(MACRO_ARRANGEMENT)]} { set macro_arrangement $::env(MACRO_ARRANGEMENT) }
-set macro_channel 16.2                       ;# 14 um of rows between facing columns, plus both halos
-set macro_edge_gap 15.12                     ;# 14 um of rows to the core edge unless flush, plus the halo
+set west_region_width 21.84                  ;# core edge to the first column, budgeted in doc/plan.rst
+set channel_widths {14.592 7.968}            ;# between macro faces, west to east, halos included
 set macro_halo 1.08                          ;# placement keep-out round each macro
 set macro_grid 0.048                         ;# M4 track pitch; an origin on it puts every macro pin on a track
 set macro_stack_gap 0.072                    ;# M4 wide-metal spacing between stacked macros off the grid

@@ -8,14 +8,16 @@ from collections import defaultdict
 
 TARGET_UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.01
-EDGE_GAP_UM = 14.0
-CHANNEL_UM = 14.0
+# A gap beside a macro is either too narrow for rows, inside the halo, or holds one M5 strap pitch of
+# rows (5.4 um plus the 0.312 um strap pair) between both halos, so that a strap crosses every row.
+CHANNEL_UM = 5.4 + 0.312 + 2 * 1.08
 MACRO_ORIENTATIONS = {"N", "FN"}      # R0 and MY
+MACRO_GRID_UM = 0.048                 # M4 track pitch, on which an origin puts every macro pin on a track
 CHAINS_PER_CLOCK = {"clk": 7, "cfg_clk": 1}
 TOP_SIGNAL_LAYER = 7
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "ENDCAP PRE", "ENDCAP POST", "CORE ENDCAP"}
-SETTINGS = ["cell_lefs", "macro_lefs", "target_utilization", "macro_halo",
-            "macro_channel", "macro_edge_gap", "macro_orientations", "signal_layers",
+SETTINGS = ["cell_lefs", "macro_lefs", "target_utilization", "core_margin", "macro_halo",
+            "west_region_width", "channel_widths", "macro_orientations", "signal_layers",
             "clock_layers", "scan_chains", "sync_pattern"]
 
 
@@ -169,22 +171,20 @@ def row_height(design, masters):
     return max(masters[site]["size"][1] for site in sites) if sites <= set(masters) else 0.0
 
 
-def core_box(design, masters):
-    """The rows' bounding box, which is the core, since rows are cut only round macros."""
-    if not design["rows"]:
+def core_box(design, settings):
+    """The die less the core margin. Rows cannot give it, because a flush column cuts them short."""
+    if not design["rows"] or design["die"] is None:
         return None
-    x0 = min(row["x"] for row in design["rows"])
-    y0 = min(row["y"] for row in design["rows"])
-    x1 = max(row["x"] + row["count"] * row["step"] for row in design["rows"])
-    y1 = max(row["y"] for row in design["rows"]) + row_height(design, masters)
-    return x0, y0, x1, y1
+    margin = float(settings["core_margin"])
+    x0, y0, x1, y1 = design["die"]
+    return x0 + margin, y0 + margin, x1 - margin, y1 - margin
 
 
 def check_utilization(design, masters, settings, checker):
     target = float(settings["target_utilization"])
     checker.check("utilization target", abs(target - TARGET_UTILIZATION) < 1e-9,
                   f"settings {100 * target:.1f}%, plan {100 * TARGET_UTILIZATION:.1f}%")
-    core = core_box(design, masters)
+    core = core_box(design, settings)
     if core is None:
         checker.check("utilization", False, "the layout has no rows")
         return
@@ -231,19 +231,25 @@ def check_macros(design, masters, settings, checker):
     wrong = [f"{name} {component['orient']}" for name, (component, _) in macros.items()
              if component["orient"] not in MACRO_ORIENTATIONS]
     checker.check("macro orientation", not wrong, f"all R0 or MY" if not wrong else f"{wrong[:4]}")
+    off_grid = [name for name, (component, _) in macros.items() if component["x"] is not None
+                and any(abs(value / MACRO_GRID_UM - round(value / MACRO_GRID_UM)) > 1e-3
+                        for value in (component["x"], component["y"]))]
+    checker.check("macro grid", not off_grid, f"origins on the {MACRO_GRID_UM} um grid" if not off_grid else f"{off_grid[:4]}")
     allowed = set(tcl_list(settings["macro_orientations"]))
     checker.check("macro orientation settings", allowed <= {"R0", "MY"}, f"settings allow {sorted(allowed)}")
 
-    core = core_box(design, masters)
+    core = core_box(design, settings)
     if core is None:
         return
     x0, y0, x1, y1 = core
+    halo = float(settings["macro_halo"])
     close = []
     for name, box in placed.items():
         for edge, gap in (("west", box[0] - x0), ("south", box[1] - y0), ("east", x1 - box[2]), ("north", y1 - box[3])):
-            if gap < -1e-3 or 1e-3 < gap < EDGE_GAP_UM - 1e-3:
+            if gap < -1e-3 or halo - 1e-3 < gap < CHANNEL_UM - 1e-3:
                 close.append(f"{name} {gap:.2f} um from the {edge} edge")
-    checker.check("macro edge spacing", not close, "flush or at least 14 um" if not close else "; ".join(close[:4]))
+    checker.check("macro edge spacing", not close,
+                  f"within the {halo} um halo or at least {CHANNEL_UM:.3f} um" if not close else "; ".join(close[:4]))
 
     narrow = []
     boxes = sorted(placed.items(), key=lambda item: item[1][0])
@@ -255,14 +261,14 @@ def check_macros(design, masters, settings, checker):
             gap = other_box[0] - box[2]
             if -1e-3 > gap and other_box[0] < box[2] - 1e-3:
                 narrow.append(f"{name} overlaps {other}")
-            elif 1e-3 < gap < CHANNEL_UM - 1e-3:
+            elif halo - 1e-3 < gap < CHANNEL_UM - 1e-3:
                 narrow.append(f"{name} and {other} {gap:.2f} um apart")
-    checker.check("macro channels", not narrow, "abutting or at least 14 um apart" if not narrow else "; ".join(narrow[:4]))
+    checker.check("macro channels", not narrow,
+                  f"within the halo or at least {CHANNEL_UM:.3f} um apart" if not narrow else "; ".join(narrow[:4]))
 
-    channel, edge_gap = float(settings["macro_channel"]), float(settings["macro_edge_gap"])
-    checker.check("spacing settings", channel >= CHANNEL_UM and edge_gap >= EDGE_GAP_UM,
-                  f"channel {channel} um, edge gap {edge_gap} um, least {CHANNEL_UM} um")
-    halo = float(settings["macro_halo"])
+    widths = [float(settings["west_region_width"])] + [float(value) for value in tcl_list(settings["channel_widths"])]
+    checker.check("spacing settings", min(widths) >= CHANNEL_UM - 1e-3,
+                  f"west region and channels {widths} um, least {CHANNEL_UM:.3f} um")
     checker.check("halo settings", halo > 0, f"{halo} um")
     rows_in = 0
     for row in design["rows"]:

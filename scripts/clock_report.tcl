@@ -119,7 +119,8 @@ foreach macro [get_cells -filter "ref_name =~ fakeregfile*" *] {
 }
 
 # HOLD BUFFERS
-set hold_buffers [llength [get_cells -filter "ref_name =~ BUF*" hold*]]
+# Hold repair names its cells hold*, whether it takes buffers or the kit's delay cells.
+set hold_buffers [llength [get_cells hold*]]
 puts $report ""
 puts $report "Hold buffers: $hold_buffers"
 

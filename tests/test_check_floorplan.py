@@ -26,7 +26,7 @@ def pending_file(directory, rows):
 def test_bad_floorplan_fails_each_rule():
     result = run_check(CASE / "placed.def", CASE / "settings.tcl")
     assert result.returncode == 1, result.stdout + result.stderr
-    for item in ("utilization", "macro orientation", "macro edge spacing", "row keep-out", "cell keep-out",
+    for item in ("utilization", "macro orientation", "macro grid", "macro edge spacing", "row keep-out", "cell keep-out",
                  "west pins on the west edge", "pin layers", "routing layers signal_layers",
                  "scan chain count", "scan chains per clock"):
         assert f"FAIL {item}:" in result.stdout, item
