@@ -115,7 +115,7 @@ Both resets come from the core's reset controller already synchronized. Each is 
 Scan and clock gating
 ---------------------
 
-Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en``, all on the south edge. Seven chains hold the ``clk`` flops and one the ``cfg_clk`` flops, so no chain crosses a domain. Flops become scan flops after the floorplan and are stitched by location after global placement. The ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]`` with ``scan_en``, all on the south edge. Seven chains hold the ``clk`` flops and one the ``cfg_clk`` flops, so no chain crosses a domain. Flops become scan flops after the floorplan and are stitched by location after global placement. Each chain ends on a flop that a reset sets, because its output is ``scan_out`` in functional mode too, and a flop without a reset would leave that port unknown after reset. The ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
 
 Clock gates (the kit's ICG cell) gate the history buffer in 16 segments, the pipeline data registers by their stage's valid, the trainer's tag flops, the table write registers and the register file. ``scan_en`` drives their test enable. The flow's SDC leaves ``scan_en`` free, so shift paths get hold repair, and sign-off's mode SDCs fix it.
 

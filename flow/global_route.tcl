@@ -14,6 +14,9 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $repair_max_utilization
+# Hold repair can put a delay cell in front of several macro inputs, whose slew then breaks the limit
+# (runs/routing.rst), so the design rules are repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

@@ -75,6 +75,29 @@ proc chain_order {units} {
     return $order
 }
 
+# A chain's last flop drives scan_out in functional mode too, so the chain ends on the flop with a
+# reset (scan_end_flops) that lies nearest its last one. A flop without a reset would leave scan_out
+# unknown after reset until the logic first writes it.
+proc end_on_reset_flop {chain} {
+    lassign [[dict get $::flops [lindex $chain end]] getLocation] last_x last_y
+    set best ""
+    foreach name $chain {
+        if {[string match $::sync_pattern $name]} continue
+        set reset 0
+        foreach pattern $::scan_end_flops { if {[string match $pattern $name]} { set reset 1 } }
+        if {!$reset} continue
+        lassign [[dict get $::flops $name] getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no flop with a reset to end the chain that starts at [lindex $chain 0]" }
+    set index [lsearch -exact $chain $best]
+    return [concat [lreplace $chain $index $index] [list $best]]
+}
+
 # FLOPS AND DOMAINS
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -105,7 +128,7 @@ foreach {clock count} $scan_chains {
     }
     if {[llength $units] < $count} { error "$clock has [llength $units] scan flops for $count chains" }
     foreach part [split_even [lsort -real -index 0 $units] $count] {
-        lappend chains [chain_order $part]
+        lappend chains [end_on_reset_flop [chain_order $part]]
         lappend chain_clocks $clock
     }
 }

@@ -95,6 +95,9 @@ set pdn_macro_stack_rows 8                   ;# M6 and M7 pads 0.6 um tall, unde
 set scan_master_map {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_chains {clk 7 cfg_clk 1}            ;# chains per clock, numbered in this order
 set sync_pattern {*_sync.stage*}             ;# flops of the bpu_sync synchronizers
+# Flops that a reset sets, by their synthesized type, or by name where synthesis folds the reset into
+# the data; a chain ends on one of them.
+set scan_end_flops {*$_SDFF_* *$_SDFFE_* u_regs.reg_rdata*}
 set scan_strip_width 20                      ;# width of one north or south run of a chain
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 24

@@ -64,6 +64,24 @@ one, the final stage reported its timing on the global-route estimate and showed
 +1.5 ps of hold at FF. The route stage now repairs again on extracted wires when hold ends under
 5 ps, and routes the changed nets again.
 
+Slew after hold repair
+----------------------
+
+The first sign-off of the 86.4 x 129.6 um floorplan with the chains ending on reset flops failed
+its electrical check on four pins::
+
+    fail slew/func/SS: 4 pins over; worst hold7743/Y 0.4678 ns (at most 0.32), hold7726/Y 0.4656 ns (at most 0.32)
+
+Each is a delay cell (HB1xp67) that hold repair at global route put in front of four write-data
+pins of a table macro, across the channel. The flow's own report at global route already listed
+them (``groute_drv.txt``, 8 pins over 320 ps), because the design rules were repaired before hold
+and not after. The global-route stage now repairs the design rules once more after hold repair.
+The routed block then has no slew or capacitance violation, setup +96.0 ps at SS and hold +8.0 ps
+at FF on the flow's extraction (against +93.8 and +8.3 ps before).
+
+The earlier layouts passed with the same order, because their dont-use list barred every xp cell,
+the delay cells included, and hold repair took buffers.
+
 Not checked
 -----------
 
