@@ -55,7 +55,8 @@ $(eval $(call stamp,routing_picture,$(BUILD)/9_final.def flow/picture.tcl flow/s
 
 .PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture routing-picture place-picture \
 	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
-	compare-arrangements clean-flow views kit eco signoff-eco FORCE
+	compare-arrangements clean-flow views kit eco signoff-eco banned-report banned-check eco-vt-mix eco-check banned-bad eco-timing \
+	views-check views-bad FORCE
 
 all: gds picture routing-picture check vt-mix clock-report
 
@@ -149,8 +150,49 @@ $(ECO)/10_eco.def $(ECO)/10_eco.v: $(ECO)/10_eco.odb ;
 $(ECO)/10_eco.gds: $(STAMPS)/eco_gds
 	$(call run_stage,eco_gds,$(STREAM) flow/stream_gds.py -rd def=$(ECO)/10_eco.def -rd gds=$@)
 
+# The ECO's own checks: no banned instance left, the Vt mix and the floorplan rules on its layout,
+# the scan and four-state runs of tools/equiv.mk on its netlist, and the hand-off views with their
+# checks.
+ECO_CHECKS += banned-check banned-bad eco-vt-mix eco-check views-check views-bad
+BANNED_CHECK = python3 scripts/banned_cells.py --kit $(KIT)
+
+banned-report: $(BUILD)/9_final.odb $(KIT)/manifest.txt
+	$(BANNED_CHECK) $(BUILD)/9_final.def
+
+banned-check: $(ECO)/10_eco.odb
+	$(BANNED_CHECK) --none $(ECO)/10_eco.def
+
+eco-vt-mix: $(ECO)/10_eco.odb
+	python3 scripts/vt_mix.py $(NETLIST) $(ECO)/10_eco.def
+
+eco-check: $(ECO)/10_eco.odb
+	python3 scripts/check_floorplan.py --def $(ECO)/10_eco.def --floorplan $(BUILD)/3_scan.def \
+		--settings flow/settings.tcl --pins flow/west_pins.txt --pending signoff/pending
+
 signoff-eco: eco
-	signoff run -j $(THREADS) --out $(ECO_SIGNOFF) signoff/$(TOP)_eco.toml
+	@status=0; \
+	signoff run -j $(THREADS) --release --out $(ECO_SIGNOFF) signoff/$(TOP)_eco.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# Timing of the base and the ECO's layout with the installed or updated cells and wires.
+ECO_TIMING := build/eco_timing
+ECO_TIMING_RUNS := 9_final:installed:installed 9_final:installed:updated 10_eco:installed:installed \
+	10_eco:updated:updated
+eco-timing: $(ECO)/10_eco.odb
+	@mkdir -p $(ECO_TIMING)
+	@for run in $(ECO_TIMING_RUNS); do \
+		set -- $$(echo $$run | tr : ' '); \
+		database=$$([ $$1 = 10_eco ] && echo $(ECO) || echo $(BUILD))/$$1.odb; \
+		CELLS=$$2 WIRES=$$3 LAYOUT_DB=$$database REPORT=$(ECO_TIMING)/$$1_$$2_$$3.txt \
+			$(LAYOUT) scripts/eco_timing.tcl > $(ECO_TIMING)/$$1_$$2_$$3.log 2>&1 || exit 1; \
+		head -3 $(ECO_TIMING)/$$1_$$2_$$3.txt | tr '\n' ' '; echo; \
+	done
+
+# A layout with one banned cell planted must fail the check.
+banned-bad:
+	$(call expect_failure,banned_planted,python3 scripts/banned_cells.py --none --kit $(CASES)/banned_planted/kit \
+		$(CASES)/banned_planted/placed.def,build/bad_inputs/banned_planted.txt)
 
 # CHECKS
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(BUILD)/4_gplace.def --floorplan $(BUILD)/3_scan.def \
@@ -188,12 +230,14 @@ clock-report: $(BUILD)/9_final.odb
 # The project's own checks run after the sign-off command, each to the end whatever the others gave.
 # Equivalence and simulation checks join through SIGNOFF_CHECKS from their own make include. The ECO
 # and its own sign-off follow.
-SIGNOFF_CHECKS += vt-mix check clock-report
+SIGNOFF_CHECKS += vt-mix check check-test clock-report bad-inputs
 -include tools/equiv.mk
+bad-inputs: banned-bad
 
+# Both sign-off runs are release runs, which run every check and allow nothing open.
 signoff: gds picture routing-picture
 	@status=0; \
-	signoff run -j $(THREADS) --out $(BUILD)/signoff signoff/$(TOP).toml || status=1; \
+	signoff run -j $(THREADS) --release --out $(BUILD)/signoff signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
@@ -243,7 +287,7 @@ ci:
 # kit are hashed into the stamps but are no prerequisites, because a THREADS other than the layout's
 # changes every stage's stamp and would redo the layout. Run make eco first.
 VIEWS := build/views
-VIEW_CORNERS := ss ff
+VIEW_CORNERS := ss tt ff
 VIEW_SDC := constraints/views.sdc constraints/flow.sdc constraints/common.tcl
 SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 
@@ -268,8 +312,8 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),$(VIEW_SETTI
 	$(VIEW_SDC),$(ECO)/10_eco.odb $(KIT)/manifest.txt,$(LAYOUT))))
 
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-	$(addprefix $(VIEWS)/sdc/,$(notdir $(SIGNOFF_SDC))) $(VIEWS)/west_pins.txt
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef \
+	$(VIEWS)/reports/figures_$(corner).txt) $(addprefix $(VIEWS)/sdc/,$(notdir $(SIGNOFF_SDC))) $(VIEWS)/west_pins.txt
 
 $(VIEWS)/$(TOP).gds: $(VIEWS)/stamps/gds
 	cp $(ECO)/10_eco.gds $@
@@ -281,11 +325,30 @@ $(VIEWS)/west_pins.txt: flow/west_pins.txt
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(VIEWS)/stamps/abstract
 	$(call run_view,abstract,VIEW=abstract VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
 
-# Each corner's session writes its SPEF and its timing model.
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/stamps/%
+# Each corner's session writes its SPEF, its timing model and the block's own figures that the model is
+# checked against.
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(VIEWS)/reports/figures_%.txt: $(VIEWS)/stamps/%
 	$(call run_view,$*,VIEW=$* VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
 
 # The sign-off modes, copied as they are, so func.sdc and shift.sdc still find common.tcl beside them.
 $(VIEWS)/sdc/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# VIEW CHECK
+# Each view against the ECO's DEF, the west pin order and the block's own timing in each corner.
+VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --def $(ECO)/10_eco.def --west-pins flow/west_pins.txt \
+	--netlist $(VIEWS)/$(TOP).v --power-netlist $(VIEWS)/$(TOP)_power.v --settings flow/settings.tcl \
+	--kit-lib $(KIT)/lib $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib \
+	--figures $(corner)=$(VIEWS)/reports/figures_$(corner).txt)
+
+views-check: views
+	@$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef
+
+# The abstract with the two northmost west pins swapped must fail the check.
+VIEWS_BAD := build/bad_inputs/views_bad
+views-bad: views
+	@mkdir -p $(VIEWS_BAD)
+	@sed -f $(CASES)/views_bad/edit.sed $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
+	@! cmp -s $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/$(TOP).lef || { echo "FAIL views_bad: the edit changed nothing"; exit 1; }
+	$(call expect_failure,views_bad,$(VIEW_CHECK) --lef $(VIEWS_BAD)/$(TOP).lef,$(VIEWS_BAD)/result.txt)

@@ -1,37 +1,41 @@
 Sylhet-BPU integration notes
 ============================
 
-Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 104.112 x 155.52 um with 20 register-file macros. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from the database of the late kit update (``make eco``, ``runs/eco.rst``) and timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views`` reads that database but never rebuilds it, so ``make eco`` must have run first.
+Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 90.72 x 133.92 um with 20 register-file macros. The core, which holds the rows and the macros, is 86.4 x 129.6 um and lies 2.16 um inside every edge of the die. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from the database of the late kit update (``make eco``, ``runs/eco.rst``) and timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views`` reads that database but never rebuilds it, so ``make eco`` must have run first. ``make views-check`` then compares the abstract, the netlists and the models with that database and with the block's own timing.
 
 Views
 -----
 
-================================================ ===================================================================
-File                                             Contents
-================================================ ===================================================================
-``sylhet_bpu.gds``                               the final layout, copied from ``build/eco/10_eco.gds``
-``sylhet_bpu.lef``                               abstract with 180 signal pins, VDD, VSS and obstructions
-``sylhet_bpu.v``                                 routed netlist, 24,608 instances with the 20 macros
-``sylhet_bpu_power.v``                           the same netlist with VDD and VSS ports and connections
-``sylhet_bpu_ss.spef``, ``sylhet_bpu_ff.spef``   parasitics extracted from the routed wires
-``sylhet_bpu_ss.lib``, ``sylhet_bpu_ff.lib``     timing models of the cell ``sylhet_bpu``
-``sdc/func.sdc``, ``sdc/shift.sdc``              sign-off constraints, with the ``common.tcl`` that they source
-``west_pins.txt``                                west-edge pin order, north to south
-================================================ ===================================================================
+====================================================================== ==============================================================
+File                                                                   Contents
+====================================================================== ==============================================================
+``sylhet_bpu.gds``                                                     the final layout, copied from ``build/eco/10_eco.gds``
+``sylhet_bpu.lef``                                                     abstract with 180 signal pins, VDD, VSS and obstructions
+``sylhet_bpu.v``                                                       routed netlist, 21,895 instances with the 20 macros
+``sylhet_bpu_power.v``                                                 the same netlist with VDD and VSS ports and connections
+``sylhet_bpu_ss.spef``, ``sylhet_bpu_tt.spef``, ``sylhet_bpu_ff.spef`` parasitics extracted from the routed wires
+``sylhet_bpu_ss.lib``, ``sylhet_bpu_tt.lib``, ``sylhet_bpu_ff.lib``    timing models of the cell ``sylhet_bpu``
+``sdc/func.sdc``, ``sdc/shift.sdc``                                    sign-off constraints, with the ``common.tcl`` that they source
+``west_pins.txt``                                                      west-edge pin order, north to south
+====================================================================== ==============================================================
 
-The slow corner (ss) is the kit's SS at 0.63 V and 100 C, and the fast corner (ff) its FF at 0.77 V and 0 C. Each model is written in a session that reads only its own corner's Liberty of the updated kit, so that no delay of one corner reaches the other's model. Extraction uses the updated rules. The macros have a typical view only, which is read at both corners and derated by the constraints, as in the layout flow. The kit has one set of extraction rules, so both SPEF files hold the same wires and differ only in rounding.
+The slow corner (ss) is the kit's SS at 0.63 V and 100 C, the typical corner (tt) its TT at 0.70 V and 25 C, and the fast corner (ff) its FF at 0.77 V and 0 C. Each model is written in a session of its own that reads only its own corner's Liberty of the updated kit, so that no delay of one corner reaches another corner's model. Extraction uses the updated rules. The macros have a typical view only, which is read at every corner and derated by the constraints, as in the layout flow. The kit has one set of extraction rules, so the three SPEF files hold the same wires and differ only in rounding.
+
+The netlists leave out the 80,791 taps and fill cells of the DEF, which carry no logic.
 
 Pins and supplies
 -----------------
 
-====== ===== ===== ============================================================================
-Edge   Layer Pins  Order
-====== ===== ===== ============================================================================
-West   M4    89    request, response, resolution and redirect, north to south as in ``flow/west_pins.txt``, from ``req_valid`` (y = 152.496 um) to ``rdr_target_hash[0]`` (y = 2.976 um)
-South  M5    91    register port, clocks, resets and scan, as the pin placer left them, with ``clk`` at x = 38.496 um and ``cfg_clk`` at x = 75.456 um
-====== ===== ===== ============================================================================
+====== ===== ==== ============= ============================================================================
+Edge   Layer Pins Size (um)     Order and position
+====== ===== ==== ============= ============================================================================
+West   M4    89   0.24 x 0.024  request, response, resolution and redirect, north to south as in ``flow/west_pins.txt``, 1.44 or 1.488 um apart, from ``req_valid`` (y = 131.052 um) to ``rdr_target_hash[0]`` (y = 2.892 um)
+South  M5    91   0.024 x 0.084 register port, clocks, resets and scan, as the pin placer left them, from x = 0.78 um to 89.868 um, with ``clk`` at x = 29.484 um and ``cfg_clk`` at x = 33.132 um
+====== ===== ==== ============= ============================================================================
 
-VDD and VSS are pins on M9 alone. VDD has 9 straps and VSS 10, each 1.6 um wide, running north to south from y = 2.151 to 153.369 um at a pitch of 10.8 um for each net. The chip's grid must land on these straps. The abstract obstructs every layer from M1 to M9 over the whole die, so the chip routes nothing across the block and reaches it only at its pins.
+Sizes are given in x by y, and positions are the centres of the pin shapes, which touch the die's edge. The pins and the die are those of ``sylhet_bpu.lef``, which ``make views-check`` found equal to the ECO's DEF.
+
+VDD and VSS are pins on M9 alone. Each has 8 straps, 1.6 um wide, running north to south from y = 2.151 to 131.769 um at a pitch of 10.8 um for each net. The westmost VSS strap starts at x = 3.36 um and the westmost VDD strap at x = 5.96 um. The chip's grid must land on these straps. The abstract obstructs every layer from M1 to M9 over the whole die, so the chip routes nothing across the block and reaches it only at its pins.
 
 Clocks and resets
 -----------------
@@ -79,16 +83,46 @@ Timing models
 
 The models are written from ``constraints/views.sdc``. It reads the layout flow's constraints, which leave ``scan_en`` free, so the arcs cover both modes. It leaves out the driving cell that the block's constraints put on every input, so that each arc starts at the pin. Each model holds the block's clock insertion as clock tree paths, so the chip should be timed with propagated clocks.
 
-The figures below come from the models of ``make views`` on the ECO's database. The first two rows were read back with ``report_checks`` on a wrapper of one instance, at 10 ps input slew, 4 fF load and propagated clocks, and the last two are values of the models' own tables (insertion at the smallest slew of the table, rise and fall).
+The register port uses ``reg_wdata[3:0]`` only. ``reg_wdata[31:4]`` reach no cell inside the block, so the models give them a pin capacitance and no arc.
 
-================================================ ================== ==================
-Figure                                           ss                 ff
-================================================ ================== ==================
-``clk`` to ``rsp_valid``, min and max            292.6, 310.6 ps    167.2, 176.1 ps
-``req_valid`` setup and hold to ``clk``          42.8, 38.2 ps      0.4, 44.9 ps
-``clk`` minimum period                           1,092.8 ps         638.2 ps
-``clk`` insertion, min to max                    164.7 to 219.9 ps  94.9 to 133.2 ps
-================================================ ================== ==================
+The figures below are values of the models' own tables, as ``make views-check`` printed them for the ECO's database. They are read at 0 ps of slew on every input pin and at 4.2 fF on the outputs, which is the 4 fF load of the constraints and the block's own wire to the pin. A setup or hold figure is the larger of the rise and fall values. A figure marked (est.) rests on a path through a macro, whose typical view stands in at every corner with the constraints' derates of 10%, so it is an estimate.
+
+========================================= ========================= ========================= ========================
+Figure (ps)                               ss                        tt                        ff
+========================================= ========================= ========================= ========================
+``clk`` to ``rsp_valid``, min and max     348.4, 366.8              252.0, 265.1              197.3, 206.8
+``cfg_clk`` to ``reg_ack``, min and max   162.1, 175.1              116.2, 123.3              89.4, 93.7
+``req_valid`` setup and hold to ``clk``   95.3, 4.9                 47.5, 21.3                18.9, 34.4
+``res_valid`` setup and hold to ``clk``   163.5 (est.), 38.1 (est.) 102.8 (est.), 60.2 (est.) 69.6 (est.), 77.5 (est.)
+``rdr_valid`` setup and hold to ``clk``   232.0, 65.0               147.0 (est.), 56.7        106.8 (est.), 55.6
+``reg_req`` setup and hold to ``cfg_clk`` 603.1, -28.8              404.5, -16.0              294.1, -9.3
+``clk`` minimum period                    1,133.4                   776.8                     655.8
+``clk`` insertion, min to max             170.3 to 232.7            128.3 to 179.2            101.5 to 149.4
+``cfg_clk`` minimum period                853.1                     575.5                     430.5
+``cfg_clk`` insertion, min to max         42.0 to 48.3              31.9 to 35.8              26.1 to 29.2
+========================================= ========================= ========================= ========================
+
+Check of the views
+------------------
+
+``make views-check`` runs ``scripts/check_views.py`` on the views of ``make views`` and prints one PASS or FAIL line for each item. It exits with 1 on any FAIL, and an item that cannot be checked (a missing file or section, or a line that it cannot read) fails. It checks:
+
+- The LEF against the ECO's DEF. The macro is as large as the die. Every signal pin of the DEF is in the LEF with the same direction, layer and shape. The west-edge pins lie on the west edge in exactly the order of ``flow/west_pins.txt``, and every other signal pin lies on the south edge. No signal pin is above M7, and VDD and VSS are on M9 alone with the DEF's straps.
+- Both netlists against the DEF. They declare the DEF's port bits with the same directions (VDD and VSS only in the power netlist), and they hold as many instances of each cell type as the DEF, less the taps and fill of ``flow/settings.tcl``.
+- Each model (ss, tt and ff). Its voltage and temperature are those of the kit's Liberty of the same corner. Its pins, their directions and the bus widths agree with the DEF. Every input, except the clocks, the scan ports and the 28 inputs that reach no cell, has setup and hold arcs to its clock, and every output has an early and a late clock-to-output arc.
+- Each model against the block's own timing. The session that writes a model also writes ``build/views/reports/figures_<corner>.txt`` from the same constraints and parasitics. It holds, for every port and its own clock, the data delay from the port to its first register less the clock latency there plus the setup or hold time, the arrival at each output, and each clock's insertion and minimum period. The check interpolates each arc's table at the slew and load of the figure, as the timer does, and passes it within 5 ps. The setup and hold figures carry the constraints' derates, and the clock-to-output and insertion figures none, because that is how the models hold them.
+
+Every item passed in all three corners. The 610 arcs of each model agreed with the block's timing within 1.5 ps (ss), 0.9 ps (tt) and 0.8 ps (ff). The largest differences are on the setup arcs of ``reg_addr``, where the model is the more pessimistic, and every other arc agreed within 0.5 ps.
+
+``make views-bad`` swaps the two northmost west pins in a copy of the LEF (``tests/cases/views_bad``) and passes only if the check fails with the line of its ``expect.txt``.
+
+The check leaves out the following:
+
+- The GDS, the SPEF files and the copied constraints, which are not compared with anything.
+- The obstructions of the LEF and the antenna data that it lacks.
+- Table points other than those at the figures' slew and load.
+- The arcs of ``scan_en`` to ``cfg_clk``, whose paths cross from the clock of its port delay.
+- The timing itself. The model and its figures come from one session, so an error that both share, in the constraints, the parasitics or the libraries, passes. Sign-off judges the block's timing.
 
 What the views leave out
 ------------------------

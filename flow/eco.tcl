@@ -111,8 +111,12 @@ proc time_stage {name} {
         > $::report_dir/${name}_setup_paths.txt
     report_checks -path_delay min -corner ff -group_path_count 10 -format end > $::report_dir/${name}_hold_ends.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${name}_drv.txt
-    puts [format "ECO %s: setup %.1f ps at SS, hold %.1f ps at FF" $name $setup $hold]
-    return [list $setup $hold]
+    set handle [open $::report_dir/${name}_drv.txt]
+    set violations [regexp -all {VIOLATED} [read $handle]]
+    close $handle
+    puts [format "ECO %s: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and capacitance violations" \
+        $name $setup $hold $violations]
+    return [list $setup $hold $violations]
 }
 
 set start_shapes [fixed_shapes]
@@ -130,6 +134,9 @@ close $handle
 set banned [banned_instances]
 set banned_report [open $report_dir/banned.txt w]
 puts $banned_report "[llength $banned] banned instances in $eco_start"
+set types [dict create]
+foreach entry $banned { dict incr types [lindex $entry 1] }
+foreach type [lsort [dict keys $types]] { puts $banned_report "type $type [dict get $types $type]" }
 puts "ECO: [llength $banned] banned instances in $eco_start"
 
 # TIMING ON THE UPDATED KIT
@@ -139,14 +146,15 @@ puts "ECO: [llength $banned] banned instances in $eco_start"
 save_eco
 set setup {}
 set hold {}
-if {![llength $banned]} { lassign [time_stage ${eco_stage}_kit] setup hold }
+set violations 0
+if {![llength $banned]} { lassign [time_stage ${eco_stage}_kit] setup hold violations }
 
 # REPAIR ROUNDS
-# A round runs only for banned cells or missed slack. Unchanged cells are locked through detailed
+# A round runs only for banned cells, slew or capacitance violations, or missed slack. Unchanged cells are locked through detailed
 # placement, so only swapped, resized and new cells move, and only nets whose pins changed or moved
 # lose their wires and are routed again.
 set rounds 0
-while {[llength $banned] || ($setup ne "" && ($setup < $eco_setup_margin || $hold < $eco_hold_floor))} {
+while {[llength $banned] || $violations || ($setup ne "" && ($setup < $eco_setup_margin || $hold < $eco_hold_floor))} {
     if {$rounds == $eco_rounds} break
     incr rounds
     remove_fillers
@@ -155,6 +163,7 @@ while {[llength $banned] || ($setup ne "" && ($setup < $eco_setup_margin || $hol
     global_route -start_incremental
 
     set unmatched {}
+    set grown {}
     foreach entry $banned {
         lassign $entry inst master
         set choice ""
@@ -170,6 +179,7 @@ while {[llength $banned] || ($setup ne "" && ($setup < $eco_setup_margin || $hol
             continue
         }
         puts $banned_report "[$inst getName] $master $choice"
+        if {[[$db findMaster $choice] getWidth] > [[$db findMaster $master] getWidth]} { lappend grown $choice }
     }
     if {[llength $unmatched]} {
         close $banned_report
@@ -177,6 +187,9 @@ while {[llength $banned] || ($setup ne "" && ($setup < $eco_setup_margin || $hol
     }
     set banned {}
 
+    # The wider cells load their drivers more, and the wires carry more capacitance.
+    estimate_parasitics -placement
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
     if {$setup ne "" && $setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization
     }
@@ -192,7 +205,13 @@ while {[llength $banned] || ($setup ne "" && ($setup < $eco_setup_margin || $hol
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    # Wider replacements packed against their neighbours left M2 end-of-line violations at some of
+    # their pins that no reroute cleared (runs/eco.rst), so they are legalized with a site of room
+    # on each side.
+    set grown [lsort -unique $grown]
+    if {[llength $grown]} { set_placement_padding -masters $grown -left 1 -right 1 }
     detailed_placement
+    if {[llength $grown]} { set_placement_padding -masters $grown -left 0 -right 0 }
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 
@@ -209,13 +228,16 @@ while {[llength $banned] || ($setup ne "" && ($setup < $eco_setup_margin || $hol
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $report_dir/route_drc.rpt -verbose 1
-    if {[file size $report_dir/route_drc.rpt]} { error "the router left violations, listed in $report_dir/route_drc.rpt" }
+    if {[file size $report_dir/route_drc.rpt]} {
+        write_def $eco_dir/${eco_stage}_failed.def
+        error "the router left violations, listed in $report_dir/route_drc.rpt, layout in ${eco_stage}_failed.def"
+    }
 
     filler_placement $fill_cells
     global_connect
     check_placement
     save_eco
-    lassign [time_stage ${eco_stage}_round$rounds] setup hold
+    lassign [time_stage ${eco_stage}_round$rounds] setup hold violations
 }
 close $banned_report
 
@@ -225,6 +247,7 @@ if {[llength $left]} {
     error "[llength $left] banned instances remain: [lrange [lmap entry $left { [lindex $entry 0] getName }] 0 9]"
 }
 if {[fixed_shapes] ne $start_shapes} { error "the ECO changed the outline, a pin or a macro" }
+if {$violations} { error "$violations slew and capacitance violations remain after $rounds rounds" }
 if {$setup < 0 || $hold < 0} {
     error [format "timing is missed after %d rounds: setup %.1f ps, hold %.1f ps" $rounds $setup $hold]
 }

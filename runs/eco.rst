@@ -1,43 +1,113 @@
 Late kit update
 ===============
 
-The kit update bans every xp33 cell and every SLVT sequential cell, and raises the wire capacitance of M1 to M5 by 15% in the router's layer RC and in extraction. We take it on the routed, filled database ``build/flow/9_final.odb`` by a scripted stage, with macros, pins and outline unchanged.
+The kit update bans every xp33 cell and every SLVT sequential cell, and raises the wire capacitance
+of M1 to M5 by 15% in the router's layer RC and in extraction. We take it on the signed-off, routed
+and filled base database ``build/flow/9_final.odb`` by one scripted stage, with macros, pins and
+outline unchanged. No RTL or test change was needed, so ``eco/`` holds no patch.
 
 Kit
 ---
 
-``make kit`` (``scripts/kit_update.py``) writes the updated kit into ``build/kit`` from the installed one:
+``make kit`` (``scripts/kit_update.py``) writes the updated kit into ``build/kit`` from the installed
+one:
 
-- Liberty copies of the AO, INVBUF, OA, SIMPLE and SEQ libraries in LVT, RVT and SLVT at SS, TT and FF, with 123 banned cell types taken out (per corner: AO 12 of 42, OA 13 of 34, SIMPLE 4 of 56, INVBUF 1 of 37, SEQ_SLVT 33 of 33). Each copy is read back and its cells counted.
-- The extraction rules with the coupling and fringe capacitance of every M1 to M5 pattern row scaled by 1.15. Spacing and resistance are left as they are.
-- The router's layer RC with ``set_layer_rc -capacitance`` of M1 to M5 scaled by 1.15 (M2 0.184542 to 0.212223).
-- ``replacements.txt``, the allowed cells of the same pins, function and storage for each banned cell.
+- Liberty copies of the AO, INVBUF, OA, SIMPLE and SEQ libraries in LVT, RVT and SLVT at SS, TT and
+  FF, with 123 banned cell types taken out (per corner: AO 12 of 42, OA 13 of 34, SIMPLE 4 of 56,
+  INVBUF 1 of 37, SEQ_SLVT 33 of 33). Each copy is read back and its cells counted.
+- The removed cells in libraries of their own (``build/kit/banned_lib``), so that the base, which
+  holds them, can still be read by the ECO's sign-off.
+- The extraction rules with the coupling and fringe capacitance of every M1 to M5 pattern row
+  scaled by 1.15, and the router's layer RC with ``set_layer_rc -capacitance`` of M1 to M5 scaled
+  by 1.15.
+- ``replacements.txt``: for each banned cell the allowed cells of the same pins, function and
+  storage, same Vt first, then by area, so that a twin of the same width comes first where one
+  exists, then by drive.
+
+Of the 123 banned types, 54 have no allowed cell of the same function. They are the 18 functions
+that exist only as xp33, which the base's dont-use list bars for that reason.
+
+Starting figures
+----------------
+
+The signed-off base carries 8,226 instances of xp33 cells in 35 types and no SLVT sequential cell,
+because flops and clock gates are LVT (``make banned-report``). Every type has an allowed
+replacement of the same function in the updated kit. By function, over the three Vt flavours:
+
+=============== ========= ============== =================
+Banned cell     Instances Replacement    Width (um)
+=============== ========= ============== =================
+OAI21xp33       2,553     OAI21xp5       0.270, same
+OAI22xp33       2,096     OAI22xp5       0.324, same
+AOI22xp33       861       AOI22xp5       0.324, same
+INVxp33         762       INVxp67        0.162, same
+NOR2xp33        634       NOR2xp67       0.216 to 0.324
+AOI21xp33       455       AOI21xp5       0.270, same
+NAND2xp33       303       NAND2xp5       0.216, same
+NAND3xp33       206       NAND3x1        0.270 to 0.594
+O2A1O1Ixp33     203       O2A1O1Ixp5     0.324 to 0.432
+OAI31xp33       100       OAI31xp67      0.324 to 0.702
+NOR3xp33        48        NOR3x1         0.270 to 0.594
+AOI31xp33       5         AOI31xp67      0.324 to 0.702
+=============== ========= ============== =================
 
 ECO stage
 ---------
 
-``make eco`` (``flow/eco.tcl``) reads the updated kit, looks for banned instances, extracts with the updated rules and times SS and FF. A repair round runs only if a banned cell is found, setup is below 0 or hold at FF below 5 ps: it swaps banned cells, repairs, legalizes with the unchanged cells locked, routes again only the nets whose pins changed and refills. The stage stops with an error if a banned cell remains, if the outline, a pin or a macro moved, or if slack is negative.
+``make eco`` (``flow/eco.tcl``, 8 threads) reads the updated kit and the base, counts the banned
+instances by type (``build/eco/reports/banned.txt``) and runs a round:
 
-On the current database no banned instance was found, because the flow's own dont-use list already bars every ``*xp*`` cell and the scan flops and clock gates are LVT. Timing held with no round:
+1. Each banned instance is swapped for the first allowed cell of its list, in place. Every change
+   is a size change.
+2. Unchanged cells are locked and ``detailed_placement`` moves only the swapped cells. The
+   1,196 cells that grew get one site of room on each side.
+3. Nets whose pins changed or moved lose their wires and are routed again, then the block is
+   refilled and extracted with the updated rules.
+4. Setup and hold are repaired only if setup is below 0 or hold at FF below 5 ps.
 
-============================= =============== ===============
-Figure                        Stock kit       Kit update
-============================= =============== ===============
-Flow, setup at SS             +98.1 ps        +83.2 ps
-Flow, hold at FF              +7.2 ps         +7.5 ps
-Sign-off func, setup at SS    +104.1 ps       +97.5 ps
-Sign-off func, hold at FF     +7.8 ps         +7.8 ps
-Sign-off shift, setup at SS   +5,271.5 ps     +5,259.2 ps
-Sign-off wire capacitance     24.27 pF        27.14 pF
-Banned instances              0               0
-Cells added, removed, resized                 0, 0, 0
-============================= =============== ===============
+The stage stops with an error if a banned instance remains, if the outline, a pin or a macro
+moved, if the router leaves a violation or if slack is negative. Two runs from the same base gave
+the same DEF and netlist, byte for byte.
 
-The stock kit's sign-off figures come from a whole run on the same DEF (``build/signoff/full1``), and the kit update's from ``signoff run signoff/sylhet_bpu_eco.toml --record`` (``build/signoff/eco``). So ``build/eco/10_eco.def`` equals ``9_final.def`` byte for byte.
+The first runs legalized the wider cells against their neighbours with no room. The router then
+left 4 violations that no amount of rerouting cleared, all M2 end-of-line rules at the pins of
+OAI31xp67 cells packed against flops of the register port::
 
-The round itself was tried on scratch starts. With nine banned cells planted (NAND2xp33, INVxp33 and SDFHx1_SL) it swapped all nine and routed 28 nets again with no router violation. With the hold floor raised to 15 ps it added 693 buffers and resized 117 cells, and hold at FF went from 7.5 to 13.0 ps. Neither start was signed off.
+    violation type: Lef58EolKeepOut
+        srcs: net:net2787 inst:u_regs.reg_rdata\[21\]$_DFFE_PP_
+        bbox = (43.6190, 7.1640) - (43.6480, 7.1640) on Layer M2
+
+Routing those nets again, and then every net of the cells within 1 um of each violation, left the
+same 4. With one site of padding on the grown cells during legalization the router ends with none.
+
+Results
+-------
+
+Timing in ps from ``make eco-timing``, which extracts and times a layout with the installed or the
+updated cells and wires (SS setup, FF hold). The base with banned cells cannot be timed on the
+updated Liberty, which has no model for them, so its column for the updated kit takes the installed
+cells with the updated wires.
+
+=============================== ================ ================ ================
+Figure                          Base, installed  Base, +15% wires ECO, updated kit
+=============================== ================ ================ ================
+Setup at SS                     +93.8            +76.8            +59.0
+Hold at FF                      +8.3             +8.3             +8.4
+Slew, capacitance violations    0                0                0
+Banned instances                8,226            8,226            0
+=============================== ================ ================ ================
+
+The ECO's layout timed with the installed cells and wires reads +70.3 ps, so the swaps and their
+wires take about 24 ps of setup and the capacitance about 11 ps. The round resized 8,226 cells,
+added and removed none, and routed 14,241 of 23,435 nets again. No repair was needed.
 
 Sign-off
 --------
 
-``signoff/sylhet_bpu_eco.toml`` has the same limits, modes, ports and crossings as the main configuration, the updated Liberty and rules for each corner, and a ``[frozen]`` table against ``9_final.def``. Its run gave SIGNOFF FAIL with every check passing except ``frozen``, which stops with ``frozen.start is the final layout itself``: the check cannot judge an ECO that changed nothing. That item stands in ``signoff/pending`` as a fault of the command. The ECO's own comparison of outline, pins and macros stands in for it, and was seen to fail on a start with one macro moved by 0.27 um (``the ECO changed the outline, a pin or a macro``).
+``signoff/sylhet_bpu_eco.toml`` includes the same locked limits and has the updated kit's Liberty
+and rules for each corner, with the banned cells' libraries only as ``extra_lib`` so that the start
+layout and the synthesized netlist can be read. Its ``[frozen]`` table keeps ports, logic, pins,
+pin order and outline against the base's ``9_final.def``. The ECO's own checks are
+``make banned-check`` (no banned instance in ``10_eco.def``, seen to fail on a planted NAND3xp33 in
+``make banned-bad``), the scan shift and the four-state run on the ECO's netlist, the Vt mix and the
+floorplan check (``make signoff-eco`` runs all of them).

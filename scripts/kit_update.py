@@ -124,20 +124,37 @@ def update_library(job, settings):
     found = {}
     position = 0
     pieces = []
+    removed = []
+    header = None
     for name, head, start, end in cells(text):
         cell_text = text[start:end]
+        line_start = text.rfind("\n", 0, head) + 1
+        if header is None:
+            header = text[:line_start]
         if with_signatures:
             area = float(own_attributes(text, start, end - 1).get("area", "0"))
             found[name] = {"vt": vt, "area": area, "signature": signature(text, start, end)}
         if vt is not None and is_banned(name, cell_text, vt, settings):
             banned.append(name)
-            line_start = text.rfind("\n", 0, head) + 1
             pieces.append(text[position:line_start])
             position = end + 1 if text[end:end + 1] == "\n" else end
+            removed.append(text[line_start:position])
         else:
             kept.append(name)
     pieces.append(text[position:])
     updated = "".join(pieces)
+
+    # BANNED CELLS APART
+    # The removed cells go into a library of their own, so that a layout from before the update can
+    # still be read. Its name differs from the source's, so both can be loaded.
+    if removed:
+        renamed = re.sub(r"^(\s*library\s*\(\s*)([^)\s]+)", r"\1\2_banned", header, count=1, flags=re.M)
+        banned_text = renamed + "".join(removed) + "}\n"
+        if [name for name, _, _, _ in cells(banned_text)] != banned:
+            raise RuntimeError(f"{target.name}: the banned cells did not read back")
+        banned_dir = target.parent.parent / "banned_lib"
+        banned_dir.mkdir(exist_ok=True)
+        write_text(banned_dir / target.name, banned_text)
 
     # Read the copy back, so a cut in the wrong place shows here.
     left = [name for name, _, _, _ in cells(updated)]
@@ -185,15 +202,25 @@ def scale_layer_rc(source, target, layers, scale):
 
 
 # REPLACEMENTS
+def drive(name):
+    """Drive strength from a cell name, 0.33 for xp33 and 1.5 for x1p5."""
+    match = re.search(r"x(p?)(\d+)(?:p(\d+))?f?_ASAP7", name)
+    if not match:
+        return 0.0
+    weak, whole, fraction = match.groups()
+    return float(f"0.{whole}") if weak else float(f"{whole}.{fraction or 0}")
+
+
 def replacements(banned, found, vt_order):
-    """Allowed cells of the same signature for each banned cell, same Vt first, then by area."""
+    """Allowed cells of the same signature for each banned cell: same Vt first, then the smallest
+    area, which keeps the footprint where a twin of that width exists, then the weakest drive."""
     table = {}
     for name in sorted(banned):
         want = found[name]
         candidates = [(other, data) for other, data in found.items()
                       if other not in banned and data["signature"] == want["signature"]]
         candidates.sort(key=lambda item: (item[1]["vt"] != want["vt"], vt_order.index(item[1]["vt"]),
-                                          item[1]["area"], item[0]))
+                                          item[1]["area"], drive(item[0]), item[0]))
         table[name] = [other for other, _ in candidates]
     return table
 

@@ -8,27 +8,32 @@ gds = "build/eco/10_eco.gds"
 
 # UPDATED KIT
 # Liberty without the banned cells, and extraction rules with M1 to M5 capacitance raised by 15%, both
-# made by scripts/kit_update.py.
+# made by scripts/kit_update.py. The banned cells stand in libraries of their own (extra_lib), only so
+# that the start layout and the synthesized netlist, which hold them, can be read by the frozen,
+# equivalence and gate-level checks. The ECO's layout is held to none of them by banned-check.
 [[corner]]
 name = "SS"
 lib = ["build/kit/lib/asap7sc7p5t_*_SS_nldm_*.lib*"]
+extra_lib = ["build/kit/banned_lib/asap7sc7p5t_*_SS_nldm_*.lib*"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
 lib = ["build/kit/lib/asap7sc7p5t_*_TT_nldm_*.lib*"]
+extra_lib = ["build/kit/banned_lib/asap7sc7p5t_*_TT_nldm_*.lib*"]
 rcx = "build/kit/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
 lib = ["build/kit/lib/asap7sc7p5t_*_FF_nldm_*.lib*"]
+extra_lib = ["build/kit/banned_lib/asap7sc7p5t_*_FF_nldm_*.lib*"]
 rcx = "build/kit/rcx_patterns.rules"
 
 # ECO
 [frozen]
 start = "build/flow/9_final.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
-reason = "the kit update is taken on the signed-off routed database by a scripted ECO, which may swap banned cells and add or resize cells for timing but keeps pins and outline, and stops by itself if a macro moves"
+reason = "the kit update is taken on the signed-off routed database by a scripted ECO, which replaces each banned cell by an allowed cell of the same function, may resize or add cells for timing, and keeps ports, pins and outline; it stops by itself if a macro moves"
 
 [[mode]]
 name = "func"

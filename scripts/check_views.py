@@ -1,0 +1,790 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import gzip
+import re
+import subprocess
+import sys
+from collections import Counter
+from pathlib import Path
+
+TOP_SIGNAL_LAYER = 7
+SUPPLY_LAYER = "M9"
+TOLERANCE_PS = 5.0
+CLOCK_PORTS = {"clk", "cfg_clk"}
+SCAN_PORT = re.compile(r"scan_")
+# Clock of each port, first match wins, as constraints/common.tcl times them.
+PORT_CLOCKS = [
+    (re.compile(r"scan_(in|out)\[7\]"), "cfg_clk"),
+    (re.compile(r"(req|res|rdr|rsp|scan)_.*|rst_n"), "clk"),
+    (re.compile(r"reg_.*|cfg_rst_n"), "cfg_clk"),
+]
+SHOWN_PORTS = ["req_valid", "res_valid", "rdr_valid", "reg_req", "rsp_valid", "reg_ack"]
+FIGURE_COLUMNS = ["pin", "clock", "kind", "edge", "clock_slew", "pin_slew", "load", "data", "latency",
+                  "check", "figure", "macro"]
+NUMBER_COLUMNS = FIGURE_COLUMNS[4:11]
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, item, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
+        if not ok:
+            self.failures += 1
+        return ok
+
+
+def clock_of(pin):
+    for pattern, clock in PORT_CLOCKS:
+        if pattern.fullmatch(pin):
+            return clock
+    return None
+
+
+def bit_split(name):
+    found = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    return (found.group(1), int(found.group(2))) if found else (name, None)
+
+
+def bus_ranges(names):
+    bits = {}
+    for name in names:
+        base, bit = bit_split(name)
+        bits.setdefault(base, []).append(bit)
+    parts = []
+    for base, found in sorted(bits.items()):
+        numbered = sorted(bit for bit in found if bit is not None)
+        if None in found:
+            parts.append(base)
+        if numbered and numbered == list(range(numbered[0], numbered[-1] + 1)):
+            parts.append(f"{base}[{numbered[-1]}:{numbered[0]}]" if len(numbered) > 1 else f"{base}[{numbered[0]}]")
+        elif numbered:
+            parts.extend(f"{base}[{bit}]" for bit in numbered)
+    return ", ".join(parts) or "none"
+
+
+def short(names, count=4):
+    names = sorted(names)
+    return ", ".join(names[:count]) + (f" and {len(names) - count} more" if len(names) > count else "")
+
+
+# SETTINGS
+def read_settings(path, names):
+    script = f"source {{{path}}}\n" + "".join(f"puts \"{name}\\t[set {name}]\"\n" for name in names)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f"{path} could not be read: {result.stderr.strip()}")
+    return dict(line.split("\t", 1) for line in result.stdout.splitlines())
+
+
+# DEF
+def read_def(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text)
+    if not units or not die:
+        raise ValueError(f"{path} has no UNITS or no rectangular DIEAREA")
+    design = {"units": int(units.group(1)), "die": tuple(int(value) for value in die.groups()),
+              "pins": {}, "masters": Counter()}
+
+    def section(name):
+        found = re.search(rf"^{name}\s+(\d+)\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+        if not found:
+            raise ValueError(f"{path} has no {name} section")
+        return int(found.group(1)), [part.split() for part in found.group(2).split(";") if part.strip()]
+
+    count, statements = section("COMPONENTS")
+    for words in statements:
+        if words[0] == "-":
+            design["masters"][words[2]] += 1
+    if sum(design["masters"].values()) != count:
+        raise ValueError(f"{path} lists {sum(design['masters'].values())} components, not the {count} it declares")
+
+    count, statements = section("PINS")
+    for words in statements:
+        if words[0] != "-":
+            continue
+        design["pins"][words[1]] = read_def_pin(words)
+    if len(design["pins"]) != count:
+        raise ValueError(f"{path} lists {len(design['pins'])} pins, not the {count} it declares")
+
+    # Nets that reach an instance, from the connections ahead of each net's wiring.
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.M | re.S)
+    if not nets:
+        raise ValueError(f"{path} has no NETS section")
+    loaded = set()
+    for net in re.finditer(r"^\s*-\s+(\S+)((?:\s*\([^()]*\))*)", nets.group(1), re.M):
+        if any(term.split()[0] != "PIN" for term in re.findall(r"\(([^()]*)\)", net.group(2))):
+            loaded.add(net.group(1))
+    for pin in design["pins"].values():
+        pin["loaded"] = pin.get("net") in loaded
+    return design
+
+
+def read_def_pin(words):
+    pin = {"direction": "INPUT", "use": "SIGNAL", "shapes": set()}
+    ports = [{"shapes": [], "at": (0, 0), "orient": "N"}]
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            index += 1
+            continue
+        if word in ("DIRECTION", "USE", "NET"):
+            pin[word.lower()] = words[index + 1]
+            index += 2
+        elif word == "PORT":
+            if ports[-1]["shapes"]:
+                ports.append({"shapes": [], "at": (0, 0), "orient": "N"})
+            index += 1
+        elif word == "LAYER":
+            layer = words[index + 1]
+            index += 2
+            while words[index] != "(":
+                index += 2      # MASK, SPACING or DESIGNRULEWIDTH with its value
+            corners = [int(words[index + 1]), int(words[index + 2]), int(words[index + 5]), int(words[index + 6])]
+            ports[-1]["shapes"].append((layer, corners))
+            index += 8
+        elif word in ("PLACED", "FIXED", "COVER"):
+            ports[-1]["at"] = (int(words[index + 2]), int(words[index + 3]))
+            ports[-1]["orient"] = words[index + 5]
+            index += 6
+        elif word in ("POLYGON", "VIA"):
+            raise ValueError(f"pin {words[1]} has a {word}, which this check cannot compare")
+        else:
+            index += 1
+    for port in ports:
+        for layer, corners in port["shapes"]:
+            pin["shapes"].add((layer, placed(corners, port["at"], port["orient"])))
+    return pin
+
+
+def placed(corners, at, orient):
+    turns = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+             "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+             "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x)}
+    if orient not in turns:
+        raise ValueError(f"unknown orientation {orient}")
+    points = [turns[orient](corners[0], corners[1]), turns[orient](corners[2], corners[3])]
+    xs = [x + at[0] for x, _ in points]
+    ys = [y + at[1] for _, y in points]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+# LEF
+def read_lef(path, top, units):
+    words = []
+    for line in Path(path).read_text().splitlines():
+        words += line.split("#", 1)[0].replace(";", " ; ").split()
+    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}}
+    found = False
+    index = 0
+
+    def dbu(value):
+        return round(float(value) * units)
+
+    while index < len(words):
+        if words[index] == "MACRO" and words[index + 1] == top:
+            found = True
+            index += 2
+            break
+        index += 1
+    if not found:
+        raise ValueError(f"{path} has no MACRO {top}")
+    pin = None
+    layer = None
+    while index < len(words):
+        word = words[index]
+        if word == "END" and words[index + 1] == top:
+            break
+        if word == "SIZE":
+            macro["size"] = (dbu(words[index + 1]), dbu(words[index + 3]))
+            index += 4
+        elif word == "ORIGIN":
+            macro["origin"] = (dbu(words[index + 1]), dbu(words[index + 2]))
+            index += 3
+        elif word == "PIN" and pin is None:
+            pin = {"direction": None, "use": "SIGNAL", "shapes": set()}
+            macro["pins"][words[index + 1]] = pin
+            index += 2
+        elif pin is not None and word in ("DIRECTION", "USE"):
+            pin[word.lower()] = words[index + 1]
+            index += 2
+        elif pin is not None and word == "LAYER":
+            layer = words[index + 1]
+            index += 2
+        elif pin is not None and word == "RECT":
+            index += 1
+            if words[index] == "MASK":
+                index += 2
+            corners = [dbu(value) for value in words[index:index + 4]]
+            pin["shapes"].add((layer, (min(corners[0], corners[2]), min(corners[1], corners[3]),
+                                       max(corners[0], corners[2]), max(corners[1], corners[3]))))
+            index += 4
+        elif pin is not None and word in ("POLYGON", "VIA"):
+            raise ValueError(f"{path}: a pin has a {word}, which this check cannot compare")
+        elif pin is not None and word == "END" and words[index + 1] in macro["pins"] and \
+                macro["pins"][words[index + 1]] is pin:
+            pin = None
+            index += 2
+        else:
+            index += 1
+    if macro["size"] is None:
+        raise ValueError(f"{path}: MACRO {top} has no SIZE")
+    return macro
+
+
+def layer_number(name):
+    found = re.fullmatch(r"M(\d+)", name or "")
+    return int(found.group(1)) if found else None
+
+
+def check_lef(checker, design, lef_path, west_path, top):
+    units = design["units"]
+    x0, y0, x1, y1 = design["die"]
+    macro = read_lef(lef_path, top, units)
+    die_size = (x1 - x0, y1 - y0)
+    checker.check("lef size", macro["size"] == die_size and macro["origin"] == (0, 0),
+                  f"{macro['size'][0] / units:g} x {macro['size'][1] / units:g} um, die "
+                  f"{die_size[0] / units:g} x {die_size[1] / units:g} um")
+
+    # The abstract counts from the die's lower left corner.
+    def shifted(shapes):
+        return {(layer, (a - x0, b - y0, c - x0, d - y0)) for layer, (a, b, c, d) in shapes}
+
+    supplies = {name for name, pin in design["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    signals = {name: pin for name, pin in design["pins"].items() if name not in supplies}
+    lef_signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = set(signals) - set(lef_signals)
+    extra = set(lef_signals) - set(signals)
+    differ = [name for name in set(signals) & set(lef_signals)
+              if signals[name]["direction"] != lef_signals[name]["direction"]
+              or shifted(signals[name]["shapes"]) != lef_signals[name]["shapes"]]
+    checker.check("lef signal pins", not missing and not extra and not differ and signals,
+                  f"{len(lef_signals)} pins, {len(signals)} in the DEF"
+                  + (f", missing {short(missing)}" if missing else "")
+                  + (f", not in the DEF {short(extra)}" if extra else "")
+                  + (f", direction, layer or shape differ on {short(differ)}" if differ else
+                     ", each with the DEF's direction, layer and shape"))
+
+    def edge_pins(test):
+        return [name for name, pin in lef_signals.items()
+                if pin["shapes"] and all(test(box) for _, box in pin["shapes"])]
+
+    west = [line.strip() for line in Path(west_path).read_text().splitlines() if line.strip()]
+    on_west = edge_pins(lambda box: box[0] == 0)
+    by_height = sorted(on_west, key=lambda name: -max(box[3] for _, box in lef_signals[name]["shapes"]))
+    first_wrong = next((index for index, (seen, listed) in enumerate(zip(by_height, west)) if seen != listed), None)
+    checker.check("lef west edge", by_height == west,
+                  f"{len(on_west)} pins north to south as the {len(west)} of {west_path}"
+                  if by_height == west else
+                  f"{len(on_west)} pins on the edge, {len(west)} listed"
+                  + (f", position {first_wrong + 1} holds {by_height[first_wrong]} where the list has "
+                     f"{west[first_wrong]}" if first_wrong is not None else ""))
+
+    on_south = set(edge_pins(lambda box: box[1] == 0))
+    others = set(lef_signals) - set(west)
+    astray = others - on_south
+    checker.check("lef south edge", not astray and others,
+                  f"{len(others)} other pins, all on the south edge" if not astray else
+                  f"{len(astray)} of {len(others)} other pins are not on the south edge: {short(astray)}")
+
+    layers = Counter(layer for pin in lef_signals.values() for layer, _ in pin["shapes"])
+    high = [layer for layer in layers if (layer_number(layer) or 99) > TOP_SIGNAL_LAYER]
+    checker.check("lef signal layers", not high and layers,
+                  ", ".join(f"{count} shapes on {layer}" for layer, count in sorted(layers.items()))
+                  + (f", above M{TOP_SIGNAL_LAYER}: {high}" if high else f", none above M{TOP_SIGNAL_LAYER}"))
+
+    for name in ("VDD", "VSS"):
+        lef_pin = macro["pins"].get(name)
+        def_pin = design["pins"].get(name)
+        if lef_pin is None or def_pin is None:
+            checker.check(f"lef supply {name}", False, "missing in the LEF" if lef_pin is None else "missing in the DEF")
+            continue
+        pin_layers = {layer for layer, _ in lef_pin["shapes"]}
+        same = lef_pin["shapes"] == shifted(def_pin["shapes"])
+        checker.check(f"lef supply {name}", pin_layers == {SUPPLY_LAYER} and same,
+                      f"{len(lef_pin['shapes'])} shapes on {', '.join(sorted(pin_layers)) or 'no layer'}, "
+                      + ("as in the DEF" if same else "not the DEF's shapes"))
+
+
+# NETLISTS
+VERILOG_TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][\w$]*|\d+'[bdhoBDHO][0-9a-fA-FxzXZ_]+|\d+|\S", re.S)
+VERILOG_KEYWORDS = {"input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri", "reg"}
+
+
+def read_netlist(path, top):
+    tokens = [token for token in VERILOG_TOKEN.findall(Path(path).read_text()) if not token.startswith(("//", "/*"))]
+    modules = {}
+    index = 0
+    while index < len(tokens):
+        if tokens[index] != "module":
+            index += 1
+            continue
+        name = tokens[index + 1].lstrip("\\")
+        ports = {}
+        masters = Counter()
+        index += 2
+        statement = []
+        while index < len(tokens) and tokens[index] != "endmodule":
+            if tokens[index] != ";":
+                statement.append(tokens[index])
+            else:
+                read_statement(statement, ports, masters)
+                statement = []
+            index += 1
+        modules[name] = {"ports": ports, "masters": masters}
+    if top not in modules:
+        raise ValueError(f"{path} has no module {top}")
+    return modules[top]
+
+
+def read_statement(words, ports, masters):
+    if not words or words[0] == "(":
+        return
+    if words[0] in ("input", "output", "inout"):
+        direction = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}[words[0]]
+        rest = words[1:]
+        width = None
+        if rest and rest[0] == "[":
+            width = (int(rest[1]), int(rest[3]))
+            rest = rest[5:]
+        for name in (word.lstrip("\\") for word in rest if word != ","):
+            if width is None:
+                ports[name] = direction
+            else:
+                for bit in range(min(width), max(width) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+    elif words[0] not in VERILOG_KEYWORDS:
+        masters[words[0].lstrip("\\")] += 1
+
+
+def check_netlists(checker, design, netlists, settings_path, top):
+    settings = read_settings(settings_path, ["tap_master", "fill_cells"])
+    physical = settings["tap_master"].split() + settings["fill_cells"].split()
+    left_out = Counter({master: count for master, count in design["masters"].items()
+                        if any(fnmatch.fnmatchcase(master, pattern) for pattern in physical)})
+    expected = design["masters"] - left_out
+    for label, path, with_supplies in netlists:
+        netlist = read_netlist(path, top)
+        ports = {name: pin["direction"] for name, pin in design["pins"].items()
+                 if with_supplies or pin["use"] not in ("POWER", "GROUND")}
+        missing = set(ports) - set(netlist["ports"])
+        extra = set(netlist["ports"]) - set(ports)
+        turned = [name for name in set(ports) & set(netlist["ports"]) if ports[name] != netlist["ports"][name]]
+        checker.check(f"{label} ports", not missing and not extra and not turned,
+                      f"{len(netlist['ports'])} port bits, {len(ports)} in the DEF"
+                      + (f", missing {short(missing)}" if missing else "")
+                      + (f", not in the DEF {short(extra)}" if extra else "")
+                      + (f", direction differs on {short(turned)}" if turned else ", directions as in the DEF"))
+        differ = sorted(master for master in set(expected) | set(netlist["masters"])
+                        if expected[master] != netlist["masters"][master])
+        checker.check(f"{label} instances", not differ,
+                      f"{sum(netlist['masters'].values())} instances, the DEF has {sum(expected.values())} less "
+                      f"{sum(left_out.values())} taps and fill"
+                      + (f", counts differ for {short(differ)}" if differ else ", equal for each of "
+                         f"{len(expected)} cell types"))
+
+
+# LIBERTY
+LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.groups = []
+
+    def first(self, name, default=None):
+        values = self.attributes.get(name)
+        return values[0] if values else default
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def read_liberty(path):
+    opener = gzip.open if str(path).endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    tokens = [token for token in LIBERTY_TOKEN.findall(text) if not token.startswith(("/*", "\\"))]
+    root = Group("root", [])
+    stack = [root]
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "}":
+            stack.pop()
+            if not stack:
+                raise ValueError(f"{path}: a '}}' closes nothing")
+            index += 1
+            continue
+        if token == ";":
+            index += 1
+            continue
+        name = token
+        following = tokens[index + 1] if index + 1 < len(tokens) else None
+        if following == ":":
+            end = index + 2
+            while end < len(tokens) and tokens[end] not in (";", "}"):
+                end += 1
+            value = " ".join(tokens[index + 2:end]).strip('"')
+            stack[-1].attributes.setdefault(name, []).append(value)
+            index = end
+        elif following == "(":
+            end = tokens.index(")", index + 2)
+            args = [token.strip('"') for token in tokens[index + 2:end] if token != ","]
+            if end + 1 < len(tokens) and tokens[end + 1] == "{":
+                group = Group(name, args)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                index = end + 2
+            else:
+                stack[-1].attributes.setdefault(name, []).append(args)
+                index = end + 1
+        else:
+            raise ValueError(f"{path}: cannot read '{name} {following}'")
+    if len(stack) != 1:
+        raise ValueError(f"{path} ends inside a group")
+    libraries = root.children("library")
+    if len(libraries) != 1:
+        raise ValueError(f"{path} holds {len(libraries)} libraries")
+    return libraries[0]
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', "").split(",") if value.strip()]
+
+
+class Tables:
+    def __init__(self, library):
+        self.templates = {group.args[0]: group for group in library.children("lu_table_template")}
+        time_unit = library.first("time_unit", "")
+        load_unit = library.attributes.get("capacitive_load_unit", [[None, None]])[0]
+        self.time_scale = {"1ps": 1.0, "1ns": 1000.0}.get(time_unit)
+        self.load_scale = {"ff": 1.0, "pf": 1000.0}.get(str(load_unit[1]).lower()) if len(load_unit) == 2 else None
+        if self.time_scale is None or self.load_scale is None:
+            raise ValueError(f"units {time_unit} and {load_unit} are not read by this check")
+        self.load_scale *= float(load_unit[0])
+
+    def lookup(self, table, inputs):
+        template = self.templates.get(table.args[0]) if table.args and table.args[0] != "scalar" else None
+        axes = []
+        for number in (1, 2, 3):
+            variable = template.first(f"variable_{number}") if template else None
+            if variable is None:
+                break
+            index = table.attributes.get(f"index_{number}") or template.attributes.get(f"index_{number}")
+            if not index:
+                raise ValueError(f"table {table.args[0]} has no index_{number}")
+            if variable not in inputs:
+                raise ValueError(f"no figure for the table's {variable}")
+            scale = self.load_scale if "capacitance" in variable else self.time_scale
+            axes.append(([value * scale for value in numbers(index[0][0])], inputs[variable]))
+        rows = [numbers(row) for row in table.attributes["values"][0]]
+        values = rows if len(axes) == 2 else [value for row in rows for value in row]
+        return interpolate(values, axes) * self.time_scale
+
+
+def bracket(axis, value):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    low = 0
+    while low < len(axis) - 2 and value > axis[low + 1]:
+        low += 1
+    return low, low + 1, (value - axis[low]) / (axis[low + 1] - axis[low])
+
+
+def interpolate(values, axes):
+    if not axes:
+        return values[0]
+    if len(axes) == 1:
+        low, high, share = bracket(*axes[0])
+        return values[low] + share * (values[high] - values[low])
+    if len(axes) == 2:
+        row_low, row_high, row_share = bracket(*axes[0])
+        column_low, column_high, column_share = bracket(*axes[1])
+        low = values[row_low][column_low] + column_share * (values[row_low][column_high] - values[row_low][column_low])
+        high = values[row_high][column_low] + column_share * (values[row_high][column_high] - values[row_high][column_low])
+        return low + row_share * (high - low)
+    raise ValueError("tables of three variables are not read by this check")
+
+
+def liberty_pins(cell):
+    pins = {}
+    buses = {}
+    for group in cell.children("pin"):
+        pins[group.args[0]] = group
+    for bus in cell.children("bus"):
+        buses[bus.args[0]] = bus
+        for group in bus.children("pin"):
+            name = group.args[0]
+            pins[name if "[" in name else f"{bus.args[0]}[{name}]"] = group
+    return pins, buses
+
+
+def arcs(pin, timing_type, related=None, early=None):
+    found = []
+    for group in pin.children("timing"):
+        if group.first("timing_type", "combinational") != timing_type:
+            continue
+        if related is not None and group.first("related_pin") != related:
+            continue
+        if early is not None and ("sdf_cond" in group.attributes) != early:
+            continue
+        found.append(group)
+    return found
+
+
+def check_liberty(checker, corner, path, design, figures_path, kit_dir, top):
+    library = read_liberty(path)
+    cells = [cell for cell in library.children("cell") if cell.args[0] == top]
+    if not checker.check(f"{corner} liberty cell", len(cells) == 1, f"{len(cells)} cells named {top} in {path}"):
+        return
+    cell = cells[0]
+
+    kit_files = sorted(Path(kit_dir).glob(f"*_{corner.upper()}_*.lib*"))
+    kit_values = set()
+    for kit_file in kit_files:
+        opener = gzip.open if kit_file.suffix == ".gz" else open
+        with opener(kit_file, "rt") as handle:
+            head = handle.read(20000)
+        kit_values.add(tuple(float(re.search(rf"{name}\s*:\s*([-.\d]+)", head).group(1))
+                             for name in ("nom_voltage", "nom_temperature")))
+    model_values = (float(library.first("nom_voltage", "nan")), float(library.first("nom_temperature", "nan")))
+    checker.check(f"{corner} liberty conditions", kit_values == {model_values},
+                  f"{model_values[0]:g} V and {model_values[1]:g} C, the kit's {corner.upper()} Liberty "
+                  + (f"has the same ({len(kit_files)} files)" if kit_values == {model_values} else f"has {sorted(kit_values)}"))
+
+    pins, buses = liberty_pins(cell)
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = set(signals) - set(pins)
+    extra = set(pins) - set(signals)
+    turned = [name for name in set(signals) & set(pins)
+              if pins[name].first("direction", "").upper() != signals[name]["direction"]]
+    def_buses = {}
+    for name in signals:
+        base, bit = bit_split(name)
+        if bit is not None:
+            def_buses.setdefault(base, set()).add(bit)
+    types = {group.args[0]: group for group in library.children("type")}
+    wrong_buses = []
+    for base, bits in def_buses.items():
+        bus = buses.get(base)
+        bus_type = types.get(bus.first("bus_type")) if bus else None
+        if bus_type is None:
+            wrong_buses.append(base)
+            continue
+        first, last = int(bus_type.first("bit_from", -1)), int(bus_type.first("bit_to", -1))
+        width = int(bus_type.first("bit_width", -1))
+        if set(range(min(first, last), max(first, last) + 1)) != bits or width != len(bits):
+            wrong_buses.append(base)
+    wrong_buses += [base for base in buses if base not in def_buses]
+    supplies = {group.args[0] for group in cell.children("pg_pin")}
+    ok = not missing and not extra and not turned and not wrong_buses and supplies == {"VDD", "VSS"}
+    checker.check(f"{corner} liberty pins", ok,
+                  f"{len(pins)} pins, {len(signals)} in the DEF, {len(buses)} buses, supplies {sorted(supplies)}"
+                  + (f", missing {short(missing)}" if missing else "")
+                  + (f", not in the DEF {short(extra)}" if extra else "")
+                  + (f", direction differs on {short(turned)}" if turned else "")
+                  + (f", width differs on {short(wrong_buses)}" if wrong_buses else "")
+                  + (", directions and bus widths as in the DEF" if ok else ""))
+
+    required = []
+    lacking = []
+    clocks = {name for name, pin in pins.items() if pin.first("clock") == "true"}
+    unclocked = [name for name in pins if name not in CLOCK_PORTS and clock_of(name) is None]
+    inputs = outputs = 0
+    unloaded = sorted(name for name, pin in signals.items() if pin["direction"] == "INPUT" and not pin["loaded"])
+    for name, pin in sorted(pins.items()):
+        if name in CLOCK_PORTS or clock_of(name) is None or name in unloaded:
+            continue
+        clock = clock_of(name)
+        direction = pin.first("direction")
+        if direction == "input" and not SCAN_PORT.match(name):
+            inputs += 1
+            wanted = [("setup", "setup_rising", None), ("hold", "hold_rising", None)]
+            tables = ("rise_constraint", "fall_constraint")
+        elif direction == "output":
+            outputs += 1
+            wanted = [("output_max", "rising_edge", False), ("output_min", "rising_edge", True)]
+            tables = ("cell_rise", "cell_fall")
+        else:
+            continue
+        for kind, timing_type, early in wanted:
+            found = arcs(pin, timing_type, clock, early)
+            if len(found) != 1 or not all(found[0].children(table) for table in tables):
+                lacking.append(f"{name} {kind}")
+            for edge in ("rise", "fall"):
+                required.append((name, clock, kind, edge))
+    ok = not lacking and not unclocked and clocks == CLOCK_PORTS
+    checker.check(f"{corner} liberty arcs", ok,
+                  f"{inputs} inputs with setup and hold to their clock, {outputs} outputs with early and late "
+                  f"clock-to-output arcs, clock pins {sorted(clocks)}"
+                  + (f", lacking {short(lacking)}" if lacking else "")
+                  + (f", no clock known for {short(unclocked)}" if unclocked else ""))
+    timed = [name for name in unloaded if name in pins and pins[name].children("timing")]
+    checker.check(f"{corner} liberty unloaded inputs", not timed,
+                  f"{len(unloaded)} inputs reach no instance in the DEF ({bus_ranges(unloaded)}) "
+                  + (f"yet have arcs: {short(timed)}" if timed else "and have no arcs"))
+
+    check_figures(checker, corner, figures_path, pins, Tables(library), required)
+
+
+# FIGURES
+def read_figures(path):
+    rows = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != len(FIGURE_COLUMNS):
+            raise ValueError(f"{path}:{number} has {len(words)} columns, not {len(FIGURE_COLUMNS)}")
+        row = dict(zip(FIGURE_COLUMNS, words))
+        for column in NUMBER_COLUMNS:
+            row[column] = None if row[column] == "-" else float(row[column])
+        rows.append(row)
+    if not rows:
+        raise ValueError(f"{path} holds no figures")
+    return rows
+
+
+def model_value(row, pins, tables):
+    pin = pins.get(row["pin"])
+    if pin is None:
+        raise ValueError("no such pin in the model")
+    kind = row["kind"]
+    if kind in ("setup", "hold"):
+        found = arcs(pin, f"{kind}_rising", row["clock"])
+        table_kind = f"{row['edge']}_constraint"
+        inputs = {"related_pin_transition": row["clock_slew"], "constrained_pin_transition": row["pin_slew"]}
+    elif kind in ("output_max", "output_min"):
+        found = arcs(pin, "rising_edge", row["clock"], kind == "output_min")
+        table_kind = f"cell_{row['edge']}"
+        inputs = {"input_net_transition": row["clock_slew"], "total_output_net_capacitance": row["load"]}
+    elif kind in ("insertion_min", "insertion_max"):
+        found = arcs(pin, f"{kind.split('_')[1]}_clock_tree_path")
+        table_kind = f"cell_{row['edge']}"
+        inputs = {"input_net_transition": row["clock_slew"]}
+    elif kind == "min_period":
+        found = arcs(pin, "minimum_period", row["clock"])
+        table_kind = "rise_constraint"
+        inputs = {}
+    else:
+        raise ValueError(f"unknown kind {kind}")
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} arcs of this kind in the model")
+    table = found[0].children(table_kind)
+    if len(table) != 1:
+        raise ValueError(f"the arc has no {table_kind}")
+    return tables.lookup(table[0], {name: value for name, value in inputs.items() if value is not None})
+
+
+# Each table is read as the timer reads it, by linear interpolation at the slew and load of the block's
+# own figure, rather than at its nearest point, which lies over 1 fF from the outputs' 4.2 fF. 5 ps is
+# less than the 5% that a derate taken or left out makes on a clock-to-output delay over 100 ps.
+def check_figures(checker, corner, path, pins, tables, required):
+    try:
+        rows = read_figures(path)
+    except (OSError, ValueError) as error:
+        checker.check(f"{corner} figures", False, str(error))
+        return
+    compared = {}
+    unread = []
+    through_macro = {(row["pin"], row["kind"]) for row in rows if row["macro"] == "yes"}
+    for row in rows:
+        key = (row["pin"], row["clock"], row["kind"], row["edge"])
+        try:
+            compared[key] = (model_value(row, pins, tables), row["figure"])
+        except (KeyError, IndexError, TypeError, ValueError) as error:
+            unread.append(f"{' '.join(key)}: {error}")
+    apart = {key: values for key, values in compared.items() if abs(values[0] - values[1]) > TOLERANCE_PS}
+    unmatched = [" ".join(key) for key in required if key not in compared]
+    for line in unread[:20]:
+        checker.check(f"{corner} figure", False, line)
+    for key, (value, figure) in sorted(apart.items())[:20]:
+        checker.check(f"{corner} figure", False, f"{' '.join(key)}: model {value:.2f} ps, block {figure:.2f} ps")
+    worst = max(compared.items(), key=lambda item: abs(item[1][0] - item[1][1]), default=None)
+    checker.check(f"{corner} figures", not unread and not apart and not unmatched and compared,
+                  f"{len(compared)} arcs of the model against the block's timing in {path}, "
+                  f"{len(compared) - len(apart)} within {TOLERANCE_PS:g} ps"
+                  + (f", largest difference {abs(worst[1][0] - worst[1][1]):.2f} ps ({' '.join(worst[0])})" if worst else "")
+                  + (f", {len(unread)} not found in the model" if unread else "")
+                  + (f", no figure for {len(unmatched)} required arcs: {short(unmatched)}" if unmatched else ""))
+
+    order = ["setup", "hold", "output_max", "output_min", "insertion_min", "insertion_max", "min_period"]
+    for pin in SHOWN_PORTS + sorted(CLOCK_PORTS):
+        for kind in order:
+            found = sorted((key, values) for key, values in compared.items() if key[0] == pin and key[2] == kind)
+            if not found:
+                continue
+            ok = all(abs(value - figure) <= TOLERANCE_PS for _, (value, figure) in found)
+            parts = ", ".join(f"{key[3]} {value:.2f} ({figure:.2f})".replace("- ", "") for key, (value, figure) in found)
+            checker.check(f"{corner} {pin} {kind} to {found[0][0][1]}", ok, f"model (block) {parts} ps"
+                          + (", through a macro" if (pin, kind) in through_macro else ""))
+
+
+def corner_paths(values, option):
+    paths = {}
+    for value in values:
+        corner, _, path = value.partition("=")
+        if not path:
+            raise SystemExit(f"FAIL {option} {value}: give CORNER=PATH")
+        paths[corner] = path
+    return paths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off views against the layout they come from")
+    parser.add_argument("--top", default="sylhet_bpu")
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout of the views")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--west-pins", required=True, help="west pin order, north to south")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--power-netlist", required=True)
+    parser.add_argument("--settings", required=True, help="flow settings, for the taps and fill left out")
+    parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH")
+    parser.add_argument("--figures", action="append", default=[], help="CORNER=PATH of the block's own figures")
+    parser.add_argument("--kit-lib", required=True, help="Liberty folder of the kit the models were timed on")
+    args = parser.parse_args()
+
+    checker = Checker()
+    try:
+        design = read_def(args.def_file)
+    except (OSError, ValueError) as error:
+        checker.check("def", False, str(error))
+        print("FAILED: the DEF could not be read, so no view was checked")
+        return 1
+
+    steps = [
+        ("lef", lambda: check_lef(checker, design, args.lef, args.west_pins, args.top)),
+        ("netlists", lambda: check_netlists(checker, design, [("netlist", args.netlist, False),
+                                                              ("power netlist", args.power_netlist, True)],
+                                            args.settings, args.top)),
+    ]
+    libraries = corner_paths(args.liberty, "--liberty")
+    figures = corner_paths(args.figures, "--figures")
+    if not libraries:
+        checker.check("liberty", False, "no model given")
+    for corner, path in libraries.items():
+        steps.append((f"{corner} liberty", lambda corner=corner, path=path: check_liberty(
+            checker, corner, path, design, figures.get(corner, f"(no figures for {corner})"), args.kit_lib, args.top)))
+    for label, step in steps:
+        try:
+            step()
+        except Exception as error:
+            checker.check(label, False, f"cannot be checked: {type(error).__name__} {error}")
+
+    if checker.failures:
+        print(f"FAILED: {checker.failures} view checks failed")
+        return 1
+    print("PASSED: every view check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
