@@ -13,8 +13,9 @@ EQUIVALENCE = tools/equiv.sh
 SIMULATE = poppy sim --threads $(THREADS) -nospecify
 
 SIGNOFF_CHECKS += equiv scan-shift four-state
+ECO_CHECKS += eco-scan-shift eco-four-state
 
-.PHONY: equiv scan-shift four-state bad-inputs equiv-bad scan-shift-bad four-state-bad
+.PHONY: equiv scan-shift four-state bad-inputs equiv-bad scan-shift-bad four-state-bad eco-scan-shift eco-four-state
 
 # A bad input passes only if its check fails with the line that the case expects.
 define expect_failure
@@ -86,6 +87,17 @@ FOUR_STATE = python3 scripts/four_state.py --simulator "$(SIMULATE) --top four_s
 four-state: $(SCAN_DIR)/four_state/rtl.f $(SCAN_DIR)/four_state/netlist.f
 	@$(FOUR_STATE) --out $(SCAN_DIR)/four_state --run rtl=$(SCAN_DIR)/four_state/rtl.f \
 		--run netlist=$(SCAN_DIR)/four_state/netlist.f
+
+# ECO NETLIST
+eco-scan-shift: $(ECO)/10_eco.odb $(SCAN_DIR)/models.f
+	@$(SCAN_SHIFT) --netlist $(ECO)/10_eco.v --out $(SCAN_DIR)/eco_shift
+
+$(SCAN_DIR)/eco_four_state/netlist.f: $(SCAN_DIR)/models.f $(ECO)/10_eco.odb
+	@mkdir -p $(@D)
+	{ cat $<; echo $(ECO)/10_eco.v; echo tb/four_state_tb.sv; } > $@
+
+eco-four-state: $(SCAN_DIR)/eco_four_state/netlist.f
+	@$(FOUR_STATE) --out $(SCAN_DIR)/eco_four_state --run netlist=$<
 
 # BAD INPUTS
 bad-inputs: equiv-bad scan-shift-bad four-state-bad
