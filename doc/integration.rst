@@ -11,7 +11,7 @@ File                                                                   Contents
 ====================================================================== ==============================================================
 ``sylhet_bpu.gds``                                                     the final layout, copied from ``build/eco/10_eco.gds``
 ``sylhet_bpu.lef``                                                     abstract with 180 signal pins, VDD, VSS and obstructions
-``sylhet_bpu.v``                                                       routed netlist, 21,895 instances with the 20 macros
+``sylhet_bpu.v``                                                       routed netlist, 22,443 instances with the 20 macros
 ``sylhet_bpu_power.v``                                                 the same netlist with VDD and VSS ports and connections
 ``sylhet_bpu_ss.spef``, ``sylhet_bpu_tt.spef``, ``sylhet_bpu_ff.spef`` parasitics extracted from the routed wires
 ``sylhet_bpu_ss.lib``, ``sylhet_bpu_tt.lib``, ``sylhet_bpu_ff.lib``    timing models of the cell ``sylhet_bpu``
@@ -21,7 +21,7 @@ File                                                                   Contents
 
 The slow corner (ss) is the kit's SS at 0.63 V and 100 C, the typical corner (tt) its TT at 0.70 V and 25 C, and the fast corner (ff) its FF at 0.77 V and 0 C. Each model is written in a session of its own that reads only its own corner's Liberty of the updated kit, so that no delay of one corner reaches another corner's model. Extraction uses the updated rules. The macros have a typical view only, which is read at every corner and derated by the constraints, as in the layout flow. The kit has one set of extraction rules, so the three SPEF files hold the same wires and differ only in rounding.
 
-The netlists leave out the 80,791 taps and fill cells of the DEF, which carry no logic.
+The netlists leave out the 80,276 taps and fill cells of the DEF, which carry no logic.
 
 Pins and supplies
 -----------------
@@ -90,16 +90,16 @@ The figures below are values of the models' own tables, as ``make views-check`` 
 ========================================= ========================= ========================= ========================
 Figure (ps)                               ss                        tt                        ff
 ========================================= ========================= ========================= ========================
-``clk`` to ``rsp_valid``, min and max     348.4, 366.8              252.0, 265.1              197.3, 206.8
-``cfg_clk`` to ``reg_ack``, min and max   162.1, 175.1              116.2, 123.3              89.4, 93.7
-``req_valid`` setup and hold to ``clk``   95.3, 4.9                 47.5, 21.3                18.9, 34.4
-``res_valid`` setup and hold to ``clk``   163.5 (est.), 38.1 (est.) 102.8 (est.), 60.2 (est.) 69.6 (est.), 77.5 (est.)
-``rdr_valid`` setup and hold to ``clk``   232.0, 65.0               147.0 (est.), 56.7        106.8 (est.), 55.6
-``reg_req`` setup and hold to ``cfg_clk`` 603.1, -28.8              404.5, -16.0              294.1, -9.3
-``clk`` minimum period                    1,133.4                   776.8                     655.8
-``clk`` insertion, min to max             170.3 to 232.7            128.3 to 179.2            101.5 to 149.4
-``cfg_clk`` minimum period                853.1                     575.5                     430.5
-``cfg_clk`` insertion, min to max         42.0 to 48.3              31.9 to 35.8              26.1 to 29.2
+``clk`` to ``rsp_valid``, min and max     328.4, 344.0              237.3, 247.7              185.1, 192.2
+``cfg_clk`` to ``reg_ack``, min and max   161.0, 174.1              115.5, 122.6              88.9, 93.2
+``req_valid`` setup and hold to ``clk``   112.5, -14.4              62.7, 4.5                 32.2, 20.1
+``res_valid`` setup and hold to ``clk``   288.2 (est.), 27.9 (est.) 182.2 (est.), 51.1 (est.) 124.0 (est.), 68.5 (est.)
+``rdr_valid`` setup and hold to ``clk``   282.1 (est.), 57.3        187.0 (est.), 47.7        137.8 (est.), 45.4
+``reg_req`` setup and hold to ``cfg_clk`` 777.2, -28.8              530.3, -16.0              388.5, -9.2
+``clk`` minimum period                    1,112.9                   794.4                     656.8
+``clk`` insertion, min to max             167.6 to 222.6            125.3 to 165.8            101.5 to 134.8
+``cfg_clk`` minimum period                1,024.0                   699.1                     525.5
+``cfg_clk`` insertion, min to max         42.0 to 48.5              31.8 to 35.8              26.1 to 29.2
 ========================================= ========================= ========================= ========================
 
 Check of the views
@@ -112,7 +112,7 @@ Check of the views
 - Each model (ss, tt and ff). Its voltage and temperature are those of the kit's Liberty of the same corner. Its pins, their directions and the bus widths agree with the DEF. Every input, except the clocks, the scan ports and the 28 inputs that reach no cell, has setup and hold arcs to its clock, and every output has an early and a late clock-to-output arc.
 - Each model against the block's own timing. The session that writes a model also writes ``build/views/reports/figures_<corner>.txt`` from the same constraints and parasitics. It holds, for every port and its own clock, the data delay from the port to its first register less the clock latency there plus the setup or hold time, the arrival at each output, and each clock's insertion and minimum period. The check interpolates each arc's table at the slew and load of the figure, as the timer does, and passes it within 5 ps. The setup and hold figures carry the constraints' derates, and the clock-to-output and insertion figures none, because that is how the models hold them.
 
-Every item passed in all three corners. The 610 arcs of each model agreed with the block's timing within 1.5 ps (ss), 0.9 ps (tt) and 0.8 ps (ff). The largest differences are on the setup arcs of ``reg_addr``, where the model is the more pessimistic, and every other arc agreed within 0.5 ps.
+Every item passed in all three corners. The 610 arcs of each model agreed with the block's timing within 1.5 ps (ss), 1.0 ps (tt) and 0.9 ps (ff) in the run of commit ``410ee36``. The largest differences are on the setup arcs of ``reg_addr``.
 
 ``make views-bad`` swaps the two northmost west pins in a copy of the LEF (``tests/cases/views_bad``) and passes only if the check fails with the line of its ``expect.txt``.
 

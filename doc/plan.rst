@@ -138,7 +138,7 @@ Since the freeze the synthesis may use the kit's weak cells (``flow/settings.tcl
 functions that exist in one weak drive). The netlist now has 2,349 um2 of cells after the scan
 swap, so the same core reads 39.8% at the floorplan. A smaller core cannot hold the macro stack:
 the next step down is 127.44 um, under the 128.88 um of a column. The miss is listed in
-``signoff/pending``. Hold buffers and repair bring the routed layout to 2,829 um2, 47.9% of the
+``signoff/pending``. Hold buffers and repair bring the signed-off layout to 2,844 um2, 48.2% of the
 free area.
 
 Macros
@@ -190,8 +190,8 @@ left. Shared by area, the east channel would get 4.2 um of rows. A channel needs
 strap pitch of rows (5.4 um plus the 0.312 um strap pair), or a row can miss every strap, so the
 east channel gets 5.81 um of rows (7.968 um between faces), and the other two share the rest by
 their area: 20.76 um for the west region (21.84 um) and 12.43 um for the middle channel (14.59 um,
-the rest after the grid steps of the columns). On the routed layout the strips are 52%, 48% and
-39% full (``runs/floorplan.rst``).
+the rest after the grid steps of the columns). On the signed-off layout the strips are 52%, 48% and 39%
+full (``runs/floorplan.rst``).
 
 Every row segment gets its tap endcaps, and taps stand every 25 um along a row, so every cell
 has a tap within 30 um.

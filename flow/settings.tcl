@@ -52,6 +52,7 @@ set num_tables 13
 set core_aspect 1.5                          ;# height over width, long side west
 set target_utilization 0.46                  ;# cell area over core area less macros
 set core_height_steps 60                     ;# of 2.16 um, the plan's core for its 2,751 um2 of cells
+if {[info exists ::env(CORE_HEIGHT_STEPS)]} { set core_height_steps $::env(CORE_HEIGHT_STEPS) }
 set core_margin 2.16                         ;# die edge to core edge, room for pins
 set row_height 0.270
 set site_width 0.054

@@ -79,31 +79,33 @@ Floorplan at 86.4 x 129.6 um
 ----------------------------
 
 The five-column floorplan changes where the feeders of each macro sit, so the report was taken
-again on the routed block of commit ``0566d0d`` (``make clock-report``)::
+again on the routed block that was signed off (commit ``ea8ec58``, ``make clock-report``)::
 
     clock    registers    ss_min   ss_mean    ss_max    ff_min   ff_mean    ff_max
-    clk           3951     219.8     234.6     261.6     107.1     116.7     134.0
-    cfg_clk         54      64.9      65.4      66.9      30.9      31.3      31.7
+    clk           3951     201.7     219.2     241.9     101.5     108.8     121.3
+    cfg_clk         54      64.7      65.2      66.6      30.8      31.2      31.6
 
     Registers on functional port paths against the mean arrival of their clock
     clock    registers      ss_spread      ff_spread
-    clk             90  -16.3..16.3    -12.5..10.3
-    cfg_clk         47   -0.5..1.4      -0.4..0.4
+    clk             90  -11.8..22.5     -4.5..12.4
+    cfg_clk         47   -0.5..1.4      -0.4..0.3
 
-    gen_table[12].u_table.u_ram.u_macro                 44      26.4      11.5 BUFx24_ASAP7_75t_L
-    u_queue.gen_checkpoint[1].u_ram.u_macro             71      21.0      12.4 BUFx8_ASAP7_75t_L
-    u_queue.gen_checkpoint[2].u_ram.u_macro             17      -4.7      -3.8 BUFx8_ASAP7_75t_L
+    u_queue.gen_checkpoint[2].u_ram.u_macro             17      -8.3      -3.3 BUFx8_ASAP7_75t_L
+    gen_table[6].u_table.u_ram.u_macro                  54      16.5       1.7 BUFx24_ASAP7_75t_L
+    gen_table[9].u_table.u_ram.u_macro                  44      17.4       3.2 BUFx24_ASAP7_75t_L
 
-    Hold buffers: 3980
+    Hold buffers: 4290
 
-Every macro buffer hangs on the parent of its nearest leaf (level 2 in ``macro_clocks.txt``), and
-all twenty macros lie within 30 ps of their feeders. The shown rows are the furthest. The smaller
-core shortens the tree: the mean arrival at SS fell from 279 to 235 ps.
+Every macro buffer hangs on the parent of its nearest leaf, and all twenty macros lie within 30 ps
+of their feeders. The shown rows are the furthest. The smaller core shortens the tree: the mean
+arrival at SS fell from 279 to 219 ps. Sign-off read a port skew of 20.2 ps on ``clk`` at SS,
+within its 58.8 ps.
 
-Hold repair inserted 3,980 cells, against 5,218 buffers in the 99.8 x 151.2 um layout. Most are now
-the kit's delay cells (2,941 HB1xp67, 804 HB2xp67, 202 HB3xp67 and 33 HB4xp67), which the earlier
-dont-use list barred with every other xp cell. The count above covers every cell that hold repair
-named, whatever its type; the earlier report counted buffers only.
+Hold repair inserted 4,290 cells, against 5,218 buffers in the 99.8 x 151.2 um layout. Nearly all
+are now the kit's delay cells (3,580 HB1xp67, 599 HB2xp67, 71 HB3xp67, 27 HB4xp67 and 7 HB1xp67 in
+SLVT, with 5 BUFx2), which the earlier dont-use list barred with every other xp cell. The count
+covers every cell that hold repair named, whatever its type; the earlier report counted buffers
+only.
 
 Not checked
 -----------

@@ -84,22 +84,24 @@ Results
 -------
 
 Timing in ps from ``make eco-timing``, which extracts and times a layout with the installed or the
-updated cells and wires (SS setup, FF hold). The base with banned cells cannot be timed on the
-updated Liberty, which has no model for them, so its column for the updated kit takes the installed
-cells with the updated wires.
+updated cells and wires (SS setup, FF hold), on the layouts of commit ``410ee36``. The base with
+banned cells cannot be timed on the updated Liberty, which has no model for them, so its column for
+the updated kit takes the installed cells with the updated wires.
 
 =============================== ================ ================ ================
 Figure                          Base, installed  Base, +15% wires ECO, updated kit
 =============================== ================ ================ ================
-Setup at SS                     +93.8            +76.8            +59.0
-Hold at FF                      +8.3             +8.3             +8.4
+Setup at SS                     +96.0            +55.3            +62.5
+Hold at FF                      +8.0             +8.2             +8.3
 Slew, capacitance violations    0                0                0
 Banned instances                8,226            8,226            0
 =============================== ================ ================ ================
 
-The ECO's layout timed with the installed cells and wires reads +70.3 ps, so the swaps and their
-wires take about 24 ps of setup and the capacitance about 11 ps. The round resized 8,226 cells,
-added and removed none, and routed 14,241 of 23,435 nets again. No repair was needed.
+The raised capacitance alone takes 41 ps from the base, whose xp33 cells drive the heavier wires
+worst. The ECO's layout timed with the installed cells and wires reads +69.1 ps, so the stronger
+replacements win back part of it. The round resized 8,226 cells, added and removed none, and took
+the wires off 14,241 of 23,982 nets to route them again (sign-off counts 9,329 nets whose routing
+differs and 945 cells moved). No setup or hold repair was needed.
 
 Sign-off
 --------
@@ -107,7 +109,32 @@ Sign-off
 ``signoff/sylhet_bpu_eco.toml`` includes the same locked limits and has the updated kit's Liberty
 and rules for each corner, with the banned cells' libraries only as ``extra_lib`` so that the start
 layout and the synthesized netlist can be read. Its ``[frozen]`` table keeps ports, logic, pins,
-pin order and outline against the base's ``9_final.def``. The ECO's own checks are
-``make banned-check`` (no banned instance in ``10_eco.def``, seen to fail on a planted NAND3xp33 in
-``make banned-bad``), the scan shift and the four-state run on the ECO's netlist, the Vt mix and the
-floorplan check (``make signoff-eco`` runs all of them).
+pin order and outline against the base's ``9_final.def``. The first run without those libraries
+failed the frozen logic check with 12,170 changes, every start cell of a banned type read as
+removed, and the size, equivalence and gate-level checks on the synthesized netlist.
+
+``signoff run --record`` on the ECO's layout of commit ``410ee36`` (``build/signoff/eco4``)::
+
+    PASS  frozen       5 of 5 items passed
+    SIGNOFF PASS sylhet_bpu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+============================== =============== ===============
+Sign-off figure                Base            ECO
+============================== =============== ===============
+Setup at SS, func              +101.7 ps       +70.9 ps
+Hold at FF, func               +7.5 ps         +8.9 ps
+Setup at SS, shift             +5.20 ns        +5.05 ns
+Worst slew at SS               254 ps          272 ps
+Port skew on ``clk`` at SS     20.2 ps         20.7 ps
+IR drop, VDD and VSS           1.43%, 1.40%    1.44%, 1.41%
+Power                          126.7 mW        126.9 mW
+Cell area                      2,844 um2       2,902 um2
+Frozen: resized, added, moved                  8,226, 0, 945
+============================== =============== ===============
+
+The ECO's own checks, run by ``make signoff-eco``: ``banned-check`` found no banned instance in
+``10_eco.def`` (and ``banned-bad`` failed on the planted cell as it must), the scan shift returned
+its pattern through all eight chains of the ECO's netlist, the four-state run on that netlist left
+no output unknown, the Vt mix is 3.2% SLVT, and the floorplan check passes but for the utilization
+row that the base carries too (``signoff/pending``). Power and IR drop rest on the macros'
+typical-only views and the specification's macro powers, so they are estimates.

@@ -56,20 +56,44 @@ Cells by region
 ---------------
 
 ``scripts/region_area.py`` sums the standard-cell area between the columns of a placed DEF. On
-the routed layout of ``checkpoints_west`` (fill and taps left out, densities over the whole strip
-with its halos):
+the signed-off layout (``checkpoints_west``, commit ``ea8ec58``, fill and taps left out, densities
+over the whole strip with its halos):
 
 =============================== ======== ========== =========
 Region                          Width    Cell area  Density
 =============================== ======== ========== =========
-West region                     21.84    1,472 um2  52.0%
-Under the checkpoint column     8.36     39 um2     39.4%
-Middle channel                  14.63    917 um2    48.3%
-East channel                    8.01     402 um2    38.7%
+West region                     21.84    1,484 um2  52.4%
+Under the checkpoint column     8.36     40 um2     40.7%
+Middle channel                  14.63    915 um2    48.2%
+East channel                    8.01     406 um2    39.1%
 =============================== ======== ========== =========
 
 The shares (52%, 32% and 14%) are close to those that the budget assumed (55%, 34% and 11%), so
 no channel took more than its rows give.
+
+Utilization
+-----------
+
+With the kit's weak cells allowed, synthesis gives 2,349 um2 of cells after the scan swap instead
+of the 2,751 um2 that the core was sized for, so the floorplan reads 39.8% against 46% +- 1%. A
+core that reads 46% for this netlist has 58 height steps (125.28 x 83.52 um, 45.4%). We looked at
+three ways to get there:
+
+* Five columns on a smaller core. At 59 steps (127.44 um) the floorplan script stops, because a
+  column of three tables and a training-field macro takes 128.88 um
+  (``CORE_HEIGHT_STEPS=59``: ``the checkpoints_west arrangement does not fit a 84.94 x 127.44 um
+  core``). Any core under 60 steps has the same fault.
+* Six shorter columns on the 58-step core. No column may hold three tables and a queue macro, so
+  20 macros need six columns (three of three tables, one of two tables and a queue macro, two of a
+  table and three queue macros), 50.2 um of the 83.5 um width. With three faced channels of at
+  least 7.87 um, the west region keeps at most 9.7 um, 1,085 um2 of rows for the 1,484 um2 that it
+  holds on the signed-off layout. Not run, because it cannot place.
+* Synthesis with the weak cells barred again, which gives the 2,751 um2 netlist and 46.6%. It
+  would bring back the bar that the base's dont-use list must not have, and the kit update would
+  find almost nothing to replace. Not taken.
+
+The best figure is therefore 39.8% on the 60-step core, and the macro stack limits it. The row
+stays in ``signoff/pending``.
 
 Earlier floorplan
 -----------------

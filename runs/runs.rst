@@ -6,22 +6,32 @@ the worst slack at SS and hold the worst at FF, in ps, on extracted wires once r
 estimates before. DRC counts sign-off's markers on the 36 windows its deck reads. Cell area is
 sign-off's, without fill and taps. The records named in the last column give cause and fix.
 
-====================================== ============== ======= ===== ====== ========= ========== ========= ======================
-Run                                    Stage reached  Setup   TNS   Hold   Overflow  Router DRC DRC       Record
-====================================== ============== ======= ===== ====== ========= ========== ========= ======================
-facing, own core 114.0 x 172.8 um      global route   +129.1  0     +10.2  13 edges  not run    not run   ``floorplan.rst``
-mixed, own core 99.8 x 151.2 um        global route   +28.9   0     +10.1  none      not run    not run   ``floorplan.rst``
-mixed, macros off the M4 tracks        detailed route +106.3  0     +10.2  2 edges   stopped    not run   ``routing.rst``
-mixed, macro pins reached from M5      detailed route +92.7   0     +10.0  1 edge    3,091      not run   ``routing.rst``
-mixed, M5 kept off the pin edges       GDS            +117.0  0     +8.6   none      0          93        ``routing.rst``
-mixed, M2 rails, short M5 to M8 stacks GDS            +41.0   0     +11.7  none      0          0         ``routing.rst``
-mixed, macro grids, M8 and M9 at 10.8  GDS            +71.7   0     +6.9   none      0          0         ``ir_drop.rst``
-same, configuration reset synchronized GDS            +104.1  0     +7.8   none      0          0         ``rtl_freeze.rst``
-same, kit update by ECO                ECO            +97.5   0     +7.8   none      0          0         ``eco.rst``
-====================================== ============== ======= ===== ====== ========= ========== ========= ======================
+=========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
+Run                                         Stage reached  Setup   TNS   Hold   Overflow  Router DRC DRC   Cell area  Record
+=========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
+facing, own core 114.0 x 172.8 um           global route   +129.1  0     +10.2  13 edges  not run    -     not read   ``floorplan.rst``
+mixed, own core 99.8 x 151.2 um             global route   +28.9   0     +10.1  none      not run    -     not read   ``floorplan.rst``
+mixed, macros off the M4 tracks             detailed route +106.3  0     +10.2  2 edges   stopped    -     not read   ``routing.rst``
+mixed, macro pins reached from M5           detailed route +92.7   0     +10.0  1 edge    3,091      -     not read   ``routing.rst``
+mixed, M5 kept off the pin edges            GDS            +117.0  0     +8.6   none      0          93    3,353      ``routing.rst``
+mixed, M2 rails, short M5 to M8 stacks      GDS            +41.0   0     +11.7  none      0          0     3,400      ``routing.rst``
+mixed, macro grids, M8 and M9 at 10.8       GDS            +71.7   0     +6.9   none      0          0     3,351      ``ir_drop.rst``
+same, configuration reset synchronized      GDS            +104.1  0     +7.8   none      0          0     3,323      ``rtl_freeze.rst``
+same, kit update by ECO                     ECO            +97.5   0     +7.8   none      0          0     3,323      ``eco.rst``
+checkpoints_west, 86.4 x 129.6 um core      global route   +55.5   0     +10.0  none      not run    -     2,914      ``floorplan.rst``
+checkpoints_east, 86.4 x 129.6 um core      global route   +132.6  0     +10.1  451 edges not run    -     2,961      ``floorplan.rst``
+checkpoints_west, weak cells allowed        GDS            +98.6   0     +7.6   none      0          0     2,829      ``floorplan.rst``
+same, ECO without padding                   ECO stopped    -       -     -      -         4          -     -          ``eco.rst``
+same, chains end on reset flops             GDS            +100.8  0     +7.4   none      0          0     2,844      ``routing.rst``
+same, design rules repaired after hold      GDS            +101.7  0     +7.5   none      0          0     2,844      ``routing.rst``
+same, kit update by ECO, padded             ECO            +70.9   0     +8.9   none      0          0     2,902      ``eco.rst``
+=========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
 
-The last five rows are sign-off's figures, with cell areas of 3,353 um2, 3,400 um2, 3,351 um2,
-3,323 um2 and 3,323 um2, and the others are the flow's at global route. The last row is timed on the
-updated kit of the late kit update, whose M1 to M5 wires carry 15% more capacitance. The first two rows ran with the grid of
-the sixth row, and the third and fourth with an earlier one. The clock tree runs between them are
-in ``clock_tree.rst``, and the placement figures of the two arrangements in ``floorplan.rst``.
+Rows from the fifth on that reached GDS or the ECO give sign-off's figures, and the others the
+flow's at global route. Cell area in um2 is sign-off's, without fill and taps, except in the two
+global-route rows of the 86.4 x 129.6 um core, where it is the router's design area less the
+macros, taps included. The ECO rows are timed on the updated kit, whose M1 to M5 wires carry 15%
+more capacitance. The row with the chains ending on reset flops failed sign-off's slew check on
+four pins, which the next row cured. The first two rows ran with the grid of the sixth row, and
+the third and fourth with an earlier one. The clock tree runs between them are in
+``clock_tree.rst``.

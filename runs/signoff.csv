@@ -7,19 +7,19 @@ sylhet_bpu,bench_responses_per_kcycle,778
 sylhet_bpu,bench_trainings_per_kcycle,1000
 sylhet_bpu,bench_window_end_ns,7240.16
 sylhet_bpu,bench_window_start_ns,2535.73
-sylhet_bpu,cell_area_um2,2829.42
+sylhet_bpu,cell_area_um2,2844.38
 sylhet_bpu,core_area_um2,9965.72
 sylhet_bpu,die_area_um2,12149.2
 sylhet_bpu,excepted_endpoints,284
 sylhet_bpu,exceptions,5
-sylhet_bpu,hold_slack_ns,0.007578
+sylhet_bpu,hold_slack_ns,0.007533
 sylhet_bpu,max_delays_ns,11.176
 sylhet_bpu,period_ns,1.176
-sylhet_bpu,power_mw,126.698
-sylhet_bpu,setup_slack_ns,0.098636
+sylhet_bpu,power_mw,126.71
+sylhet_bpu,setup_slack_ns,0.101728
 sylhet_bpu,synth_cells,15311
 sylhet_bpu,timed_endpoints,20890
-sylhet_bpu,wire_length_um,147042
+sylhet_bpu,wire_length_um,149081
 sylhet_bpu_eco,bench_cycles,6312
 sylhet_bpu_eco,bench_mispredict_pct,18.97
 sylhet_bpu_eco,bench_predictions_per_kcycle,1000
@@ -28,16 +28,16 @@ sylhet_bpu_eco,bench_responses_per_kcycle,778
 sylhet_bpu_eco,bench_trainings_per_kcycle,1000
 sylhet_bpu_eco,bench_window_end_ns,7240.16
 sylhet_bpu_eco,bench_window_start_ns,2535.73
-sylhet_bpu_eco,cell_area_um2,3323.34
-sylhet_bpu_eco,core_area_um2,15088.6
-sylhet_bpu_eco,die_area_um2,16191.5
+sylhet_bpu_eco,cell_area_um2,2901.73
+sylhet_bpu_eco,core_area_um2,9965.72
+sylhet_bpu_eco,die_area_um2,12149.2
 sylhet_bpu_eco,excepted_endpoints,284
 sylhet_bpu_eco,exceptions,5
-sylhet_bpu_eco,hold_slack_ns,0.007789
+sylhet_bpu_eco,hold_slack_ns,0.008916
 sylhet_bpu_eco,max_delays_ns,11.176
 sylhet_bpu_eco,period_ns,1.176
-sylhet_bpu_eco,power_mw,127.969
-sylhet_bpu_eco,setup_slack_ns,0.097539
-sylhet_bpu_eco,synth_cells,17847
+sylhet_bpu_eco,power_mw,126.912
+sylhet_bpu_eco,setup_slack_ns,0.070866
+sylhet_bpu_eco,synth_cells,15311
 sylhet_bpu_eco,timed_endpoints,20890
-sylhet_bpu_eco,wire_length_um,161959
+sylhet_bpu_eco,wire_length_um,149832
