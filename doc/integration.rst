@@ -64,6 +64,29 @@ Ports                                                           Clock       Maxi
 ``scan_in[7]``, ``scan_out[7]``                                 ``cfg_clk`` 40% of the period
 =============================================================== =========== ==================
 
+Register port
+-------------
+
+The register port runs on ``cfg_clk`` and is four-phase (``doc/interface.rst``). The requester holds
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable from the rise of ``reg_req`` until ``reg_ack``
+rises, and the block holds ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls. ID, CTRL and the
+reserved address are answered on ``cfg_clk`` alone. STATUS, the counters and a CTRL write cross to
+the core and back inside the block, so their acknowledge takes a few cycles of both clocks. Only
+``reg_wdata[3:0]`` are read.
+
+Power
+-----
+
+The block's supplies are VDD and VSS on M9 (see above). Inside, the grid has rails on M1 and M2, M5
+and M6 straps over the cells and across the macros' M4 supply pins, and M8 and M9 straps that carry
+power alone. Each macro has straps of its own.
+
+Sign-off put the power of the bench's workload at 126.9 mW on the ECO's database, 120.7 mW of it
+in the macros as their Liberty and the specification's macro powers give it, and the static drop at 1.44% of VDD (10.1 mV) and 1.41% of VSS, with ideal supplies on the
+block's M9 pins. Both rest on the macros' typical views and are estimates. The chip's own grid drop
+to those pins adds to this figure: of a 2.5% budget for the whole path, the block uses 1.44% and
+leaves 1.06% (7.4 mV at 0.7 V) for the chip's grid.
+
 Scan and constraint modes
 -------------------------
 

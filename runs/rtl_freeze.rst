@@ -37,3 +37,7 @@ Changes after the freeze
      - ``mutants.rst``
 
 After both, synthesis gives 17,847 cells (17,858 at the freeze) and the flow the same core and die.
+
+The 86.4 x 129.6 um floorplan, the new dont-use list and the kit-update ECO changed no RTL. With the
+weak cells allowed, synthesis of the same RTL gives 15,311 cells. The scan chains now end on flops
+with a reset, which the stitching script chooses, so that change too stayed in the layout.
