@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Instances of the kit update's banned cells in a layout, by cell type, with their replacements."""
 import argparse
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Standard-cell area of each region between the macro columns of a placed DEF."""
 import argparse
 import glob
 import os
