@@ -10,8 +10,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 export LAYOUT_OPTIONS := tools/layout.tcl
 
-# PICTURES AND GDS
+# PICTURES, EXTRACTION OF THE VIEWS AND GDS
 VIEWER = openroad -no_splash -threads $(THREADS) -exit
+EXTRACTOR = $(VIEWER)
 STREAM = klayout -zz -r
 
 # Every command that the flow, the checks and CI call.
