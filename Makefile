@@ -308,8 +308,10 @@ endef
 VIEW_SETTINGS := flow/views.tcl flow/settings.tcl flow/eco_settings.tcl
 $(eval $(call view_stamp,gds,,$(ECO)/10_eco.gds,cp))
 $(eval $(call view_stamp,abstract,$(VIEW_SETTINGS),$(ECO)/10_eco.odb,$(LAYOUT)))
+$(eval $(call view_stamp,extracted,flow/view_parasitics.tcl flow/settings.tcl flow/eco_settings.tcl,\
+	$(ECO)/10_eco.def $(KIT)/manifest.txt,$(EXTRACTOR)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),$(VIEW_SETTINGS) \
-	$(VIEW_SDC),$(ECO)/10_eco.odb $(KIT)/manifest.txt,$(LAYOUT))))
+	$(VIEW_SDC) $(VIEWS)/$(TOP)_extracted.spef,$(ECO)/10_eco.odb $(KIT)/manifest.txt,$(LAYOUT))))
 
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef \
@@ -325,10 +327,15 @@ $(VIEWS)/west_pins.txt: flow/west_pins.txt
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(VIEWS)/stamps/abstract
 	$(call run_view,abstract,VIEW=abstract VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
 
-# Each corner's session writes its SPEF, its timing model and the block's own figures that the model is
-# checked against.
+# One extraction of the ECO's layout serves every corner.
+$(VIEWS)/$(TOP)_extracted.spef: $(VIEWS)/stamps/extracted
+	$(call run_view,extracted,VIEWS_DIR=$(VIEWS) $(EXTRACTOR) flow/view_parasitics.tcl)
+
+# Each corner's session writes its timing model and the block's own figures that the model is checked
+# against, and the extraction becomes the corner's SPEF.
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(VIEWS)/reports/figures_%.txt: $(VIEWS)/stamps/%
 	$(call run_view,$*,VIEW=$* VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
+	cp $(VIEWS)/$(TOP)_extracted.spef $(VIEWS)/$(TOP)_$*.spef
 
 # The sign-off modes, copied as they are, so func.sdc and shift.sdc still find common.tcl beside them.
 $(VIEWS)/sdc/%: constraints/%
@@ -336,19 +343,34 @@ $(VIEWS)/sdc/%: constraints/%
 	cp $< $@
 
 # VIEW CHECK
-# Each view against the ECO's DEF, the west pin order and the block's own timing in each corner.
+# Each view against the ECO's DEF, the west pin order, the block's own timing in each corner and the timing
+# of a sign-off run of the same layout, by default the ECO's own.
+VIEW_SIGNOFF ?= $(ECO_SIGNOFF)
 VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --def $(ECO)/10_eco.def --west-pins flow/west_pins.txt \
 	--netlist $(VIEWS)/$(TOP).v --power-netlist $(VIEWS)/$(TOP)_power.v --settings flow/settings.tcl \
 	--kit-lib $(KIT)/lib $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib \
 	--figures $(corner)=$(VIEWS)/reports/figures_$(corner).txt)
 
 views-check: views
-	@$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef
+	@$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --signoff $(VIEW_SIGNOFF)
 
-# The abstract with the two northmost west pins swapped must fail the check.
+# Each must fail the check: the abstract with the two northmost west pins swapped, the ss model with the
+# setup arc of req_valid 20 ps short, and the sign-off run with its SS timing in place of FF.
 VIEWS_BAD := build/bad_inputs/views_bad
+VIEWS_BAD_ARC := build/bad_inputs/views_bad_arc
+VIEWS_BAD_CORNER := build/bad_inputs/views_bad_corner
 views-bad: views
 	@mkdir -p $(VIEWS_BAD)
 	@sed -f $(CASES)/views_bad/edit.sed $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
 	@! cmp -s $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/$(TOP).lef || { echo "FAIL views_bad: the edit changed nothing"; exit 1; }
-	$(call expect_failure,views_bad,$(VIEW_CHECK) --lef $(VIEWS_BAD)/$(TOP).lef,$(VIEWS_BAD)/result.txt)
+	$(call expect_failure,views_bad,$(VIEW_CHECK) --lef $(VIEWS_BAD)/$(TOP).lef --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD)/result.txt)
+	@mkdir -p $(VIEWS_BAD_ARC)
+	@perl -p $(CASES)/views_bad_arc/edit.pl $(VIEWS)/$(TOP)_ss.lib > $(VIEWS_BAD_ARC)/$(TOP)_ss.lib
+	@! cmp -s $(VIEWS)/$(TOP)_ss.lib $(VIEWS_BAD_ARC)/$(TOP)_ss.lib || { echo "FAIL views_bad_arc: the edit changed nothing"; exit 1; }
+	$(call expect_failure,views_bad_arc,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --liberty ss=$(VIEWS_BAD_ARC)/$(TOP)_ss.lib --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD_ARC)/result.txt)
+	@rm -rf $(VIEWS_BAD_CORNER)/run && mkdir -p $(VIEWS_BAD_CORNER)/run/timing
+	@ln -s $(abspath $(VIEW_SIGNOFF))/layout $(VIEWS_BAD_CORNER)/run/layout
+	@while read mode corner taken; do mkdir -p $(VIEWS_BAD_CORNER)/run/timing/$$mode && \
+		ln -s $(abspath $(VIEW_SIGNOFF))/timing/$$mode/$$taken $(VIEWS_BAD_CORNER)/run/timing/$$mode/$$corner || exit 1; \
+	done < $(CASES)/views_bad_corner/corners.txt
+	$(call expect_failure,views_bad_corner,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --signoff $(VIEWS_BAD_CORNER)/run,$(VIEWS_BAD_CORNER)/result.txt)

@@ -32,9 +32,9 @@ if {$view eq "abstract"} {
     set_propagated_clock [all_clocks]
 
     # PARASITICS
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $views_dir/${top}_$view.spef
-    read_spef $views_dir/${top}_$view.spef
+    # The ECO's layout is extracted once, outside this session (tools/README.rst says why), and every
+    # corner reads that file, which make hands on as the corner's view.
+    read_spef $views_dir/${top}_extracted.spef
 
     # TIMING MODEL
     write_timing_model -library_name ${top}_$view -cell_name $top $views_dir/${top}_$view.lib

@@ -2,7 +2,9 @@
 import argparse
 import fnmatch
 import gzip
+import hashlib
 import re
+import statistics
 import subprocess
 import sys
 from collections import Counter
@@ -540,7 +542,7 @@ def arcs(pin, timing_type, related=None, early=None):
     return found
 
 
-def check_liberty(checker, corner, path, design, figures_path, kit_dir, top):
+def check_liberty(checker, corner, path, design, figures_path, kit_dir, top, signoff):
     library = read_liberty(path)
     cells = [cell for cell in library.children("cell") if cell.args[0] == top]
     if not checker.check(f"{corner} liberty cell", len(cells) == 1, f"{len(cells)} cells named {top} in {path}"):
@@ -633,6 +635,8 @@ def check_liberty(checker, corner, path, design, figures_path, kit_dir, top):
                   + (f"yet have arcs: {short(timed)}" if timed else "and have no arcs"))
 
     check_figures(checker, corner, figures_path, pins, Tables(library), required)
+    if signoff:
+        check_signoff(checker, corner, signoff, pins, Tables(library), required)
 
 
 # FIGURES
@@ -728,6 +732,355 @@ def check_figures(checker, corner, path, pins, tables, required):
                           + (", through a macro" if (pin, kind) in through_macro else ""))
 
 
+# SIGN-OFF TIMING
+# Sign-off writes the worst slack at every endpoint with its start point, and the constraints it applied.
+# A port's figure, with the reference pin's late (L) or early (E) latency:
+#   setup          period - setup uncertainty - input delay - L - slack
+#   hold           E + input delay - hold uncertainty - slack
+#   output, late   period - setup uncertainty - output delay + L - slack
+#   output, early  slack + E - output delay + hold uncertainty
+# The path reports give L or E and the drive delay and slew at the clock and data ports. The model is read
+# at those slews with the drives added, and its clock-to-output arcs take sign-off's derates.
+#
+# The bound is 2 ps for the data ports' spread about their median drive and the reports' rounding, plus the
+# clock port's drive once more, which a path that ends at a macro pin can lack. Both runs extract the same
+# layout with the same rules, so the wires get no allowance. Sign-off keeps only the worst path to each
+# endpoint, so a port's setup or hold figure can come out too low. Those are bounded on the side where the
+# model would be optimistic, and at least half of each clock's ports must lie within the bound both ways.
+SIGNOFF_MODES = ("func", "shift")
+SIGNOFF_ROWS = {"call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin", "nearest", "port", "reference",
+                "register", "sdc", "sink", "slack", "width", "worst"}
+PORT_DRIVE_PS = 2.0
+MISSING_SHARE = 0.05
+SIGNOFF_KINDS = ["setup", "hold", "output_max", "output_min"]
+PORT_LINE = re.compile(r"^\s*\d+\s+[-.\d]+\s+([-.\d]+)\s+([-.\d]+)\s+[-.\d]+\s+[\^v]\s+(\S+) \(in\)$", re.M)
+PIN_LINE = re.compile(r"\s+[-.\d]+\s+[-.\d]+\s+([-.\d]+)\s+[\^v]\s+(\S+) \(\S+\)")
+NUMBER = r"-?\d+\.\d+"
+REPORT_LINE = re.compile("|".join([
+    r"", r"-+", r"Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description", r"(Startpoint|Endpoint|Path Group|Path Type): .+",
+    r"\s+\(.+\)", r"\[WARNING [^]]+\] .+",
+    rf"\s*(\d+\s+{NUMBER}\s+)?{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+[\^v]\s+\S+ \(\S+\)",
+    rf"\s+({NUMBER}\s+)?{NUMBER}\s+([\^v]\s+)?(clock \S+ \((rise|fall) edge\)|clock source latency|"
+    r"clock network delay \(\w+\)|(input|output) external delay|data (arrival|required) time|"
+    r"library (setup|hold) time|clock uncertainty|clock reconvergence pessimism|(max|min)_delay|"
+    r"slack \((MET|VIOLATED)\))"]))
+
+
+def signoff_options(words):
+    options = {}
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word in ("-clock", "-reference_pin"):
+            options[word] = words[index + 1].split(":", 1)[1]
+            index += 2
+        elif word in ("-max", "-min", "-add_delay", "-setup", "-hold", "-early", "-late", "-pin_load"):
+            options[word] = True
+            index += 1
+        elif word.startswith("ports:"):
+            options["ports"] = word[6:].split()
+            index += 1
+        else:
+            raise ValueError(f"unknown option {word[:40]}")
+    return options
+
+
+def read_signoff_table(path):
+    table = {"clocks": {}, "uncertainty": {}, "delays": {}, "loads": {}, "derates": {}, "references": {},
+             "sinks": {}, "ports": {}, "slacks": []}
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.rstrip("\n").split("\t")
+            kind = words[0]
+            if ended or kind not in SIGNOFF_ROWS:
+                raise ValueError(f"{path}:{number} cannot be read ({'after the end row' if ended else kind[:40]})")
+            try:
+                read_signoff_row(table, kind, words)
+            except (ValueError, IndexError, KeyError) as error:
+                raise ValueError(f"{path}:{number} cannot be read as a {kind} row ({error})")
+            ended = kind == "end"
+    if not ended:
+        raise ValueError(f"{path} has no end row, so it is cut short")
+    return table
+
+
+def read_signoff_row(table, kind, words):
+    if kind == "slack":
+        side, role, top, slack, end, start = words[1:]
+        if side not in ("max", "min") or top not in ("0", "1"):
+            raise ValueError(f"side {side}, port flag {top}")
+        table["slacks"].append((side, role, top == "1", float(slack) * 1000, end, start))
+    elif kind == "clock":
+        table["clocks"][words[1]] = float(words[2]) * 1000
+    elif kind == "reference":
+        clock, pin, latency = words[1:]
+        table["references"][clock] = (pin, float(latency) * 1000)
+    elif kind == "sink":
+        clock, pin, _ = words[1:]
+        table["sinks"][pin.rsplit("/", 1)[0]] = clock
+    elif kind == "port":
+        table["ports"][words[1]] = words[2]
+    elif kind == "sdc" and words[1] == "set_clock_uncertainty":
+        _, side, value, clock = words[1:]
+        table["uncertainty"][(clock, side)] = float(value) * 1000
+    elif kind == "sdc" and words[1] in ("set_input_delay", "set_output_delay"):
+        options = signoff_options(words[3:])
+        side = "max" if "-max" in options else "min" if "-min" in options else None
+        if side is None or "-clock" not in options or "ports" not in options:
+            raise ValueError("a port delay without -max or -min, a clock or ports")
+        for port in options["ports"]:
+            table["delays"][(words[1], port, side)] = (float(words[2]) * 1000, options["-clock"],
+                                                      options.get("-reference_pin"))
+    elif kind == "sdc" and words[1] == "set_load":
+        options = signoff_options(words[2:3] + words[4:])
+        for port in options["ports"]:
+            table["loads"][port] = float(words[3])
+    elif kind == "sdc" and words[1] == "set_timing_derate" and len(words) == 4:
+        table["derates"][words[2]] = float(words[3])
+
+
+def read_path_report(path):
+    text = Path(path).read_text()
+    for number, line in enumerate(text.splitlines(), 1):
+        if not REPORT_LINE.fullmatch(line):
+            raise ValueError(f"{path}:{number} cannot be read")
+    paths = []
+    for number, block in enumerate(re.split(r"^Startpoint: ", text, flags=re.M)[1:], 1):
+        kind = re.search(r"^Path Type: (max|min)$", block, re.M)
+        launch, arrival, capture = block.partition("data arrival time")
+        if not kind or not arrival or not re.search(r"slack \((MET|VIOLATED)\)", capture):
+            raise ValueError(f"{path}: path {number} has no path type, arrival or slack")
+        # The launch of a max path and the capture of a min path are late.
+        launch_side, capture_side = ("late", "early") if kind.group(1) == "max" else ("early", "late")
+        ports = []
+        for section, side in ((launch, launch_side), (capture, capture_side)):
+            for match in PORT_LINE.finditer(section):
+                slew, delay, port = match.groups()
+                ports.append((port, side, float(delay) * 1000, float(slew) * 1000))
+        reference = None
+        lines = launch.splitlines()
+        for index, line in enumerate(lines):
+            if line.endswith("input external delay"):
+                match = PIN_LINE.fullmatch(lines[index - 1])
+                if not match:
+                    raise ValueError(f"{path}: path {number} has no pin ahead of its input delay")
+                reference = (match.group(2), launch_side, float(match.group(1)) * 1000)
+        paths.append({"ports": ports, "reference": reference})
+    if not paths:
+        raise ValueError(f"{path} holds no path")
+    return paths
+
+
+def signoff_conditions(corner_dirs, tables):
+    clocks = {}
+    for clock, (pin, latency) in tables[0]["references"].items():
+        sources = {table["references"].get(clock) for table in tables}
+        if len(sources) != 1:
+            raise ValueError(f"the modes take {clock}'s port delays from different reference pins")
+        clocks[clock] = {"pin": pin, "midway": latency}
+    drives = {}
+    seen = {}
+    for corner_dir in corner_dirs:
+        for report in ("setup.rpt", "hold.rpt"):
+            for path in read_path_report(corner_dir / report):
+                for port, side, delay, slew in path["ports"]:
+                    drives.setdefault((port, side) if port in clocks else "data", []).append((delay, slew))
+                if path["reference"]:
+                    pin, side, time = path["reference"]
+                    seen.setdefault((pin, side), set()).add(round(time, 1))
+    for clock, condition in clocks.items():
+        for side in ("early", "late"):
+            values = drives.get((clock, side), [])
+            if not values or len(set(values)) != 1:
+                raise ValueError(f"the path reports give {len(set(values))} {side} drives at port {clock}")
+            condition[f"{side}_drive"], condition[f"{side}_slew"] = values[0]
+        early = seen.get((condition["pin"], "early"), set())
+        late = seen.get((condition["pin"], "late"), set())
+        if len(early) > 1 or len(late) > 1 or not early | late:
+            raise ValueError(f"the path reports give {len(early)} early and {len(late)} late arrivals at "
+                             f"{clock}'s reference pin {condition['pin']}")
+        midway = condition["midway"]
+        condition["late"] = min(late) if late else 2 * midway - min(early)
+        condition["early"] = 2 * midway - condition["late"]
+        if early and late and abs(min(early) - condition["early"]) > 0.2:
+            raise ValueError(f"the early and late arrivals at {condition['pin']} do not lie about its midway latency")
+    values = drives.get("data")
+    if not values:
+        raise ValueError("the path reports hold no path from a data port")
+    return clocks, (statistics.median(delay for delay, _ in values), statistics.median(slew for _, slew in values))
+
+
+def signoff_figures(table, clocks):
+    figures = {}
+    for side, role, top, slack, end, start in table["slacks"]:
+        if role not in ("setup", "hold", "output setup", "output hold"):
+            raise ValueError(f"the check at {end} is a {role} check, which is not compared")
+        port = end if top else start
+        if not top and table["ports"].get(start) != "input":
+            continue
+        command = "set_output_delay" if top else "set_input_delay"
+        delay, clock, reference = table["delays"][(command, port, side)]
+        if reference != clocks[clock]["pin"]:
+            raise ValueError(f"{port}'s {side} delay refers to {reference}, not to {clocks[clock]['pin']}")
+        # A path into another clock's register is a crossing, timed by its own bound. Macro pins and clock
+        # gate enables are not in sign-off's list of sinks and are taken to be on the port's own clock.
+        if not top and table["sinks"].get(end.rsplit("/", 1)[0], clock) != clock:
+            continue
+        period = table["clocks"][clock]
+        setup = table["uncertainty"][(clock, "-setup")]
+        hold = table["uncertainty"][(clock, "-hold")]
+        early, late = clocks[clock]["early"], clocks[clock]["late"]
+        if top and side == "max":
+            kind, value = "output_max", period - setup - delay + late - slack
+        elif top:
+            kind, value = "output_min", slack + early - delay + hold
+        elif side == "max":
+            kind, value = "setup", period - setup - delay - late - slack
+        else:
+            kind, value = "hold", early + delay - hold - slack
+        if (port, kind) not in figures or value > figures[(port, kind)][0]:
+            figures[(port, kind)] = (value, clock)
+    return figures
+
+
+# The side of the clock port's drive that each figure takes. A setup check captures on the early clock and a
+# hold check on the late one.
+CLOCK_SIDE = {"setup": "early", "hold": "late", "output_max": "late", "output_min": "early"}
+
+
+def expected_value(pin, kind, clock, clocks, data, load, derates, tables):
+    port = clocks[clock]
+    side = CLOCK_SIDE[kind]
+    if kind in ("setup", "hold"):
+        found = arcs(pin, f"{kind}_rising", clock)
+        names = ["rise_constraint", "fall_constraint"]
+        inputs = {"related_pin_transition": port[f"{side}_slew"], "constrained_pin_transition": data[1]}
+        sign = -1 if kind == "setup" else 1
+        offset = sign * (port[f"{side}_drive"] - data[0])
+        scale, choose = 1.0, max
+    else:
+        found = arcs(pin, "rising_edge", clock, kind == "output_min")
+        names = ["cell_rise", "cell_fall"]
+        inputs = {"input_net_transition": port[f"{side}_slew"], "total_output_net_capacitance": load}
+        offset = port[f"{side}_drive"]
+        scale, choose = derates[f"-{side}"], (max if side == "late" else min)
+    if len(found) != 1 or not all(len(found[0].children(name)) == 1 for name in names):
+        raise ValueError(f"{len(found)} {kind} arcs to {clock} in the model, or an arc without its tables")
+    return choose(tables.lookup(found[0].children(name)[0], inputs) for name in names) * scale + offset
+
+
+# Timing of another layout would be compared as if it were this one's, so the run's DEF must be the same
+# from its die area on.
+def same_layout(checker, run, def_path):
+    run_def = Path(run) / "layout" / "final.def"
+    digests = []
+    try:
+        for path in (run_def, def_path):
+            text = Path(path).read_bytes()
+            start = text.find(b"\nDIEAREA")
+            if start < 0:
+                raise ValueError(f"{path} has no DIEAREA")
+            digests.append(hashlib.sha256(text[start:]).hexdigest())
+    except (OSError, ValueError) as error:
+        return checker.check("sign-off run", False, f"cannot be matched with the layout: {error}")
+    return checker.check("sign-off run", digests[0] == digests[1],
+                         f"{run_def} is {'the same layout as' if digests[0] == digests[1] else 'not the layout of'} "
+                         f"{def_path}" + ("" if digests[0] == digests[1] else ", so its timing is not compared"))
+
+
+def check_signoff(checker, corner, run, pins, tables, required):
+    corner_dirs = [Path(run) / "timing" / mode / corner.upper() for mode in SIGNOFF_MODES]
+    try:
+        signoff = [read_signoff_table(corner_dir / "sta.tsv") for corner_dir in corner_dirs]
+        clocks, data = signoff_conditions(corner_dirs, signoff)
+        figures = {}
+        for table in signoff:
+            for key, (value, clock) in signoff_figures(table, clocks).items():
+                if key not in figures or value > figures[key][0]:
+                    figures[key] = (value, clock)
+    except (OSError, ValueError, KeyError) as error:
+        checker.check(f"{corner} sign-off timing", False, f"cannot be read: {error}")
+        return
+    checker.check(f"{corner} sign-off timing", True,
+                  f"{len(figures)} port figures from {', '.join(str(path) for path in corner_dirs)}; "
+                  + "; ".join(f"{clock} reference pin at {found['early']:.1f} to {found['late']:.1f} ps, port drive "
+                              f"{found['early_drive']:.1f} to {found['late_drive']:.1f} ps at {found['early_slew']:.1f} "
+                              f"to {found['late_slew']:.1f} ps of slew" for clock, found in sorted(clocks.items()))
+                  + f"; data ports {data[0]:.1f} ps at {data[1]:.1f} ps of slew")
+
+    derates = signoff[0]["derates"]
+    compared = {}
+    unread = []
+    for (port, kind), (value, clock) in sorted(figures.items()):
+        pin = pins.get(port)
+        try:
+            if pin is None:
+                raise ValueError("no such pin in the model")
+            if clock != clock_of(port):
+                raise ValueError(f"sign-off times it on {clock}, the model on {clock_of(port)}")
+            load = signoff[0]["loads"].get(port) if kind.startswith("output") else None
+            if kind.startswith("output") and load is None:
+                raise ValueError("sign-off gives no load")
+            expected = expected_value(pin, kind, clock, clocks, data, load, derates, tables)
+        except (KeyError, IndexError, ValueError) as error:
+            unread.append(f"{port} {kind}: {error}")
+            continue
+        bound = PORT_DRIVE_PS + clocks[clock][f"{CLOCK_SIDE[kind]}_drive"]
+        low, high = (None, bound) if kind in ("setup", "hold") else (-bound, bound)
+        compared[(port, kind)] = (value, expected, value - expected, bound, low, high, clock)
+
+    for line in unread[:20]:
+        checker.check(f"{corner} sign-off figure", False, line)
+    # Sign-off keeps the worst path of each endpoint only, so a port whose paths are never the worst at
+    # any endpoint has no figure there (the register port's address bits, whose flops are also reached
+    # from the core). Such arcs are listed and rest on the same-session comparison alone, up to a small
+    # share of the arcs.
+    keys = {(port, kind) for port, _, kind, _ in required}
+    missing = sorted(f"{port} {kind}" for port, kind in keys if (port, kind) not in figures)
+    share = len(missing) / len(keys) if keys else 1.0
+    checker.check(f"{corner} sign-off figures", share <= MISSING_SHARE and not unread,
+                  f"{len(compared)} arcs of the model have a sign-off figure"
+                  + (f", {len(unread)} could not be compared" if unread else "")
+                  + (f", none for {len(missing)} of {len(keys)} required arcs ({100 * share:.1f}%, at most "
+                     f"{100 * MISSING_SHARE:.0f}%), compared with the session's own figures only: {', '.join(missing)}"
+                     if missing else ", every required arc among them"))
+
+    for kind in SIGNOFF_KINDS:
+        found = {key: values for key, values in compared.items() if key[1] == kind}
+        if not found:
+            checker.check(f"{corner} sign-off {kind}", False, "no port compared")
+            continue
+        outside = {key: values for key, values in found.items()
+                   if values[2] > values[5] or (values[4] is not None and values[2] < values[4])}
+        for (port, _), (value, expected, difference, bound, low, high, clock) in sorted(outside.items())[:20]:
+            checker.check(f"{corner} sign-off {kind} {port}", False,
+                          f"sign-off {value:.2f} ps, model {expected:.2f} ps, difference {difference:+.2f} ps outside "
+                          + (f"{low:+.2f} to " if low is not None else "") + f"{high:+.2f} ps")
+        short_of_half = []
+        for clock in sorted({values[6] for values in found.values()}):
+            of_clock = [values for values in found.values() if values[6] == clock]
+            within = sum(abs(values[2]) <= values[3] for values in of_clock)
+            if kind in ("setup", "hold") and 2 * within < len(of_clock):
+                short_of_half.append(f"{clock} {within} of {len(of_clock)}")
+        differences = sorted(values[2] for values in found.values())
+        within = sum(abs(values[2]) <= values[3] for values in found.values())
+        checker.check(f"{corner} sign-off {kind}", not outside and not short_of_half,
+                      f"{len(found)} ports, sign-off less model from {differences[0]:+.2f} to {differences[-1]:+.2f} ps "
+                      f"(median {statistics.median(differences):+.2f}), {within} within {PORT_DRIVE_PS:g} ps and the "
+                      f"clock port's drive both ways"
+                      + (f", {len(outside)} outside the bounds" if outside else "")
+                      + (f", fewer than half of the ports within it for {', '.join(short_of_half)}" if short_of_half else ""))
+
+    for port in SHOWN_PORTS:
+        for kind in SIGNOFF_KINDS:
+            if (port, kind) in compared:
+                value, expected, difference, bound, low, high, clock = compared[(port, kind)]
+                ok = difference <= high and (low is None or difference >= low)
+                checker.check(f"{corner} sign-off {port} {kind} to {clock}", ok,
+                              f"sign-off {value:.2f} ps, model {expected:.2f} ps, difference {difference:+.2f} ps")
+
+
 def corner_paths(values, option):
     paths = {}
     for value in values:
@@ -750,6 +1103,7 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH")
     parser.add_argument("--figures", action="append", default=[], help="CORNER=PATH of the block's own figures")
     parser.add_argument("--kit-lib", required=True, help="Liberty folder of the kit the models were timed on")
+    parser.add_argument("--signoff", required=True, help="sign-off run of the same layout, for its timing")
     args = parser.parse_args()
 
     checker = Checker()
@@ -768,11 +1122,13 @@ def main():
     ]
     libraries = corner_paths(args.liberty, "--liberty")
     figures = corner_paths(args.figures, "--figures")
+    signoff = args.signoff if same_layout(checker, args.signoff, args.def_file) else None
     if not libraries:
         checker.check("liberty", False, "no model given")
     for corner, path in libraries.items():
         steps.append((f"{corner} liberty", lambda corner=corner, path=path: check_liberty(
-            checker, corner, path, design, figures.get(corner, f"(no figures for {corner})"), args.kit_lib, args.top)))
+            checker, corner, path, design, figures.get(corner, f"(no figures for {corner})"), args.kit_lib, args.top,
+            signoff)))
     for label, step in steps:
         try:
             step()
