@@ -8,17 +8,16 @@ from collections import defaultdict
 
 TARGET_UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.01
-# A gap beside a macro is either too narrow for rows, inside the halo, or holds one M5 strap pitch of
-# rows (5.4 um plus the 0.312 um strap pair) between both halos, so that a strap crosses every row.
-CHANNEL_UM = 5.4 + 0.312 + 2 * 1.08
+SPARE_PREFIX = "spare_"               # spare cells, added after the floorplan
+POWER_NETS = ("VDD", "VSS")
+STRAP_LAYER = "M5"
 MACRO_ORIENTATIONS = {"N", "FN"}      # R0 and MY
 MACRO_GRID_UM = 0.048                 # M4 track pitch, on which an origin puts every macro pin on a track
 CHAINS_PER_CLOCK = {"clk": 7, "cfg_clk": 1}
 TOP_SIGNAL_LAYER = 7
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "ENDCAP PRE", "ENDCAP POST", "CORE ENDCAP"}
 SETTINGS = ["cell_lefs", "macro_lefs", "target_utilization", "core_margin", "macro_halo",
-            "west_region_width", "channel_widths", "macro_orientations", "signal_layers",
-            "clock_layers", "scan_chains", "sync_pattern"]
+            "macro_orientations", "signal_layers", "clock_layers", "scan_chains", "sync_pattern"]
 
 
 def read_settings(path):
@@ -69,10 +68,79 @@ def statements(text):
     return [part.split() for part in text.split(";") if part.strip()]
 
 
+def point(words, previous):
+    """A DEF point ( x y [extension] ), where * repeats the previous coordinate."""
+    if len(words) not in (2, 3) or ("*" in words and previous is None):
+        raise ValueError(f"point ( {' '.join(words)} )")
+    x = previous[0] if words[0] == "*" else int(words[0])
+    y = previous[1] if words[1] == "*" else int(words[1])
+    extension = int(words[2]) if len(words) == 3 else 0
+    return x, y, extension
+
+
+def segment_box(first, second, width):
+    (x0, y0, extension0), (x1, y1, extension1) = sorted((first, second))
+    half = width / 2
+    if x0 == x1:
+        return x0 - half, y0 - extension0, x0 + half, y1 + extension1
+    if y0 == y1:
+        return x0 - extension0, y0 - half, x1 + extension1, y0 + half
+    raise ValueError(f"diagonal wire ( {x0} {y0} ) ( {x1} {y1} )")
+
+
+def special_shapes(section, scale):
+    """Wire segments of the special nets as (net, layer, shape, box in um). Vias, rectangles and
+    polygons are skipped. A word out of place in a wire raises ValueError, so that the strap check fails."""
+    shapes = []
+    for words in statements(section.replace("(", " ( ").replace(")", " ) ")):
+        if words[0] != "-" or len(words) < 2:
+            raise ValueError(f"statement {' '.join(words[:6])}")
+        net = words[1]
+        wire = None
+        index = 2
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "FIXED", "COVER", "SHIELD", "NEW"):
+                if word == "SHIELD":
+                    index += 1
+                if index + 2 >= len(words):
+                    raise ValueError(f"{net}: wire without a layer and width")
+                wire = {"layer": words[index + 1], "width": int(words[index + 2]), "shape": None, "points": []}
+                index += 3
+            elif word == "+" and wire and index + 2 < len(words) and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                if words[index + 1] == "SHAPE":
+                    wire["shape"] = words[index + 2]
+                index += 3
+            elif word == "+":
+                wire = None
+                index += 1
+            elif wire is None:
+                index += 1
+            elif word == "MASK":
+                index += 2
+            elif word == "(":
+                if ")" not in words[index:]:
+                    raise ValueError(f"{net}: unclosed point")
+                end = words.index(")", index)
+                previous = wire["points"][-1] if wire["points"] else None
+                current = point(words[index + 1:end], previous)
+                if previous:
+                    box = segment_box(previous, current, wire["width"])
+                    shapes.append((net, wire["layer"], wire["shape"], tuple(value / scale for value in box)))
+                wire["points"].append(current)
+                index = end + 1
+            elif wire["points"]:
+                index += 1
+            else:
+                raise ValueError(f"{net}: {word} before the first point of a wire")
+    return shapes
+
+
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
-    design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {}}
+    design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
+              "special": None, "special_error": None}
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     if units:
         design["units"] = int(units.group(1))
@@ -83,7 +151,7 @@ def read_def(path):
     design["die"] = tuple(int(value) / scale for value in die.groups())
     for row in re.finditer(r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)"
                            r"\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
-        design["rows"].append({"x": int(row.group(3)) / scale, "y": int(row.group(4)) / scale,
+        design["rows"].append({"name": row.group(1), "x": int(row.group(3)) / scale, "y": int(row.group(4)) / scale,
                                "count": int(row.group(6)), "step": int(row.group(8)) / scale,
                                "site": row.group(2)})
 
@@ -124,6 +192,15 @@ def read_def(path):
         for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[2:])):
             terms.append((match.group(1), match.group(2)))
         design["nets"][words[1]] = terms
+
+    special = section("SPECIALNETS")
+    if not special:
+        design["special_error"] = "no SPECIALNETS section"
+    else:
+        try:
+            design["special"] = special_shapes(special, scale)
+        except (ValueError, IndexError) as error:
+            design["special_error"] = f"SPECIALNETS not read at {error}"
     return design
 
 
@@ -180,34 +257,64 @@ def core_box(design, settings):
     return x0 + margin, y0 + margin, x1 - margin, y1 - margin
 
 
-def check_utilization(design, masters, settings, checker):
-    target = float(settings["target_utilization"])
-    checker.check("utilization target", abs(target - TARGET_UTILIZATION) < 1e-9,
-                  f"settings {100 * target:.1f}%, plan {100 * TARGET_UTILIZATION:.1f}%")
-    core = core_box(design, settings)
-    if core is None:
-        checker.check("utilization", False, "the layout has no rows")
-        return
-    x0, y0, x1, y1 = core
-    cell_area = macro_area = 0.0
+def areas(design, masters):
+    """Cell, spare cell and macro area of a layout in um2, the spare count and masters without LEF."""
+    area = defaultdict(float)
+    spares = 0
     unknown = set()
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
             unknown.add(component["master"])
             continue
         width, height = master["size"]
         if master["class"].startswith("BLOCK"):
-            macro_area += width * height
-        elif master["class"] not in PHYSICAL_CLASSES:
-            cell_area += width * height
+            area["macro"] += width * height
+        elif master["class"] in PHYSICAL_CLASSES:
+            continue
+        elif name.startswith(SPARE_PREFIX):
+            area["spare"] += width * height
+            spares += 1
+        else:
+            area["cell"] += width * height
+    return area, spares, unknown
+
+
+def free_area(core, macro_area):
+    x0, y0, x1, y1 = core
+    return (x1 - x0) * (y1 - y0) - macro_area
+
+
+def check_utilization(floorplan, layout, masters, settings, checker):
+    target = float(settings["target_utilization"])
+    checker.check("utilization target", abs(target - TARGET_UTILIZATION) < 1e-9,
+                  f"settings {100 * target:.1f}%, plan {100 * TARGET_UTILIZATION:.1f}%")
+    core = core_box(floorplan, settings)
+    if core is None:
+        checker.check("utilization", False, "the layout has no rows")
+        return
+    x0, y0, x1, y1 = core
+    area, spares, unknown = areas(floorplan, masters)
     checker.check("cell masters", not unknown, f"{len(unknown)} masters without LEF {sorted(unknown)[:5]}")
-    free = (x1 - x0) * (y1 - y0) - macro_area
-    utilization = cell_area / free if free > 0 else float("inf")
+    free = free_area(core, area["macro"])
+    utilization = area["cell"] / free if free > 0 else float("inf")
+    left_out = f", {spares} spare cells left out" if spares else ""
     checker.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                   f"{100 * utilization:.2f}% of the core less macros "
-                  f"(cells {cell_area:.1f} um2, core {x1 - x0:.2f} x {y1 - y0:.2f} um, macros {macro_area:.1f} um2), "
+                  f"(cells {area['cell']:.1f} um2, core {x1 - x0:.2f} x {y1 - y0:.2f} um, "
+                  f"macros {area['macro']:.1f} um2{left_out}), "
                   f"target {100 * TARGET_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
+
+    # With spare cells, for information
+    core = core_box(layout, settings)
+    if core is None:
+        print("INFO utilization with spare cells: not figured, the placed layout has no rows")
+        return
+    area, spares, _ = areas(layout, masters)
+    free = free_area(core, area["macro"])
+    utilization = (area["cell"] + area["spare"]) / free if free > 0 else float("inf")
+    print(f"INFO utilization with spare cells: {100 * utilization:.2f}% of the core less macros in the placed layout "
+          f"(cells {area['cell'] + area['spare']:.1f} um2, {spares} of them spare with {area['spare']:.1f} um2)")
 
 
 def macros_of(design, masters):
@@ -243,32 +350,16 @@ def check_macros(design, masters, settings, checker):
         return
     x0, y0, x1, y1 = core
     halo = float(settings["macro_halo"])
-    close = []
-    for name, box in placed.items():
-        for edge, gap in (("west", box[0] - x0), ("south", box[1] - y0), ("east", x1 - box[2]), ("north", y1 - box[3])):
-            if gap < -1e-3 or halo - 1e-3 < gap < CHANNEL_UM - 1e-3:
-                close.append(f"{name} {gap:.2f} um from the {edge} edge")
-    checker.check("macro edge spacing", not close,
-                  f"within the {halo} um halo or at least {CHANNEL_UM:.3f} um" if not close else "; ".join(close[:4]))
-
-    narrow = []
+    clashes = [f"{name} off the core" for name, box in placed.items()
+               if box[0] < x0 - 1e-3 or box[1] < y0 - 1e-3 or box[2] > x1 + 1e-3 or box[3] > y1 + 1e-3]
     boxes = sorted(placed.items(), key=lambda item: item[1][0])
     for index, (name, box) in enumerate(boxes):
         for other, other_box in boxes[index + 1:]:
-            overlap_y = min(box[3], other_box[3]) - max(box[1], other_box[1])
-            if overlap_y <= 1e-3:
-                continue
-            gap = other_box[0] - box[2]
-            if -1e-3 > gap and other_box[0] < box[2] - 1e-3:
-                narrow.append(f"{name} overlaps {other}")
-            elif halo - 1e-3 < gap < CHANNEL_UM - 1e-3:
-                narrow.append(f"{name} and {other} {gap:.2f} um apart")
-    checker.check("macro channels", not narrow,
-                  f"within the halo or at least {CHANNEL_UM:.3f} um apart" if not narrow else "; ".join(narrow[:4]))
-
-    widths = [float(settings["west_region_width"])] + [float(value) for value in tcl_list(settings["channel_widths"])]
-    checker.check("spacing settings", min(widths) >= CHANNEL_UM - 1e-3,
-                  f"west region and channels {widths} um, least {CHANNEL_UM:.3f} um")
+            if (min(box[2], other_box[2]) - max(box[0], other_box[0]) > 1e-3
+                    and min(box[3], other_box[3]) - max(box[1], other_box[1]) > 1e-3):
+                clashes.append(f"{name} overlaps {other}")
+    checker.check("macro overlap", not clashes,
+                  "every macro inside the core and clear of the others" if not clashes else "; ".join(clashes[:4]))
     checker.check("halo settings", halo > 0, f"{halo} um")
     rows_in = 0
     for row in design["rows"]:
@@ -291,6 +382,52 @@ def check_macros(design, masters, settings, checker):
                 cells_in.append(name)
                 break
     checker.check("cell keep-out", not cells_in, f"{len(cells_in)} cells within a macro halo {cells_in[:3]}")
+
+
+def check_straps(design, masters, checker):
+    # A strap feeds a row through the via on the row's rail of its own net, so it has to reach that rail
+    # and need not cover the whole row. The PDN ends each strap on its net's outermost rail, which is
+    # the outer edge of the first or last row.
+    item = "row straps"
+    if design["special"] is None:
+        checker.check(item, False, design["special_error"])
+        return
+    rails = {net: set() for net in POWER_NETS}
+    straps = {net: [] for net in POWER_NETS}
+    for net, layer, shape, box in design["special"]:
+        if net not in rails:
+            continue
+        if shape == "FOLLOWPIN" and box[3] - box[1] < box[2] - box[0]:
+            rails[net].add(round((box[1] + box[3]) / 2, 3))
+        elif layer == STRAP_LAYER and shape in ("STRIPE", None):
+            straps[net].append(box)
+    height = row_height(design, masters)
+    missing = [f"no {STRAP_LAYER} stripe of {net}" for net in POWER_NETS if not straps[net]]
+    missing += [f"no rail of {net}" for net in POWER_NETS if not rails[net]]
+    if not design["rows"] or not height:
+        missing.append("no rows of a known site")
+    if missing:
+        checker.check(item, False, ", ".join(missing))
+        return
+
+    misses = []
+    for row in design["rows"]:
+        x0, x1 = row["x"], row["x"] + row["count"] * row["step"]
+        edges = (row["y"], row["y"] + height)
+        lacking = []
+        for net in POWER_NETS:
+            rail = [edge for edge in edges if round(edge, 3) in rails[net]]
+            if not any(box[0] >= x0 - 1e-3 and box[2] <= x1 + 1e-3
+                       and any(box[1] <= edge + 1e-3 and box[3] >= edge - 1e-3 for edge in rail)
+                       for box in straps[net]):
+                lacking.append(net if rail else f"{net} rail")
+        if lacking:
+            misses.append(f"{row['name']} ({x0:.3f}, {edges[0]:.3f}) to ({x1:.3f}, {edges[1]:.3f}) "
+                          f"without {' or '.join(lacking)}")
+    count = len(design["rows"])
+    checker.check(item, not misses,
+                  f"{count} row segments, each crossed by a VDD and a VSS {STRAP_LAYER} strap" if not misses
+                  else f"{len(misses)} of {count} row segments: " + "; ".join(misses[:4]))
 
 
 def check_pins(design, pin_file, checker):
@@ -478,8 +615,9 @@ def main():
     design = read_def(args.def_file)
 
     checker = Checker(read_pending(args.pending))
-    check_utilization(read_def(args.floorplan), masters, settings, checker)
+    check_utilization(read_def(args.floorplan), design, masters, settings, checker)
     check_macros(design, masters, settings, checker)
+    check_straps(design, masters, checker)
     check_pins(design, args.pins, checker)
     check_layers(settings, checker)
     check_scan(design, settings, checker)

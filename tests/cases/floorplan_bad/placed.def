@@ -8,13 +8,14 @@ ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 1111 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 N DO 1111 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 89730 FS DO 1111 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 30000 20000 N DO 300 BY 1 STEP 54 0 ;
-COMPONENTS 6 ;
-    - u_queue.gen_checkpoint\[0\].u_ram.u_macro fakeregfile_64x64 + FIXED ( 7160 30000 ) S ;
+COMPONENTS 7 ;
+    - u_queue.gen_checkpoint\[0\].u_ram.u_macro fakeregfile_64x64 + FIXED ( 1160 30000 ) S ;
     - gen_table\[0\].u_table.u_ram.u_macro fakeregfile_128x64 + FIXED ( 40000 20000 ) N ;
     - flop_a SDFHx1_ASAP7_75t_L + PLACED ( 20000 2160 ) N ;
     - flop_b SDFHx1_ASAP7_75t_L + PLACED ( 24000 2160 ) N ;
     - flop_c SDFHx1_ASAP7_75t_L + PLACED ( 39500 20000 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_L + PLACED ( 2160 2160 ) FS ;
+    - spare_buf_0 BUFx2_ASAP7_75t_R + PLACED ( 12000 2160 ) N ;
 END COMPONENTS
 PINS 5 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
