@@ -247,17 +247,24 @@ signoff-early: $(BUILD)/4_gplace.odb
 	signoff run -j $(THREADS) --out $(BUILD)/signoff_early --early $(BUILD)/4_gplace.def signoff/$(TOP).toml
 
 # ARRANGEMENTS
-# Each arrangement runs to global route on the same core.
-ARRANGEMENTS := checkpoints_west checkpoints_east
+# Each arrangement runs to global route on the same core, with its picture and the cell area of each
+# region between the columns.
+ARRANGEMENTS := six_north six_band six_open_band
 compare-arrangements: $(NETLIST)
 	for arrangement in $(ARRANGEMENTS); do \
-		$(MAKE) groute BUILD=$(BUILD)/arrangement_$$arrangement MACRO_ARRANGEMENT=$$arrangement NETLIST=$(NETLIST) \
-			|| exit 1; \
+		run=$(BUILD)/arrangement_$$arrangement; \
+		$(MAKE) groute BUILD=$$run MACRO_ARRANGEMENT=$$arrangement NETLIST=$(NETLIST) || exit 1; \
+		QT_QPA_PLATFORM=offscreen DEF=$$run/7_groute.def IMAGE=$$run/7_groute.png $(VIEWER) flow/picture.tcl \
+			> $$run/logs/picture.log 2>&1 || exit 1; \
+		python3 scripts/region_area.py $$run/7_groute.def > $$run/reports/regions.txt || exit 1; \
 	done
 	for arrangement in $(ARRANGEMENTS); do \
 		run=$(BUILD)/arrangement_$$arrangement; \
 		echo "$$run" $$(grep -E '^(arrangement|core_um|utilization_pct)' $$run/floorplan.txt) \
-			$$(cat $$run/reports/groute_timing.txt); \
+			$$(cat $$run/reports/groute_timing.txt) \
+			$$(grep -m1 -o 'first routes: .* gcell edges' $$run/logs/7_groute.log) \
+			$$(grep -m1 -o 'Total wirelength: .*' $$run/logs/7_groute.log) \
+			$$(grep -m1 '^Total ' $$run/logs/7_groute.log | awk '{print "final_overflow", $$NF}'); \
 	done > $(BUILD)/arrangement_figures.txt
 	cat $(BUILD)/arrangement_figures.txt
 

@@ -126,20 +126,25 @@ The outline is 1.5:1 with the long side west, against the fetch unit. The requir
 utilization at 46%, which the plan takes as standard-cell area over the core area outside the
 macros, at the floorplan. The macros take 13 x 8.36 x 33.6 + 7 x 8.36 x 28.0 = 5,290 um2.
 
-The core height is a whole number of 2.16 um steps, the smallest height that is both a whole
-number of rows and a multiple of the 0.048 um M4 pitch, so that a column flush with the north
-edge keeps every macro pin on a track. The netlist of the RTL freeze had 2,751 um2 of cells after
-the scan swap, for which 46% gives 60 steps rounded down, so the core is 86.4 x 129.6 um (46.6%),
-and the die with its 2.16 um margins is 90.72 x 133.92 um (12,149 um2, within the 12,400 um2
-limit). The neighbouring steps give 49.7% and 43.8%, so the floorplan script keeps the core at
-60 steps and stops if the macros do not fit, rather than growing it.
+The core follows the netlist that is placed. Its height is a whole number of 2.16 um steps, the
+smallest height that is both a whole number of rows and a multiple of the 0.048 um M4 pitch, so
+that a column flush with the north edge keeps every macro pin on a track. The floorplan script
+counts the cell area after the scan swap, takes the step whose utilization lies nearest 46%
+inside 45% to 47%, and sets the width at 1.5:1, rounded down to whole sites. It stops if the
+macros do not fit and never grows the core.
 
-Since the freeze the synthesis may use the kit's weak cells (``flow/settings.tcl`` bars only the
-functions that exist in one weak drive). The netlist now has 2,349 um2 of cells after the scan
-swap, so the same core reads 39.8% at the floorplan. A smaller core cannot hold the macro stack:
-the next step down is 127.44 um, under the 128.88 um of a column. The miss is listed in
-``signoff/pending``. Hold buffers and repair bring the signed-off layout to 2,844 um2, 48.2% of the
-free area.
+============================= ============ ================== ============ ===============
+Netlist                       Cells        Core               Utilization  Die
+============================= ============ ================== ============ ===============
+Weak cells allowed (now)      2,349 um2    58 steps, 83.484   45.4%        87.804 x 129.6,
+                                           x 125.28 um                     11,379 um2
+RTL freeze, every xp barred   2,751 um2    60 steps, 86.4     46.6%        90.72 x 133.92,
+                                           x 129.6 um                      12,149 um2
+============================= ============ ================== ============ ===============
+
+Release 1.0 kept the 60-step core after the weak cells were allowed and read 39.8%. The
+neighbouring steps of the present netlist give 48.8% (57 steps) and 42.4% (59 steps), so 58 is
+the only step inside the window. The die stays within the 11,500 um2 limit.
 
 Macros
 ~~~~~~
@@ -148,50 +153,65 @@ Every macro pin is on the macro's west edge in M4, 0.060 um (128x64) or 0.108 um
 origin. A macro is R0 (pins west) or MY (pins east), with its origin on the 0.048 um grid: a flip in
 y would put the pins between M4 tracks. Columns are flush with the north edge.
 
-- Three tables and a training-field macro take 3 x 33.6 + 28.08 = 128.88 um of the 129.6 um (a
-  64x64 macro takes 28.08 um because its height is off the grid and the next macro keeps the
-  M4 spacing). The 0.72 um strip below lies inside the macro halo, so it holds no rows.
-- Table 12 and the three checkpoints take 117.84 um, and the 11.76 um strip below holds rows
-  that join the west region's.
-- Five columns take 41.8 um of the 86.4 um width. From the west they stand R0, MY, R0, MY, R0,
-  so the first faces the west region, the others stand back to back in pairs, each channel is
-  faced from both sides, and the east column's back is on the core edge.
+A queue macro takes 28.08 um in a stack, because its height is off the grid and the next macro
+keeps the M4 spacing, so a column of three tables and a queue macro (128.88 um) no longer fits
+the 125.28 um height and 20 macros need six columns:
 
-We place from the data flow (``runs/floorplan.rst`` compares two arrangements):
+====================================== ======== ========== ==================================
+Column (north to south)                Height   Foot       Rows beneath
+====================================== ======== ========== ==================================
+Checkpoints 0 to 2, training field 0   112.32   12.96 um   11.9 um, joins the west region
+Three tables (three such columns)      100.80   24.48 um   23.4 um, the south band
+Two tables, training field 1           95.28    30.00 um   28.9 um, the south band
+Two tables, training fields 2 and 3    123.36   1.92 um    0.84 um, blocked for placement
+====================================== ======== ========== ==================================
+
+The six columns take 50.16 um of the 83.484 um width. From the west they stand R0, MY, R0, MY, R0,
+MY, so the first faces the west region, the others stand back to back in pairs, each channel is
+faced from both sides, and the sixth faces an east gap of rows. No column turns its back to the
+west region, in front of the west pins. A foot strip shorter than 2.7 um of rows is reached only
+from its sides, so the floorplan blocks it for placement.
+
+We place from the data flow (``runs/floorplan.rst`` compares three arrangements):
 
 - The west region holds the history unit, the row hashes, the port registers and the pins.
-- The checkpoint column (table 12 and checkpoints 0 to 2) stands first, next to the history,
-  because the checkpoint flows between the two.
-- Tables 0 to 11 follow in index order, three to a column, each column with one training-field
-  macro at its foot. The middle channel holds the lane selects of tables 0 to 5, the adder trees
-  and most of the trainer, and the east channel the lane selects and write registers of tables 6
-  to 11.
+- The checkpoint column stands first, next to the history, because the checkpoint flows between
+  the two. Training field 0 fills its foot.
+- Tables 0 to 12 follow in index order, three to a column. The first channel holds the lane
+  selects of tables 0 to 5, the second those of tables 6 to 10, and the east gap those of tables
+  11 and 12 with the write side of training fields 2 and 3.
+- The south band beneath the short columns holds the trainer and opens into the west region.
 
 Channel budget
 ~~~~~~~~~~~~~~
 
-The 44.6 um beside the columns is shared between the west region and the two channels before
-placement, from the cell area that each must hold. We measured it on the routed 28% layout with
-``scripts/region_area.py`` (fill and taps left out):
+Beside the columns 33.32 um are left for the west region, two channels and the east gap. The
+fixed 7.9 um between facing macros is replaced by the condition that it stood for: every row
+segment between halos is crossed by a VDD and a VSS strap of the M5 pairs (0.312 um, 5.4 um pitch,
+first pair at 0.3 um from the core's west edge). A gap narrower than one strap pitch of rows has
+its faces set from the strap positions, and the floorplan script stops if a gap's rows miss every
+pair.
 
-=============================================== ========= ====== ===========================
-Region of the 28% layout                        Area      Share  Serves
-=============================================== ========= ====== ===========================
-West region and the strips over and under the
-two columns beside it                           1,808 um2 55%    history, index, pins, queue
-Channel facing tables 8 to 11 and table 12 with
-three training-field macros                     1,116 um2 34%    adder trees, trainer, lanes
-Channel between tables 0 to 3 and 4 to 7        346 um2   11%    lanes, table writes
-=============================================== ========= ====== ===========================
+The budget was set before placement from the cell areas measured on the routed 1.0 layout
+(``scripts/region_area.py``). There the west region held 1,484 um2, of which the trainer took
+191 um2, and the two channels held 915 and 406 um2 for twelve tables' lanes, the adder trees and
+most of the trainer, about 68 um2 for each table face in the east channel. In six columns the
+south band gives about 940 um2 of rows under five columns, which takes the trainer.
 
-The middle channel takes the role of the first channel, and the east channel that of the second.
-After the halos (1.08 um on the west region's one face, 2.16 um in a channel) 39.2 um of rows are
-left. Shared by area, the east channel would get 4.2 um of rows. A channel needs at least one M5
-strap pitch of rows (5.4 um plus the 0.312 um strap pair), or a row can miss every strap, so the
-east channel gets 5.81 um of rows (7.968 um between faces), and the other two share the rest by
-their area: 20.76 um for the west region (21.84 um) and 12.43 um for the middle channel (14.59 um,
-the rest after the grid steps of the columns). On the signed-off layout the strips are 52%, 48% and 39%
-full (``runs/floorplan.rst``).
+=============== ========= =============== ======================================= ============
+Region          Width     Strap pair      Budget                                  Rows
+=============== ========= =============== ======================================= ============
+West region     18.24 um  every 5.4 um    1,484 less the trainer, about 1,300 um2 17.16 um
+First channel   5.80 um   38.10 um        six table faces, about 410 um2          3.56 um
+Second channel  5.80 um   59.70 um        five table faces and a queue macro      3.56 um
+East gap        3.36 um   81.30 um        two table faces and two queue macros    2.27 um
+South band      under five columns        trainer and adder trees, about 600 um2  about 940 um2
+=============== ========= =============== ======================================= ============
+
+The west region was sized first, for 1,300 um2 at about 60% of its rows. The east gap takes the
+least width whose rows hold the strap pair at 81.30 um, and the two channels share the rest
+equally, each with a strap pair in its 3.56 um of rows. What the channels cannot hold spills into
+the band beneath them. The regions of the kept layout are measured in ``runs/floorplan.rst``.
 
 Every row segment gets its tap endcaps, and taps stand every 25 um along a row, so every cell
 has a tap within 30 um.

@@ -31,48 +31,85 @@ proc macro_pitch {inst} {
     grid_up [expr {$height + $::macro_stack_gap}]
 }
 
-# COLUMNS
-# Five columns of four macros, listed west to east and top down. Three tables and a training-field
-# macro fill the height, and the last table shares a column with the three checkpoints. The
-# checkpoint column stands nearest the history in the default arrangement and flush with the east
-# edge in the other. Each column is flush with the north edge.
-proc macro_columns {arrangement} {
-    set queue_column [concat [lrange $::tables 12 end] $::checkpoints]
-    set table_columns {}
-    foreach first {0 3 6 9} train $::trains {
-        lappend table_columns [concat [lrange $::tables $first [expr {$first + 2}]] [list $train]]
-    }
-    switch $arrangement {
-        checkpoints_west { return [concat [list $queue_column] $table_columns] }
-        checkpoints_east { return [concat $table_columns [list $queue_column]] }
-        default { error "unknown macro arrangement $arrangement" }
-    }
+# Macro of an arrangement's name: T for a table, C for a checkpoint, F for a training-field macro.
+proc arranged_macro {name} {
+    if {![regexp {^([TCF])([0-9]+)$} $name -> kind index]} { error "unknown macro $name in an arrangement" }
+    set list [dict get {T tables C checkpoints F trains} $kind]
+    set inst [lindex [set ::$list] $index]
+    if {$inst eq ""} { error "$name is no macro of this netlist" }
+    return $inst
 }
 
-# Column placements {macros x orientation} in core coordinates. The west region and the channels
-# take their budgeted widths, measured between macro faces, and the last column is flush with the
-# east edge. The columns alternate R0 and MY from the west, so the first faces the west region, the
-# pairs stand back to back, and every channel is faced from both sides. The plan is empty if the
-# columns do not fit the core.
+# Row span between x0 and x1 in core coordinates, as the rows come out between halos: whole sites.
+proc row_span {x0 x1} {
+    list [expr {ceil($x0 / $::site_width - 1e-6) * $::site_width}] [expr {floor($x1 / $::site_width + 1e-6) * $::site_width}]
+}
+
+# Whether a row segment from x0 to x1 is crossed by a VDD and a VSS strap of the core's M5 pairs.
+proc span_has_straps {x0 x1} {
+    set offset [dict get $::pdn_m5 offset]
+    set pitch [dict get $::pdn_m5 pitch]
+    set pair [expr {2 * [dict get $::pdn_m5 width] + [dict get $::pdn_m5 spacing]}]
+    set strap [expr {$offset + ceil(($x0 - $offset) / $pitch - 1e-6) * $pitch}]
+    expr {$strap + $pair <= $x1 + 1e-6}
+}
+
+# COLUMNS
+# An arrangement lists, west to east, the gaps and the columns. A gap gives the width between two
+# macro faces or from the core edge to the first face; columns with no gap between them stand back
+# to back. What is left east of the last column is the east gap. Each column is flush with the north
+# edge, its macros top down. An item south_pins puts the south edge's pins under the columns that
+# it numbers from the west, beneath the band of rows under the short columns. The plan is a list of {macros x orientation} in core coordinates, and
+# the placement stops with the reason if the arrangement does not fit.
 proc plan_macros {arrangement width height} {
-    set columns [macro_columns $arrangement]
-    set gaps [concat [list $::west_region_width] $::channel_widths]
     set plan {}
+    set ::south_pin_columns {}
     set x 0.0
-    set index 0
-    foreach column $columns {
-        set column_height 0.0
-        foreach inst $column { set column_height [expr {$column_height + [macro_pitch $inst]}] }
-        if {$column_height > $height + 1e-6} { return {} }
-        if {$index % 2 == 0} { set x [expr {$x + [lindex $gaps [expr {$index / 2}]]}] }
-        set x [grid_up $x]
-        lappend plan [list $column $x [expr {$index % 2 ? "MY" : "R0"}]]
-        set x [expr {$x + [lindex [macro_size [lindex $column 0]] 0]}]
-        incr index
+    set gaps {}
+    set left 0.0
+    foreach item [dict get $::arrangements $arrangement] {
+        lassign $item kind value orientation
+        switch $kind {
+            gap {
+                set x [expr {$x + $value}]
+            }
+            column {
+                set macros [lmap name $value { arranged_macro $name }]
+                set column_height 0.0
+                foreach inst $macros { set column_height [expr {$column_height + [macro_pitch $inst]}] }
+                if {$column_height > $height + 1e-6} {
+                    error [format "column %s takes %.2f um of the %.2f um core height" $value $column_height $height]
+                }
+                if {$orientation ni $::macro_orientations} { error "column $value in $orientation" }
+                set x [grid_up $x]
+                if {$x - $left > $::macro_grid + 1e-6} { lappend gaps [list $left $x] }
+                lappend plan [list $macros $x $orientation]
+                set x [expr {$x + [lindex [macro_size [lindex $macros 0]] 0]}]
+                set left $x
+            }
+            south_pins {
+                set ::south_pin_columns [list $value $orientation]
+            }
+            default { error "unknown item $item in arrangement $arrangement" }
+        }
     }
-    # The east column's back takes whatever the grid leaves to the edge, less than one grid step.
-    set room [expr {$width - $x}]
-    if {$room < -1e-6 || $room > $::macro_grid} { return {} }
+    set count [llength [lsort -unique [concat {*}[lmap column $plan { lindex $column 0 }]]]]
+    set expected [expr {[llength $::tables] + [llength $::checkpoints] + [llength $::trains]}]
+    if {$count != $expected} { error "arrangement $arrangement places $count of the $expected macros" }
+    if {$x > $width + 1e-6} { error [format "arrangement %s takes %.3f um of the %.3f um core width" $arrangement $x $width] }
+    if {$width - $x > $::macro_grid + 1e-6} { lappend gaps [list $x $width] }
+
+    # Every row segment between halos must be crossed by a VDD and a VSS strap, or its rails float.
+    foreach gap $gaps {
+        lassign $gap x0 x1
+        set row_x0 [expr {$x0 > 0 ? $x0 + $::macro_halo : 0.0}]
+        set row_x1 [expr {$x1 < $width - 1e-6 ? $x1 - $::macro_halo : $width}]
+        lassign [row_span $row_x0 $row_x1] row_x0 row_x1
+        if {$row_x1 - $row_x0 < 1e-6} continue
+        if {![span_has_straps $row_x0 $row_x1]} {
+            error [format "arrangement %s: the rows from %.3f to %.3f um miss every M5 strap pair" $arrangement $row_x0 $row_x1]
+        }
+    }
     return $plan
 }
 

@@ -31,11 +31,14 @@ foreach name $west_pins {
 }
 
 # SOUTH EDGE
-# Register port, clocks, resets and scan; their order along the edge is left to the pin placer.
+# Register port, clocks, resets and scan; their order along the edge is left to the pin placer, inside
+# the span that the floorplan gave them.
 set south_pins [lmap bterm [$block getBTerms] {
     set name [$bterm getName]
     if {$name in $west_pins || [$bterm getSigType] in {POWER GROUND}} continue
     set name
 }]
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
+set south_span [odb::dbStringProperty_find $block south_pin_span]
+set south_region [expr {$south_span eq "NULL" ? "bottom:*" : "bottom:[$south_span getValue]"}]
+set_io_pin_constraint -pin_names $south_pins -region $south_region
 place_pins -hor_layers $west_pin_layer -ver_layers $south_pin_layer

@@ -51,7 +51,8 @@ set num_tables 13
 # FLOORPLAN
 set core_aspect 1.5                          ;# height over width, long side west
 set target_utilization 0.46                  ;# cell area over core area less macros
-set core_height_steps 60                     ;# of 2.16 um, the plan's core for its 2,751 um2 of cells
+set utilization_window {0.45 0.47}
+set core_height_steps {}                     ;# of 2.16 um; empty takes the step nearest the target
 if {[info exists ::env(CORE_HEIGHT_STEPS)]} { set core_height_steps $::env(CORE_HEIGHT_STEPS) }
 set core_margin 2.16                         ;# die edge to core edge, room for pins
 set row_height 0.270
@@ -61,15 +62,54 @@ set site_width 0.054
 set table_pattern {gen_table\[[0-9]+\]\.u_table\.u_ram\.u_macro}
 set checkpoint_pattern {u_queue\.gen_checkpoint\[[0-9]+\]\.u_ram\.u_macro}
 set train_pattern {u_queue\.gen_train\[[0-9]+\]\.u_ram\.u_macro}
-set macro_arrangement checkpoints_west       ;# or checkpoints_east, see flow/macros.tcl
-if {[info exists ::env(MACRO_ARRANGEMENT)]} { set macro_arrangement $::env(MACRO_ARRANGEMENT) }
-set west_region_width 21.84                  ;# core edge to the first column, budgeted in doc/plan.rst
-set channel_widths {14.592 7.968}            ;# between macro faces, west to east, halos included
 set macro_halo 1.08                          ;# placement keep-out round each macro
 set macro_grid 0.048                         ;# M4 track pitch; an origin on it puts every macro pin on a track
 set macro_stack_gap 0.072                    ;# M4 wide-metal spacing between stacked macros off the grid
 set macro_pin_strip {-0.01 0.11}             ;# M5 keep-out over the pin edge, um inward from the edge
 set macro_orientations {R0 MY}
+set foot_block_height 2.7                    ;# rows under a column's foot below this are blocked
+
+# Arrangements west to east: gaps between macro faces in um, and columns of tables (T), checkpoints
+# (C) and training-field macros (F) from the north edge down. Budgets and strap positions are derived
+# in doc/plan.rst and the runs compared in runs/floorplan.rst.
+set arrangements {
+    six_north {
+        {gap 18.24}
+        {column {C0 C1 C2 F0} R0}
+        {column {T0 T1 T2} MY}
+        {gap 5.76}
+        {column {T3 T4 T5} R0}
+        {column {T6 T7 T8} MY}
+        {gap 5.76}
+        {column {T9 T10 F1} R0}
+        {column {T11 T12 F2 F3} MY}
+    }
+    six_band {
+        {gap 19.68}
+        {column {C0 C1 C2 F0} R0}
+        {column {T0 T1 T2} MY}
+        {gap 4.80}
+        {column {T3 T4 T5} R0}
+        {column {T6 T7 T8} MY}
+        {gap 5.04}
+        {column {T9 T10 F1} R0}
+        {column {T11 T12 F2 F3} MY}
+        {south_pins 2 5}
+    }
+    six_open_band {
+        {gap 18.24}
+        {column {T12 C0 C1 C2} R0}
+        {column {T0 T1 T2} MY}
+        {gap 5.76}
+        {column {T3 T4 T5} R0}
+        {column {T6 T7 T8} MY}
+        {gap 5.76}
+        {column {T9 T10 F0} R0}
+        {column {T11 F1 F2 F3} MY}
+    }
+}
+set macro_arrangement six_north
+if {[info exists ::env(MACRO_ARRANGEMENT)]} { set macro_arrangement $::env(MACRO_ARRANGEMENT) }
 
 # PINS
 set west_pin_file flow/west_pins.txt
