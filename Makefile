@@ -38,7 +38,7 @@ $(eval $(call stamp,1_floorplan,$(NETLIST) flow/floorplan.tcl flow/macros.tcl fl
 	$(FLOW_SETUP),$(LAYOUT) MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT)))
 $(eval $(call stamp,2_grid,$(BUILD)/1_floorplan.odb flow/grid.tcl $(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,3_scan,$(BUILD)/2_grid.odb flow/scan_swap.tcl $(FLOW_SETUP),$(LAYOUT)))
-$(eval $(call stamp,4_gplace,$(BUILD)/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/pins.tcl \
+$(eval $(call stamp,4_gplace,$(BUILD)/3_scan.odb flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl \
 	$(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,5_place,$(BUILD)/4_gplace.odb flow/place.tcl $(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,6_cts,$(BUILD)/5_place.odb flow/cts.tcl $(FLOW_SETUP),$(LAYOUT)))

@@ -8,6 +8,9 @@ global_placement -skip_io -density $place_density
 source flow/pins.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE CELLS AND SCAN
+# The stitch takes the spare flops into the chains with the others.
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # LEGALIZATION

@@ -178,3 +178,27 @@ set route_hold_floor 5                       ;# ps of hold on extracted wires un
 
 # FILL
 set fill_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# SPARE CELLS
+# One cluster's gates by kind, cell and count. The libraries that the flow reads have no MUX2, so
+# each AO22 has an inverter (muxinv) for its select.
+set spare_prefix spare_
+set spare_mix {
+    nand2   NAND2x1_ASAP7_75t_R   3
+    nor2    NOR2x1_ASAP7_75t_R    3
+    inv     INVx2_ASAP7_75t_R     3
+    buf     BUFx2_ASAP7_75t_R     2
+    aoi22   AOI22x1_ASAP7_75t_R   2
+    oai22   OAI22x1_ASAP7_75t_R   2
+    ao22    AO22x1_ASAP7_75t_R    2
+    muxinv  INVx1_ASAP7_75t_R     2
+}
+set spare_high_kinds {nand2 nor2 oai22}      ;# inputs on the high tie, all others and the flop's D low
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_flop [dict get $scan_master_map DFFHQNx1_ASAP7_75t_L]
+set spare_flop_count 1                       ;# per cluster
+set spare_clock clk
+set spare_share 0.01                         ;# of the cell area when the spares are added
+set spare_cluster_rows 6
+set spare_search 5.0                         ;# um from a grid point to the centre of its cluster
