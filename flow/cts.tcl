@@ -102,7 +102,8 @@ proc mean_arrival {pins} {
 # The two clock pins of a macro load a net with 50 fF, more than a leaf's registers, so each macro
 # gets a clock buffer of its own beside its pins. Even the largest buffer on the net that feeds the
 # nearest leaf clocks the macro some 20 ps after that leaf's registers, so the buffer may also hang
-# one level higher. The level and size are those that bring the macro closest to its lead over the
+# one or two levels higher. Two were needed for the lowest macros of the columns that face the
+# narrow channels, which a parent or grandparent clocked up to 33 ps after their feeders. The level and size are those that bring the macro closest to its lead over the
 # flops that feed it. The lead spares hold buffers on every macro input. The queue macros capture
 # port paths and get none.
 set leaves_of [dict create]
@@ -133,8 +134,11 @@ foreach entry $macros {
     foreach pin $pins { $pin connect $net }
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    set parent [parent_net $leaf]
-    set levels [list $parent [expr {$parent eq "" ? "" : [parent_net $parent]}]]
+    set levels [list [parent_net $leaf]]
+    foreach higher {1 2} {
+        set above [lindex $levels end]
+        lappend levels [expr {$above eq "" ? "" : [parent_net $above]}]
+    }
     set feeders [feeders_of $inst]
     if {![llength $feeders]} { error "no flop feeds [$inst getName]" }
     lappend macro_buffers [dict create inst $inst buffer $buffer feeders $feeders levels $levels \
@@ -153,7 +157,7 @@ proc hang_buffer {entry level master} {
     return 1
 }
 
-foreach level {0 1} {
+foreach level {0 1 2} {
     foreach master $macro_clock_buffers {
         set hung [lmap entry $macro_buffers { hang_buffer $entry $level $master }]
         estimate_parasitics -placement
