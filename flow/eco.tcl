@@ -189,12 +189,12 @@ while {[llength $banned] || $violations || ($setup ne "" && ($setup < $eco_setup
 
     # The wider cells load their drivers more, and the wires carry more capacitance.
     estimate_parasitics -placement
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $eco_max_utilization
     if {$setup ne "" && $setup < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization
+        repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
     }
     if {$setup ne "" && $hold < $eco_hold_floor} {
-        repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $repair_max_utilization
+        repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $eco_max_utilization
     }
 
     set locked {}

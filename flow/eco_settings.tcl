@@ -11,3 +11,7 @@ set eco_stage 10_eco
 set eco_setup_margin 0                       ;# ps
 set eco_hold_floor 5                         ;# ps of hold on extracted wires under which the repair runs
 set eco_rounds 2
+# The repair's measure counts the macros, which take half of the 58-step core. The base ends at 79%
+# (58% of the rows), and the grown replacements take the ECO past the base's 80% bound, so the ECO
+# may fill the rows to about 70% (85%).
+set eco_max_utilization 85
