@@ -742,15 +742,15 @@ def check_figures(checker, corner, path, pins, tables, required):
 # The path reports give L or E and the drive delay and slew at the clock and data ports. The model is read
 # at those slews with the drives added, and its clock-to-output arcs take sign-off's derates.
 #
-# The bound is 2 ps for the data ports' spread about their median drive and the reports' rounding, plus the
-# clock port's drive once more, which a path that ends at a macro pin can lack. Both runs extract the same
-# layout with the same rules, so the wires get no allowance. Sign-off keeps only the worst path to each
+# The bound is 3 ps for the data ports' spread about their median drive and the reports' rounding (2.06 ps
+# at most on the 1.1 views). Both runs extract the same layout with the same rules and extractor, so the
+# wires get no allowance. Sign-off keeps only the worst path to each
 # endpoint, so a port's setup or hold figure can come out too low. Those are bounded on the side where the
 # model would be optimistic, and at least half of each clock's ports must lie within the bound both ways.
 SIGNOFF_MODES = ("func", "shift")
 SIGNOFF_ROWS = {"call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin", "nearest", "port", "reference",
                 "register", "sdc", "sink", "slack", "width", "worst"}
-PORT_DRIVE_PS = 2.0
+PORT_DRIVE_PS = 3.0
 MISSING_SHARE = 0.05
 SIGNOFF_KINDS = ["setup", "hold", "output_max", "output_min"]
 PORT_LINE = re.compile(r"^\s*\d+\s+[-.\d]+\s+([-.\d]+)\s+([-.\d]+)\s+[-.\d]+\s+[\^v]\s+(\S+) \(in\)$", re.M)
@@ -1026,7 +1026,7 @@ def check_signoff(checker, corner, run, pins, tables, required):
         except (KeyError, IndexError, ValueError) as error:
             unread.append(f"{port} {kind}: {error}")
             continue
-        bound = PORT_DRIVE_PS + clocks[clock][f"{CLOCK_SIDE[kind]}_drive"]
+        bound = PORT_DRIVE_PS
         low, high = (None, bound) if kind in ("setup", "hold") else (-bound, bound)
         compared[(port, kind)] = (value, expected, value - expected, bound, low, high, clock)
 
@@ -1067,8 +1067,7 @@ def check_signoff(checker, corner, run, pins, tables, required):
         within = sum(abs(values[2]) <= values[3] for values in found.values())
         checker.check(f"{corner} sign-off {kind}", not outside and not short_of_half,
                       f"{len(found)} ports, sign-off less model from {differences[0]:+.2f} to {differences[-1]:+.2f} ps "
-                      f"(median {statistics.median(differences):+.2f}), {within} within {PORT_DRIVE_PS:g} ps and the "
-                      f"clock port's drive both ways"
+                      f"(median {statistics.median(differences):+.2f}), {within} within {PORT_DRIVE_PS:g} ps both ways"
                       + (f", {len(outside)} outside the bounds" if outside else "")
                       + (f", fewer than half of the ports within it for {', '.join(short_of_half)}" if short_of_half else ""))
 
