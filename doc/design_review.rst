@@ -1,7 +1,7 @@
 Sylhet-BPU design review
 ========================
 
-The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, and rows F1 to F5 from the review of the revised floorplan and of the late kit update.
+The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, and rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -135,15 +135,30 @@ The plan was reviewed against the requirements and the specification's limits be
    * - F3
      - At 1.5:1 the 2.16 um height steps give 49.7%, 46.6% and 43.8%. Rounding the height up gives 44.8%, and one more growth step takes the die to 12,419 um2, over the limit.
      - Serious
-     - The core is fixed at 60 steps, 86.4 x 129.6 um, and the floorplan script stops if the macros do not fit instead of growing it. The channels and the west region are budgeted inside the 44.6 um left beside the columns.
-     - Floorplan check in CI and the die-area goal in sign-off.
+     - The floorplan script stops if the macros do not fit instead of growing the core. The core was first fixed at 60 steps, 86.4 x 129.6 um, for the netlist of the RTL freeze. It now takes the step nearest 46% inside 45% to 47% for the netlist that it is given, which is 58 steps (83.484 x 125.28 um, 45.4%) for the present one.
+     - Floorplan check in CI (utilization 46% +- 1%) and the die-area goal in sign-off (11,379 um2 within 11,500 um2).
    * - F4
      - With M5 straps at a 5.4 um pitch, two equal channels of 5.65 to 6.75 um leave rows that no VDD or VSS strap crosses, so their rails float.
      - Serious
-     - A channel holds at least one strap pitch of rows and the strap pair (5.71 um, 7.87 um between macro faces). The east channel, the narrowest, has 7.97 um.
-     - Floorplan check items ``macro channels`` and ``spacing settings``, and sign-off's grid and IR-drop checks.
+     - Every row segment between halos is crossed by a VDD and a VSS M5 strap. Gaps narrower than one strap pitch of rows have their faces set from the strap positions (row F7).
+     - Floorplan check item ``row straps``, and sign-off's grid and IR-drop checks.
    * - F5
      - A macro's ``rclk`` and ``wclk`` (25 fF each) hung on a leaf clocked it 280 ps late and left 1,596 hold misses. Four hold buffers on each macro input would be 11,464 buffers at 13 tables.
      - Moderate
      - Each macro has a clock buffer of its own beside its pins, hung on the parent or grandparent of the nearest leaf, whichever brings it closest to its aim against the flops that feed it. The area plan counts the hold buffers of the built layout.
      - Clock report after the tree (``make clock-report``: macro leads against their feeders within 30 ps, hold-buffer count) and the final utilization in ``runs/runs.rst``.
+   * - F6
+     - A queue macro takes 28.08 um in a stack, so every six-column mix that holds 13 tables and 7 queue macros on the 125.28 um core has a column whose foot stands 1.92 um or 7.44 um above the core edge, which the floorplan check's 7.872 um gap rule failed.
+     - Serious
+     - The plan gives the stack heights with the grid gaps and a mix that fits: the checkpoints with training field 0, three columns of three tables, two tables with training field 1, and two tables with training fields 2 and 3. A foot strip under 2.7 um of rows is blocked for placement (the 0.84 um under the last column), and the check holds the strap condition instead of a gap width.
+     - Floorplan check on the six-column floorplans (every item passes on the three arrangements of ``runs/floorplan.rst``) and its bad-input cases ``floorplan_bad`` and ``floorplan_straps``.
+   * - F7
+     - Channels set from the straps failed the 7.872 um width rule, and keeping the rule left the west region 9.74 um of rows. The macro placement script also returned an empty plan when the east column's back was off the core edge, so a sixth column facing an east gap stopped the floorplan.
+     - Serious
+     - The width rule gives way to the condition that F4 protects. The check reads every row segment and the VDD and VSS M5 stripes of the DEF and fails a segment that misses either. The macro placement script models the east gap and stops if a gap's rows miss every strap pair. The plan's channel budget gives each region's width and its strap pair.
+     - Floorplan check item ``row straps`` with the bad input ``tests/cases/floorplan_straps`` (one segment between two pairs fails, the same segment widened over a pair passes), and sign-off's grid check.
+   * - F8
+     - Scan stitching takes every scan flop and stops when a flop's clock leads to no clock port, as a tied clock does, and a spare left as a plain flop fails the scan check's item that allows no non-scan flop. The spare mix named a two-input multiplexer, which the libraries that the flow reads do not have.
+     - Serious
+     - A spare flop is an SDFHx1, the chains' own type, with D tied low and its clock on ``clk``, stitched into the ``clk`` chains by location. An AO22 with an inverter stands in for the multiplexer.
+     - Scan stitch and the scan check (``scan flops stitched``: 4,016 flops in 8 chains, the 11 spare flops among them), the scan shift and four-state runs on the ECO's netlist, and sign-off on the layout with spares (``runs/spares.rst``).

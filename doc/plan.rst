@@ -201,11 +201,11 @@ south band gives about 940 um2 of rows under five columns, which takes the train
 =============== ========= =============== ======================================= ============
 Region          Width     Strap pair      Budget                                  Rows
 =============== ========= =============== ======================================= ============
-West region     18.24 um  every 5.4 um    1,484 less the trainer, about 1,300 um2 17.16 um
+West region     18.24 um  every 5.4 um    1,484 less the trainer, 1,300 um2       17.16 um
 First channel   5.80 um   38.10 um        six table faces, about 410 um2          3.56 um
 Second channel  5.80 um   59.70 um        five table faces and a queue macro      3.56 um
 East gap        3.36 um   81.30 um        two table faces and two queue macros    2.27 um
-South band      under five columns        trainer and adder trees, about 600 um2  about 940 um2
+South band      -         -               trainer and adder trees                 about 940 um2
 =============== ========= =============== ======================================= ============
 
 The west region was sized first, for 1,300 um2 at about 60% of its rows. The east gap takes the
@@ -218,7 +218,12 @@ has a tap within 30 um.
 
 The request, response, resolution and redirect pins sit on the west edge in the fetch unit's bit order, which the project keeps as ``flow/west_pins.txt`` (north to south: ``req_``, ``rsp_``, ``res_``, ``rdr_``, most significant bit first). The register port, clocks, resets and scan sit on the south edge.
 
-Each macro has a clock buffer of its own on a leaf of the register tree, near the flops that feed it. All 20 macros are clocked within 30 ps of their feeders, which holds hold repair down and keeps the queue macros, which capture the redirect and resolution pins, inside sign-off's port-skew window (``runs/clock_tree.rst``).
+Each macro has a clock buffer of its own beside its pins, hung one to three levels above the leaf nearest them in the register tree, whichever level brings it closest to its aim against the flops that feed it. All 20 macros are clocked within 30 ps of their feeders, which holds hold repair down and keeps the queue macros, which capture the redirect and resolution pins, inside sign-off's port-skew window (``runs/clock_tree.rst``).
+
+Spare cells
+-----------
+
+The base carries 11 clusters of spare cells for metal-only fixes, about 1% of the cell area: two-input NAND and NOR, inverters, buffers, AOI22, OAI22, AO22 with an inverter for a two-input select, tie cells and one scan flop each. They lie on a grid over the west region, the band and the channels, are fixed at placement, carry the prefix ``spare_`` and are of types that the late kit update keeps. The spare flops are stitched into the ``clk`` chains like any other flop. The floorplan's utilization counts the netlist without them (``runs/spares.rst``).
 
 Power grid
 ----------

@@ -107,6 +107,65 @@ SLVT, with 5 BUFx2), which the earlier dont-use list barred with every other xp 
 covers every cell that hold repair named, whatever its type; the earlier report counted buffers
 only.
 
+Six columns on the 58-step core
+-------------------------------
+
+On the six-column floorplan (``six_north``) with the spare cells, the first routed block (commit
+``3c78053``) failed the clock report on four macros, the lowest of the columns that face the two
+narrow channels. Even from the leaf's grandparent and with the largest buffer the tree stage put
+them 27 to 39 ps behind their feeders on placement estimates, and once routed::
+
+    FAIL gen_table[10].u_table.u_ram.u_macro is clocked -30.9 ps (SS), -18.0 ps (FF) off its feeding registers
+    FAIL gen_table[7].u_table.u_ram.u_macro is clocked -32.7 ps (SS), -18.9 ps (FF) off its feeding registers
+    FAIL gen_table[8].u_table.u_ram.u_macro is clocked -30.9 ps (SS), -16.9 ps (FF) off its feeding registers
+    FAIL u_queue.gen_train[1].u_ram.u_macro is clocked -33.0 ps (SS), -17.6 ps (FF) off its feeding registers
+
+Tables 2 and 5, at the feet of the columns beside the first channel, were 24 to 26 ps behind. The
+macro buffer may now also hang on the great-grandparent of the leaf (commit ``4408d1e``). Six
+macros take that level, each with a BUFx8, and the routed block that was signed off (same commit,
+``make clock-report``) reads::
+
+    clock    registers    ss_min   ss_mean    ss_max    ff_min   ff_mean    ff_max
+    clk           3962     264.1     272.9     294.5     131.0     135.9     146.2
+    cfg_clk         54      64.7      65.2      66.4      30.4      30.9      31.3
+
+    Macro clocks against the registers that feed them (window 30 ps, positive: macro earlier)
+    macro                                          feeders   ss_lead   ff_lead    buffer
+    gen_table[0].u_table.u_ram.u_macro                  37      15.2       4.7 BUFx12f_ASAP7_75t_L  grandparent
+    gen_table[10].u_table.u_ram.u_macro                 44       9.4       2.9 BUFx8_ASAP7_75t_L  great-grandparent
+    gen_table[11].u_table.u_ram.u_macro                 44      17.5       7.8 BUFx12f_ASAP7_75t_L  grandparent
+    gen_table[12].u_table.u_ram.u_macro                 44      -4.1      -2.9 BUFx16f_ASAP7_75t_L  grandparent
+    gen_table[1].u_table.u_ram.u_macro                  39      19.1       9.6 BUFx8_ASAP7_75t_L  grandparent
+    gen_table[2].u_table.u_ram.u_macro                  51      10.3       2.6 BUFx8_ASAP7_75t_L  great-grandparent
+    gen_table[3].u_table.u_ram.u_macro                  43      17.0       7.4 BUFx12f_ASAP7_75t_L  grandparent
+    gen_table[4].u_table.u_ram.u_macro                  54      19.0       9.9 BUFx8_ASAP7_75t_L  grandparent
+    gen_table[5].u_table.u_ram.u_macro                  44      11.2       4.2 BUFx8_ASAP7_75t_L  great-grandparent
+    gen_table[6].u_table.u_ram.u_macro                  54      -0.9      -0.8 BUFx8_ASAP7_75t_L  grandparent
+    gen_table[7].u_table.u_ram.u_macro                  44       7.6       2.0 BUFx8_ASAP7_75t_L  great-grandparent
+    gen_table[8].u_table.u_ram.u_macro                  54       8.7       3.0 BUFx8_ASAP7_75t_L  great-grandparent
+    gen_table[9].u_table.u_ram.u_macro                  44      18.3       7.6 BUFx12f_ASAP7_75t_L  grandparent
+    u_queue.gen_checkpoint[0].u_ram.u_macro             71       2.2       0.9 BUFx12f_ASAP7_75t_L  grandparent
+    u_queue.gen_checkpoint[1].u_ram.u_macro             71       3.7       2.3 BUFx12f_ASAP7_75t_L  grandparent
+    u_queue.gen_checkpoint[2].u_ram.u_macro             17     -14.9      -6.1 BUFx8_ASAP7_75t_L  grandparent
+    u_queue.gen_train[0].u_ram.u_macro                  71       2.6       0.4 BUFx8_ASAP7_75t_L  grandparent
+    u_queue.gen_train[1].u_ram.u_macro                  71       4.1       1.4 BUFx8_ASAP7_75t_L  great-grandparent
+    u_queue.gen_train[2].u_ram.u_macro                  71     -10.1      -5.5 BUFx16f_ASAP7_75t_L  grandparent
+    u_queue.gen_train[3].u_ram.u_macro                  19      -6.5      -3.2 BUFx16f_ASAP7_75t_L  grandparent
+
+Every macro lies within -14.9 to +19.1 ps of its feeders at SS and -6.1 to +9.9 ps at FF. The
+registers on functional port paths spread over -8.4 to +14.3 ps at SS around the mean of ``clk``,
+the latest being the request registers ``s1_pc``. In the failing run training field 1, which
+captures the redirect and resolution ports, had stood +32.5 ps after the mean.
+Sign-off read a port skew of 13.2 ps and a clock skew of 25.4 ps. The mean arrival of the flops at
+SS rose from 219 to 273 ps against the five-column block, and was 271.8 ps in the failing run, so
+the higher macro buffers did not cause it. We did not look further into it.
+
+Hold repair inserted 5,214 cells, against 4,290 on the five-column block (4,564 HB1xp67, 486
+HB2xp67, 140 HB3xp67, 19 HB4xp67 and 5 HB1xp67 in SLVT). Following each chain of hold cells to
+the pins that it ends on, 3,283 end on scan inputs, 944 on macro inputs, 404 on flop data inputs
+and 583 on gates or on several kinds. We did not look further into the rise of 924 cells. The same
+count on the 1.0 layout was not taken, so we cannot say which kind grew.
+
 Not checked
 -----------
 

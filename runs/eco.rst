@@ -30,26 +30,30 @@ that exist only as xp33, which the base's dont-use list bars for that reason.
 Starting figures
 ----------------
 
-The signed-off base carries 8,226 instances of xp33 cells in 35 types and no SLVT sequential cell,
-because flops and clock gates are LVT (``make banned-report``). Every type has an allowed
-replacement of the same function in the updated kit. By function, over the three Vt flavours:
+The signed-off base of release 1.1 (the 58-step core, commit ``4408d1e``) carries 7,921 instances of
+xp33 cells in 34 types and no SLVT sequential cell, because flops and clock gates are LVT (``make
+banned-report``). Every type has an allowed replacement of the same function in the updated kit.
+By function, over the three Vt flavours:
 
 =============== ========= ============== =================
 Banned cell     Instances Replacement    Width (um)
 =============== ========= ============== =================
-OAI21xp33       2,553     OAI21xp5       0.270, same
-OAI22xp33       2,096     OAI22xp5       0.324, same
-AOI22xp33       861       AOI22xp5       0.324, same
-INVxp33         762       INVxp67        0.162, same
-NOR2xp33        634       NOR2xp67       0.216 to 0.324
-AOI21xp33       455       AOI21xp5       0.270, same
-NAND2xp33       303       NAND2xp5       0.216, same
-NAND3xp33       206       NAND3x1        0.270 to 0.594
-O2A1O1Ixp33     203       O2A1O1Ixp5     0.324 to 0.432
-OAI31xp33       100       OAI31xp67      0.324 to 0.702
-NOR3xp33        48        NOR3x1         0.270 to 0.594
+OAI21xp33       2,477     OAI21xp5       0.270, same
+OAI22xp33       2,039     OAI22xp5       0.324, same
+AOI22xp33       856       AOI22xp5       0.324, same
+INVxp33         713       INVxp67        0.162, same
+NOR2xp33        639       NOR2xp67       0.216 to 0.324
+AOI21xp33       338       AOI21xp5       0.270, same
+NAND2xp33       280       NAND2xp5       0.216, same
+O2A1O1Ixp33     219       O2A1O1Ixp5     0.324 to 0.432
+NAND3xp33       208       NAND3x1        0.270 to 0.594
+OAI31xp33       101       OAI31xp67      0.324 to 0.702
+NOR3xp33        46        NOR3x1         0.270 to 0.594
 AOI31xp33       5         AOI31xp67      0.324 to 0.702
 =============== ========= ============== =================
+
+The 242 spare cells are of kept types (RVT gates and ties, LVT flops), so the ECO touches none of
+them (``runs/spares.rst``).
 
 ECO stage
 ---------
@@ -59,11 +63,12 @@ instances by type (``build/eco/reports/banned.txt``) and runs a round:
 
 1. Each banned instance is swapped for the first allowed cell of its list, in place. Every change
    is a size change.
-2. Unchanged cells are locked and ``detailed_placement`` moves only the swapped cells. The
-   1,196 cells that grew get one site of room on each side.
+2. Unchanged cells are locked and ``detailed_placement`` moves only the swapped cells. The cells
+   that grew (1,218 on the 1.1 base) get one site of room on each side.
 3. Nets whose pins changed or moved lose their wires and are routed again, then the block is
    refilled and extracted with the updated rules.
-4. Setup and hold are repaired only if setup is below 0 or hold at FF below 5 ps.
+4. Design rules are repaired, and setup and hold only if setup is below 0 or hold at FF below
+   5 ps. The repair may fill the core to 85% in its own measure, which counts the macros.
 
 The stage stops with an error if a banned instance remains, if the outline, a pin or a macro
 moved, if the router leaves a violation or if slack is negative. Two runs from the same base gave
@@ -80,28 +85,43 @@ OAI31xp67 cells packed against flops of the register port::
 Routing those nets again, and then every net of the cells within 1 um of each violation, left the
 same 4. With one site of padding on the grown cells during legalization the router ends with none.
 
+On the 1.1 base the first ECO run stopped in the design-rule repair after the swaps, with two slew
+misses left at ``input2045/Y`` and another port buffer::
+
+    [INFO RSZ-9935] Room is short: the rows, or -max_utilization, leave 0 um^2 for buffers and larger cells.
+    [ERROR RSZ-9472] Utilization is 80.23%, at or over -max_utilization 80. The changes stay in the design.
+
+The repair's measure counts the macros, which take half of the 58-step core, so the base's 80%
+bound, shared by every repair of the flow, left the ECO no room once 1,218 cells had grown (the
+base ends at 79%, 58% of the rows). The ECO now has a bound of its own, 85% (about 70% of the
+rows, ``eco_max_utilization`` in ``flow/eco_settings.tcl``). The next run repaired both misses
+with one buffer and ended after one round.
+
 Results
 -------
 
 Timing in ps from ``make eco-timing``, which extracts and times a layout with the installed or the
-updated cells and wires (SS setup, FF hold), on the layouts of commit ``410ee36``. The base with
-banned cells cannot be timed on the updated Liberty, which has no model for them, so its column for
-the updated kit takes the installed cells with the updated wires.
+updated cells and wires (SS setup, FF hold), on the layouts of release 1.1 (commit ``c884a45``). The
+base with banned cells cannot be timed on the updated Liberty, which has no model for them, so its
+column for the updated kit takes the installed cells with the updated wires. These figures rest on
+the router's own extraction, which reads more wire capacitance than sign-off's (``tools/README.rst``).
 
 =============================== ================ ================ ================
 Figure                          Base, installed  Base, +15% wires ECO, updated kit
 =============================== ================ ================ ================
-Setup at SS                     +96.0            +55.3            +62.5
-Hold at FF                      +8.0             +8.2             +8.3
+Setup at SS                     +106.4           +55.6            +52.8
+Hold at FF                      +10.9            +11.1            +11.6
 Slew, capacitance violations    0                0                0
-Banned instances                8,226            8,226            0
+Banned instances                7,921            7,921            0
 =============================== ================ ================ ================
 
-The raised capacitance alone takes 41 ps from the base, whose xp33 cells drive the heavier wires
-worst. The ECO's layout timed with the installed cells and wires reads +69.1 ps, so the stronger
-replacements win back part of it. The round resized 8,226 cells, added and removed none, and took
-the wires off 14,241 of 23,982 nets to route them again (sign-off counts 9,329 nets whose routing
-differs and 945 cells moved). No setup or hold repair was needed.
+The raised capacitance alone takes 51 ps from the base. The ECO's layout timed with the installed
+cells and wires reads +79.3 ps, so legalization of the grown cells cost about 27 ps and the
+stronger replacements win back little of the wires' loss. The round swapped 7,921 cells, resized
+two more and added one buffer in the design-rule repair, removed none, and took the wires off
+14,024 nets to route them again. Sign-off counts 9,846 nets whose routing differs and 1,239 cells
+moved, 57 of them by more than 12 rows (up to 8.3 um, ``DPL-9537`` in the log). No setup or hold
+repair was needed.
 
 Sign-off
 --------
@@ -113,28 +133,38 @@ pin order and outline against the base's ``9_final.def``. The first run without 
 failed the frozen logic check with 12,170 changes, every start cell of a banned type read as
 removed, and the size, equivalence and gate-level checks on the synthesized netlist.
 
-``signoff run --record`` on the ECO's layout of commit ``410ee36`` (``build/signoff/eco4``)::
+``signoff run --record`` on both layouts of release 1.1 (commit ``c884a45``, ``build/signoff/base11``
+and ``build/signoff/eco``)::
 
+    SIGNOFF PASS sylhet_bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     PASS  frozen       5 of 5 items passed
     SIGNOFF PASS sylhet_bpu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 ============================== =============== ===============
 Sign-off figure                Base            ECO
 ============================== =============== ===============
-Setup at SS, func              +101.7 ps       +70.9 ps
-Hold at FF, func               +7.5 ps         +8.9 ps
-Setup at SS, shift             +5.20 ns        +5.05 ns
-Worst slew at SS               254 ps          272 ps
-Port skew on ``clk`` at SS     20.2 ps         20.7 ps
-IR drop, VDD and VSS           1.43%, 1.40%    1.44%, 1.41%
-Power                          126.7 mW        126.9 mW
-Cell area                      2,844 um2       2,902 um2
-Frozen: resized, added, moved                  8,226, 0, 945
+Setup at SS, func              +124.9 ps       +74.3 ps
+Hold at FF, func               +10.5 ps        +11.1 ps
+Setup at SS, shift             +5.36 ns        +5.25 ns
+Worst slew at SS               291 ps          280 ps
+Port skew on ``clk`` at SS     13.2 ps         13.3 ps
+IR drop, VDD and VSS           0.70%, 0.87%    0.71%, 0.88%
+Power                          127.2 mW        127.4 mW
+Cell area                      2,940 um2       2,998 um2
+Frozen: resized, added, moved                  7,923, 1, 1,239
 ============================== =============== ===============
 
-The ECO's own checks, run by ``make signoff-eco``: ``banned-check`` found no banned instance in
-``10_eco.def`` (and ``banned-bad`` failed on the planted cell as it must), the scan shift returned
-its pattern through all eight chains of the ECO's netlist, the four-state run on that netlist left
-no output unknown, the Vt mix is 3.2% SLVT, and the floorplan check passes but for the utilization
-row that the base carries too (``signoff/pending``). Power and IR drop rest on the macros'
-typical-only views and the specification's macro powers, so they are estimates.
+The ECO's own checks: ``banned-check`` found no banned instance in ``10_eco.def`` (and
+``banned-bad`` failed on the planted cell as it must), the scan shift returned its pattern through
+all eight chains and 4,016 flops of the ECO's netlist, the four-state run on that netlist left no
+output unknown, the Vt mix is 4.0% SLVT (951 of 23,632 cells), the floorplan check passes every
+item, and the 242 spare cells are in the ECO's DEF with their names, cells and places. Power and IR
+drop rest on the macros' typical-only views and the specification's macro powers, so they are
+estimates.
+
+Release 1.0
+-----------
+
+On the 60-step core of release 1.0 (commit ``410ee36``) the same stage replaced 8,226 xp33
+instances in 35 types (1,196 of them grew), and sign-off read setup +70.9 ps and hold +8.9 ps on
+the ECO's layout, with 8,226 cells resized and 945 moved.

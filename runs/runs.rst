@@ -25,6 +25,13 @@ same, ECO without padding                   ECO stopped    -       -     -      
 same, chains end on reset flops             GDS            +100.8  0     +7.4   none      0          0     2,844      ``routing.rst``
 same, design rules repaired after hold      GDS            +101.7  0     +7.5   none      0          0     2,844      ``routing.rst``
 same, kit update by ECO, padded             ECO            +70.9   0     +8.9   none      0          0     2,902      ``eco.rst``
+six_north, 58-step core, before spares      global route   +123.1  0     +10.3  none      not run    -     2,877      ``floorplan.rst``
+six_band, 58-step core, before spares       global route   +78.9   0     +10.0  none      not run    -     2,870      ``floorplan.rst``
+six_open_band, 58-step core, before spares  global route   +64.1   0     +10.1  1 edge    not run    -     2,906      ``floorplan.rst``
+six_north, spare cells                      GDS            +128.6  0     +8.2   none      0          -     not read   ``clock_tree.rst``
+same, macro clocks up to three levels up    GDS            +124.9  0     +10.5  none      0          0     2,940      ``clock_tree.rst``
+same, ECO at the base's 80% bound           ECO stopped    -       -     -      -         -          -     -          ``eco.rst``
+same, kit update by ECO, own 85% bound      ECO            +74.3   0     +11.1  none      0          0     2,998      ``eco.rst``
 =========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
 
 Rows from the fifth on that reached GDS or the ECO give sign-off's figures, and the others the
@@ -35,3 +42,9 @@ more capacitance. The row with the chains ending on reset flops failed sign-off'
 four pins, which the next row cured. The first two rows ran with the grid of the sixth row, and
 the third and fourth with an earlier one. The clock tree runs between them are in
 ``clock_tree.rst``.
+
+The rows of the 58-step core start with the first run of each six-column arrangement at global
+route, before the spare cells (``floorplan.rst`` gives two later runs of each). Their cell area is
+``scripts/region_area.py``'s sum at global route, without taps and fill. The first routed block
+with spare cells (commit ``3c78053``) gives the flow's own figures on extracted wires, because its
+clock report failed and sign-off was not run on it.
