@@ -1,7 +1,7 @@
 Sylhet-BPU integration notes
 ============================
 
-Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 90.72 x 133.92 um with 20 register-file macros. The core, which holds the rows and the macros, is 86.4 x 129.6 um and lies 2.16 um inside every edge of the die. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from the database of the late kit update (``make eco``, ``runs/eco.rst``) and timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views`` reads that database but never rebuilds it, so ``make eco`` must have run first. ``make views-check`` then compares the abstract, the netlists and the models with that database and with the block's own timing.
+Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 87.804 x 129.6 um (11,379 um2) with 20 register-file macros in six columns. The core, which holds the rows and the macros, is 83.484 x 125.28 um and lies 2.16 um inside every edge of the die. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from ``build/eco/10_eco.odb``, the database of the late kit update on the release 1.1 base (``make eco``, ``runs/eco.rst``), and timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views`` reads that database but never rebuilds it, so ``make eco`` must have run first. ``make views-check`` then compares the abstract, the netlists and the models with that database, with the block's own timing and with the ECO's sign-off run.
 
 Views
 -----
@@ -11,17 +11,19 @@ File                                                                   Contents
 ====================================================================== ==============================================================
 ``sylhet_bpu.gds``                                                     the final layout, copied from ``build/eco/10_eco.gds``
 ``sylhet_bpu.lef``                                                     abstract with 180 signal pins, VDD, VSS and obstructions
-``sylhet_bpu.v``                                                       routed netlist, 22,443 instances with the 20 macros
+``sylhet_bpu.v``                                                       routed netlist, 23,652 instances with the 20 macros and the 242 spare cells
 ``sylhet_bpu_power.v``                                                 the same netlist with VDD and VSS ports and connections
-``sylhet_bpu_ss.spef``, ``sylhet_bpu_tt.spef``, ``sylhet_bpu_ff.spef`` parasitics extracted from the routed wires
+``sylhet_bpu_ss.spef``, ``sylhet_bpu_tt.spef``, ``sylhet_bpu_ff.spef`` one OpenROAD extraction of the ECO's DEF, copied for each corner
 ``sylhet_bpu_ss.lib``, ``sylhet_bpu_tt.lib``, ``sylhet_bpu_ff.lib``    timing models of the cell ``sylhet_bpu``
 ``sdc/func.sdc``, ``sdc/shift.sdc``                                    sign-off constraints, with the ``common.tcl`` that they source
 ``west_pins.txt``                                                      west-edge pin order, north to south
 ====================================================================== ==============================================================
 
-The slow corner (ss) is the kit's SS at 0.63 V and 100 C, the typical corner (tt) its TT at 0.70 V and 25 C, and the fast corner (ff) its FF at 0.77 V and 0 C. Each model is written in a session of its own that reads only its own corner's Liberty of the updated kit, so that no delay of one corner reaches another corner's model. Extraction uses the updated rules. The macros have a typical view only, which is read at every corner and derated by the constraints, as in the layout flow. The kit has one set of extraction rules, so the three SPEF files hold the same wires and differ only in rounding.
+The slow corner (ss) is the kit's SS at 0.63 V and 100 C, the typical corner (tt) its TT at 0.70 V and 25 C, and the fast corner (ff) its FF at 0.77 V and 0 C. Each model is written in a session of its own that reads only its own corner's Liberty of the updated kit, so that no delay of one corner reaches another corner's model. The macros have a typical view only, which is read at every corner and derated by the constraints, as in the layout flow.
 
-The netlists leave out the 80,276 taps and fill cells of the DEF, which carry no logic.
+The kit has one set of extraction rules, so one extraction serves every corner. OpenROAD extracts the ECO's DEF once with the updated rules (``flow/view_parasitics.tcl``, run through make's ``EXTRACTOR``), each corner's session reads that file, and make copies it as the corner's SPEF. The three SPEF files are therefore identical. Sign-off also extracts with OpenROAD, and the views' SPEF matches sign-off's SS extraction of the same DEF line for line, apart from the date in its header (26.06 pF of wire capacitance over 24,829 nets). The router's own extraction is not used for the views. On the ECO database of the 60-step core it read 27.92 pF against 25.79 pF in sign-off's extraction of the same DEF with the same rules, and the models written on it were 14 ps optimistic on the hold arc of ``req_ftq_idx[5]`` at ss (``tools/README.rst``).
+
+The netlists leave out the 49,153 taps and fill cells of the DEF (3,520 taps and 45,633 fill cells), which carry no logic.
 
 Pins and supplies
 -----------------
@@ -29,13 +31,13 @@ Pins and supplies
 ====== ===== ==== ============= ============================================================================
 Edge   Layer Pins Size (um)     Order and position
 ====== ===== ==== ============= ============================================================================
-West   M4    89   0.24 x 0.024  request, response, resolution and redirect, north to south as in ``flow/west_pins.txt``, 1.44 or 1.488 um apart, from ``req_valid`` (y = 131.052 um) to ``rdr_target_hash[0]`` (y = 2.892 um)
-South  M5    91   0.024 x 0.084 register port, clocks, resets and scan, as the pin placer left them, from x = 0.78 um to 89.868 um, with ``clk`` at x = 29.484 um and ``cfg_clk`` at x = 33.132 um
+West   M4    89   0.24 x 0.024  request, response, resolution and redirect, north to south as in ``flow/west_pins.txt``, 1.392 or 1.44 um apart, from ``req_valid`` (y = 126.732 um) to ``rdr_target_hash[0]`` (y = 2.844 um)
+South  M5    91   0.024 x 0.084 register port, clocks, resets and scan, as the pin placer left them, from x = 0.78 um to 86.988 um, with ``clk`` at x = 21.132 um and ``cfg_clk`` at x = 9.996 um
 ====== ===== ==== ============= ============================================================================
 
 Sizes are given in x by y, and positions are the centres of the pin shapes, which touch the die's edge. The pins and the die are those of ``sylhet_bpu.lef``, which ``make views-check`` found equal to the ECO's DEF.
 
-VDD and VSS are pins on M9 alone. Each has 8 straps, 1.6 um wide, running north to south from y = 2.151 to 131.769 um at a pitch of 10.8 um for each net. The westmost VSS strap starts at x = 3.36 um and the westmost VDD strap at x = 5.96 um. The chip's grid must land on these straps. The abstract obstructs every layer from M1 to M9 over the whole die, so the chip routes nothing across the block and reaches it only at its pins.
+VDD and VSS are pins on M9 alone. Each has 8 straps, 1.6 um wide, running north to south from y = 2.151 to 127.449 um at a pitch of 10.8 um for each net. The VSS straps are centred at x = 4.16 + 10.8 k um and the VDD straps at x = 6.76 + 10.8 k um (k = 0 to 7), so the westmost VSS strap starts at x = 3.36 um and the westmost VDD strap at x = 5.96 um. The chip's grid must land on these straps. The abstract obstructs every layer from M1 to M9 over the whole die, so the chip routes nothing across the block and reaches it only at its pins.
 
 Clocks and resets
 -----------------
@@ -81,11 +83,12 @@ The block's supplies are VDD and VSS on M9 (see above). Inside, the grid has rai
 and M6 straps over the cells and across the macros' M4 supply pins, and M8 and M9 straps that carry
 power alone. Each macro has straps of its own.
 
-Sign-off put the power of the bench's workload at 126.9 mW on the ECO's database, 120.7 mW of it
-in the macros as their Liberty and the specification's macro powers give it, and the static drop at 1.44% of VDD (10.1 mV) and 1.41% of VSS, with ideal supplies on the
-block's M9 pins. Both rest on the macros' typical views and are estimates. The chip's own grid drop
-to those pins adds to this figure: of a 2.5% budget for the whole path, the block uses 1.44% and
-leaves 1.06% (7.4 mV at 0.7 V) for the chip's grid.
+Sign-off put the power of the bench's workload at 127.37 mW on the ECO's database, 120.72 mW of it
+in the macros as their Liberty and the specification's macro powers give it. It put the static drop
+at 0.708% of VDD (4.96 mV) and 0.880% of VSS (6.16 mV), with ideal supplies on the block's M9 pins.
+Both rest on the macros' typical views and are estimates. The chip's own grid drop to those pins adds
+to this figure. Of a 2.5% budget for the whole path, the block uses 0.708% on VDD and 0.880% on VSS,
+which leaves 1.79% (12.5 mV at 0.7 V) on VDD and 1.62% (11.3 mV) on VSS for the chip's grid.
 
 Scan and constraint modes
 -------------------------
@@ -101,6 +104,44 @@ File          Mode         ``clk``    ``cfg_clk`` ``scan_en``
 
 These are the block's own constraints. Their port delays refer to a register of the block's clock tree, and ``common.tcl`` sources ``/opt/signoff/sdc.tcl`` of the sign-off command, which must be installed where they are read.
 
+Spare cells
+-----------
+
+The block carries 242 spare cells for metal-only fixes, in 11 clusters of the same 22 cells (24.5 um2 in all, ``runs/spares.rst``). Each cluster is 1.62 x 1.62 um, six rows with a free site after each cell for pin access.
+
+========== ========================== =========== ===============================================
+Kind       Cell                       Per cluster Inputs
+========== ========================== =========== ===============================================
+nand2      NAND2x1_ASAP7_75t_R        3           high tie
+nor2       NOR2x1_ASAP7_75t_R         3           high tie
+inv        INVx2_ASAP7_75t_R          3           low tie
+buf        BUFx2_ASAP7_75t_R          2           low tie
+aoi22      AOI22x1_ASAP7_75t_R        2           low tie
+oai22      OAI22x1_ASAP7_75t_R        2           high tie
+ao22       AO22x1_ASAP7_75t_R         2           low tie
+muxinv     INVx1_ASAP7_75t_R          2           low tie, select inverter for an ao22 used as a mux
+tiehi      TIEHIx1_ASAP7_75t_R        1           drives ``spare_<cluster>_high``
+tielo      TIELOx1_ASAP7_75t_R        1           drives ``spare_<cluster>_low``
+flop       SDFHx1_ASAP7_75t_L         1           D on the low tie, clock on ``clk``, in a scan chain
+========== ========================== =========== ===============================================
+
+Instances are named ``spare_<cluster>_<kind>_<index>`` (``spare_7_nand2_2``) and the tie nets ``spare_<cluster>_high`` and ``spare_<cluster>_low``. The clusters stand on a grid over the free rows. Their lower-left corners in die coordinates (um) are:
+
+=============== ============== ====================================================================
+Region          Clusters       Lower-left corners
+=============== ============== ====================================================================
+West region     3, 4, 6, 9,    x = 9.882 at y = 24.57, 47.25, 69.93, 92.61 and 115.29,
+                10 and 0       and (19.008, 7.29)
+South band      1, 2           (54.324, 7.29), (50.49, 18.9)
+First channel   7              (39.258, 75.6)
+Second channel  8              (61.776, 78.3)
+East gap        5              (83.7, 63.99)
+=============== ============== ====================================================================
+
+Every spare is FIXED in the DEF. The gates, ties and tie nets are ``dont_touch`` in the layout database, so repair left them as placed. The flops are not, because a ``dont_touch`` flop stops the clock tree builder. Each spare flop hangs on a leaf of the ``clk`` tree with its scan enable driven from ``scan_en``, and stitching by location took it into a ``clk`` chain like any other flop. The eight chains hold 4,016 flops, 565 to 567 in each of chains 0 to 6 and 54 in chain 7. The spares are in the GDS and in both netlists.
+
+The gate outputs are open. A metal-only fix takes a spare gate's inputs off its tie net and connects them, with the open output, to the nets of the fix, on metal and via layers alone. A two-input mux is an ao22 with a muxinv of the same cluster on its select. A fix that uses a spare flop takes its D off the low tie. Its clock and scan enable are already connected, and its QN drives the scan input of the next flop in its chain, directly or through hold buffers, so the fix must keep that connection or restitch the chain.
+
 Timing models
 -------------
 
@@ -108,22 +149,22 @@ The models are written from ``constraints/views.sdc``. It reads the layout flow'
 
 The register port uses ``reg_wdata[3:0]`` only. ``reg_wdata[31:4]`` reach no cell inside the block, so the models give them a pin capacitance and no arc.
 
-The figures below are values of the models' own tables, as ``make views-check`` printed them for the ECO's database. They are read at 0 ps of slew on every input pin and at 4.2 fF on the outputs, which is the 4 fF load of the constraints and the block's own wire to the pin. A setup or hold figure is the larger of the rise and fall values. A figure marked (est.) rests on a path through a macro, whose typical view stands in at every corner with the constraints' derates of 10%, so it is an estimate.
+The figures below are values of the models' own tables, as ``make views-check`` printed them for the views of release 1.1's ECO database (the layout of commit ``c884a45``). They are read at 0 ps of slew on every input pin and, on the outputs, at the 4 fF load of the constraints plus the block's own wire to the pin (4.229 fF on ``rsp_valid``, 4.240 fF on ``reg_ack``). A setup or hold figure is the larger of the rise and fall values, a minimum clock-to-output delay or insertion the smaller and a maximum the larger. Setup and hold count from the clock edge at the clock pin, so an input whose data delay to its register is shorter than the clock insertion there shows a negative setup and a large hold (``req_valid``). A figure marked (est.) rests on a path through a macro (the last column of ``build/views/reports/figures_<corner>.txt``). The macro's typical view stands in at every corner with the constraints' derates of 10%, so such a figure is an estimate.
 
-========================================= ========================= ========================= ========================
-Figure (ps)                               ss                        tt                        ff
-========================================= ========================= ========================= ========================
-``clk`` to ``rsp_valid``, min and max     328.4, 344.0              237.3, 247.7              185.1, 192.2
-``cfg_clk`` to ``reg_ack``, min and max   161.0, 174.1              115.5, 122.6              88.9, 93.2
-``req_valid`` setup and hold to ``clk``   112.5, -14.4              62.7, 4.5                 32.2, 20.1
-``res_valid`` setup and hold to ``clk``   288.2 (est.), 27.9 (est.) 182.2 (est.), 51.1 (est.) 124.0 (est.), 68.5 (est.)
-``rdr_valid`` setup and hold to ``clk``   282.1 (est.), 57.3        187.0 (est.), 47.7        137.8 (est.), 45.4
-``reg_req`` setup and hold to ``cfg_clk`` 777.2, -28.8              530.3, -16.0              388.5, -9.2
-``clk`` minimum period                    1,112.9                   794.4                     656.8
-``clk`` insertion, min to max             167.6 to 222.6            125.3 to 165.8            101.5 to 134.8
-``cfg_clk`` minimum period                1,024.0                   699.1                     525.5
-``cfg_clk`` insertion, min to max         42.0 to 48.5              31.8 to 35.8              26.1 to 29.2
-========================================= ========================= ========================= ========================
+========================================= ========================== ========================== ==========================
+Figure (ps)                               ss                         tt                         ff
+========================================= ========================== ========================== ==========================
+``clk`` to ``rsp_valid``, min and max     352.27, 375.60             257.05, 269.12             202.01, 209.11
+``cfg_clk`` to ``reg_ack``, min and max   155.23, 169.25             111.94, 119.35             86.41, 90.73
+``req_valid`` setup and hold to ``clk``   -7.69, 113.44              -21.38, 86.92              -28.44, 77.34
+``res_valid`` setup and hold to ``clk``   158.77 (est.), 109.34      103.82 (est.), 92.09       75.56 (est.), 85.43 (est.)
+``rdr_valid`` setup and hold to ``clk``   201.21, 103.16             128.02 (est.), 81.63       97.49 (est.), 71.27
+``reg_req`` setup and hold to ``cfg_clk`` 566.80, -34.30             381.20, -19.59             274.65, -11.67
+``clk`` minimum period                    1,098.70                   771.13                     622.04
+``clk`` insertion, min to max             212.03 to 262.42           157.77 to 193.67           126.73 to 156.84
+``cfg_clk`` minimum period                819.55                     561.28                     424.62
+``cfg_clk`` insertion, min to max         40.84 to 47.28             30.82 to 34.95             25.02 to 28.48
+========================================= ========================== ========================== ==========================
 
 Check of the views
 ------------------
@@ -134,18 +175,35 @@ Check of the views
 - Both netlists against the DEF. They declare the DEF's port bits with the same directions (VDD and VSS only in the power netlist), and they hold as many instances of each cell type as the DEF, less the taps and fill of ``flow/settings.tcl``.
 - Each model (ss, tt and ff). Its voltage and temperature are those of the kit's Liberty of the same corner. Its pins, their directions and the bus widths agree with the DEF. Every input, except the clocks, the scan ports and the 28 inputs that reach no cell, has setup and hold arcs to its clock, and every output has an early and a late clock-to-output arc.
 - Each model against the block's own timing. The session that writes a model also writes ``build/views/reports/figures_<corner>.txt`` from the same constraints and parasitics. It holds, for every port and its own clock, the data delay from the port to its first register less the clock latency there plus the setup or hold time, the arrival at each output, and each clock's insertion and minimum period. The check interpolates each arc's table at the slew and load of the figure, as the timer does, and passes it within 5 ps. The setup and hold figures carry the constraints' derates, and the clock-to-output and insertion figures none, because that is how the models hold them.
+- Each model against the ECO's sign-off run, ``build/signoff/eco`` (the recorded SIGNOFF PASS run of this database) unless ``VIEW_SIGNOFF`` names another. The run's ``layout/final.def`` must be the ECO's DEF from its die area on, or the item fails and no timing is compared. For each corner the check reads ``sta.tsv`` of the functional and the shift mode, which hold the worst slack at every endpoint with its start point and the constraints that sign-off applied. A port's figure follows from the slack of each path that starts at the input or ends at the output, with the period, the uncertainty, the port delay and the early or late latency of the reference pin that the port delays refer to. Paths into a register of the other clock are crossings and are not used, and each port takes its largest figure over its endpoints and both modes. ``setup.rpt`` and ``hold.rpt`` give the reference pin's latency and the delay and slew of the driving cell at the clock and data ports. The model is read at those slews, the drives are added (the median drive for the data ports), and the clock-to-output arcs take sign-off's derates.
 
-Every item passed in all three corners. The 610 arcs of each model agreed with the block's timing within 1.5 ps (ss), 1.0 ps (tt) and 0.9 ps (ff) in the run of commit ``410ee36``. The largest differences are on the setup arcs of ``reg_addr``.
+A sign-off figure passes within 3 ps of the model. The 3 ps cover the spread of the data ports' drive about the median that is added and the rounding of the reports. The largest difference on the checked side in the last run was 2.06 ps (setup of ``scan_in[3]`` at ss). Both runs extract the same layout with OpenROAD and the same rules, so the wires get no allowance. Sign-off keeps only the worst path to each endpoint, so a port whose worst endpoint is taken by another start point shows too low a setup or hold figure. Setup and hold are therefore bounded only on the side where the model would be optimistic (sign-off less model at most +3 ps), and at least half of each clock's ports must lie within 3 ps both ways. The outputs are bounded both ways.
 
-``make views-bad`` swaps the two northmost west pins in a copy of the LEF (``tests/cases/views_bad``) and passes only if the check fails with the line of its ``expect.txt``.
+A port whose paths are never the worst at any endpoint has no sign-off figure. Such arcs are listed and rest on the comparison with the block's own timing alone, and the item fails if they exceed 5% of the required arcs. In every corner 7 of the 282 required arcs (2.5%) have none: setup and hold of ``reg_addr[0]`` and ``reg_addr[1]``, hold of ``reg_addr[2]``, and setup of ``reg_req`` and ``reg_write``.
+
+In the last run on the views of release 1.1's ECO database all 136 items passed (``build/views/views_check.log``). Against the block's own timing the 610 arcs of each model agreed within 1.51 ps (ss), 1.03 ps (tt) and 0.77 ps (ff), the largest on the rise setup arc of ``reg_addr[1]`` in every corner. Against sign-off, 291 arcs of each model had a figure. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways.
+
+======================== ============================ ============================ ============================
+Figure (ports)           ss                           tt                           ff
+======================== ============================ ============================ ============================
+setup (92)               -133.38 to +2.06 (+0.12), 85 -55.34 to +1.80 (+0.42), 86  -14.71 to +1.50 (+0.72), 86
+hold (93)                -97.74 to +0.58 (+0.15), 88  -51.69 to +0.24 (-0.48), 90  -27.89 to -0.06 (-0.73), 91
+output, late (53)        -0.24 to +1.45 (+0.69), 53   -0.81 to +0.74 (+0.26), 53   -0.85 to +0.38 (+0.01), 53
+output, early (53)       +0.10 to +1.02 (+0.54), 53   -0.15 to +0.68 (+0.31), 53   -0.50 to +0.42 (+0.13), 53
+======================== ============================ ============================ ============================
+
+The low ends of setup and hold are ports whose sign-off figure lies far below the model's, ``res_ftq_idx[0]`` for setup and ``rdr_ftq_idx[4]`` for hold in every corner, on the side that the bound leaves open.
+
+``make views-bad`` runs three bad inputs through the check, each of which passes only if the check fails with the line of its ``expect.txt``. They are the LEF with the two northmost west pins swapped (``tests/cases/views_bad``), the ss model with the setup arc of ``req_valid`` 20 ps short (``tests/cases/views_bad_arc``), and the sign-off run with its SS timing in place of FF (``tests/cases/views_bad_corner``). All three fail the check as they must. The last two need a sign-off run of the same layout.
 
 The check leaves out the following:
 
 - The GDS, the SPEF files and the copied constraints, which are not compared with anything.
 - The obstructions of the LEF and the antenna data that it lacks.
-- Table points other than those at the figures' slew and load.
-- The arcs of ``scan_en`` to ``cfg_clk``, whose paths cross from the clock of its port delay.
-- The timing itself. The model and its figures come from one session, so an error that both share, in the constraints, the parasitics or the libraries, passes. Sign-off judges the block's timing.
+- Table points other than those at the figures' slews and loads.
+- The arcs of ``scan_en``. Those to ``cfg_clk`` cross from the clock of its port delay, and sign-off holds ``scan_en`` constant in both modes, so it has no figure.
+- The 7 arcs without a sign-off figure, beyond the comparison with the block's own timing, which comes from the same session as the model.
+- Setup or hold arcs of a single port that are too pessimistic. Sign-off's figures bound them on one side only, and a shift of a whole corner shows on the outputs and in the share of ports within the bound.
 
 What the views leave out
 ------------------------
