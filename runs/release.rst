@@ -1,49 +1,66 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 was built by ``make signoff`` from a clean clone of commit ``cffd4f9`` with an empty
-build folder, on 8 threads. The run rebuilt synthesis, the base layout to GDS, the updated kit,
-the ECO and the hand-off views, and ran both sign-offs as release runs and every own check. It
-took 38 minutes 41 seconds and ended with exit 0.
+Release 1.1
+-----------
 
-Both databases came out byte for byte equal to those that were signed off and recorded in
-``runs/signoff.csv`` (``9_final.def`` and ``10_eco.def`` by SHA-256).
+Release 1.1 is commit ``bd5d52c``. It was built by ``make signoff`` from a clean clone of that
+commit, placed beside the project's locked limits, with an empty build folder, on 8 threads. The
+run rebuilt synthesis, the base layout to GDS, the updated kit, the ECO and the hand-off views, and
+ran both sign-offs as release runs and every own check. It took 41 minutes 49 seconds and ended with exit 0.
+Later commits change documents only.
 
-Sign-off
---------
+Both databases came out byte for byte equal to those of the recorded sign-off runs
+(``runs/eco.rst``):
+
+================ ==================================================================
+File             SHA-256
+================ ==================================================================
+``9_final.def``  ``23d0298b86a38c1d6975a2af286b42dd03ce6ad02cab3ab20ccfcc04852e7455``
+``10_eco.def``   ``0aa2be1c74dc81d51aa17e497565aff07d7bf0ae2608d04625753353a3341a24``
+================ ==================================================================
+
+The GDS files differ from the recorded ones in their header's time stamps only: KLayout's layout
+comparison found the content of ``9_final.gds`` identical.
 
 ::
 
-    SIGNOFF PASS sylhet_bpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS sylhet_bpu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The ``lock`` check compares the project with the locked limits of its surroundings, which a clone
-outside the project's workspace does not have, so both release runs report it as not applicable.
-The same check passed in the recorded runs.
-
-Own checks
-----------
+``lock`` passed in both runs, because the clone lay beside the locked limits.
 
 ============================================ ==================================================
-Check                                        Result
+Own check                                    Result
 ============================================ ==================================================
-Floorplan and scan (``make check``)          every item passes but utilization, OPEN on its
-                                             pending row (39.76%)
-Bad input of the floorplan check             every rule fails on the bad case
-Vt mix, base and ECO                         3.2% SLVT (722 of 22,423 cells)
-Clock report                                 every macro within 30 ps of its feeders
+Floorplan and scan (``make check``)          every item passes, utilization 45.44% (48.30%
+                                             with the spare cells), on the base and the ECO
+Bad inputs of the floorplan check            9 passed, 0 failed
+Vt mix, base and ECO                         4.0% SLVT (949 of 23,631 and 951 of 23,632 cells)
+Clock report                                 every macro within 30 ps of its feeders, 5,214
+                                             hold cells
 Equivalence, placed netlist to RTL           proved
-Scan shift, base and ECO netlists            8 chains, 4,005 flops, pattern returned intact
+Scan shift, base and ECO netlists            8 chains, 4,016 flops, pattern returned intact
 Four-state, RTL, synthesized and ECO netlist no output unknown from cycle A on
 Banned instances in the ECO's layout         0
-Hand-off views (``make views-check``)        every item passes in SS, TT and FF
+Hand-off views (``make views-check``)        every item passes in SS, TT and FF, against the
+                                             ECO's DEF, the models' own figures and the ECO's
+                                             sign-off run
 Bad inputs (equivalence, scan shift,         each fails as its case expects
-four-state, banned cells, views)
+four-state, banned cells, three for views)
 ============================================ ==================================================
 
-Open
-----
+A clean clone of the same commit outside the project's workspace ran the continuous-integration
+command (``.ci/run`` with an empty ``HOME``, 4 threads, beside the release run): ``5 passed, 0
+failed`` in 980 s.
 
-The floorplan's utilization stays at 39.8% against 46% +- 1% (``runs/floorplan.rst``). The sign-off
-command does not judge it, and the project's own check reports it as open, so the block is not
-signed off by the project's own standard.
+Release 1.0
+-----------
+
+Release 1.0 is commit ``cffd4f9`` (later commits up to ``7ec38e7`` change documents only). Its
+``make signoff`` from a clean clone gave SIGNOFF PASS for both databases in 38 minutes 41 seconds,
+with ``lock`` not applicable because the clone lay outside the project's workspace. Its floorplan
+read 39.8% against 46% +- 1%, so it was not signed off by the project's own standard. A clean checkout of ``7ec38e7``
+gave ``9_final.def`` ``206d9fd9f583b5fb...`` and ``10_eco.def`` ``d99b75073c3ad2b5...`` (the first
+16 hex digits of each SHA-256), the second equal to the recorded ECO's. The tag ``v1.0`` named in the
+README of that release never reached other checkouts, so the releases are named by commit.

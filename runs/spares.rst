@@ -83,3 +83,10 @@ banned instance) and the ECO's own scan shift and four-state runs all passed, an
 logic, placement, timing, grid, routing and LVS groups passed on the base and its frozen,
 structure, placement and slack groups on the ECO, with no entry for the spares in either
 configuration. The sign-off runs of the signed-off layouts are in ``runs/runs.rst``.
+
+On the signed-off layout the project's own equivalence run (``make equiv``) gave no answer in five
+runs of seven with the spare flops in its netlist copy, because the checker found no partner for
+them in the RTL. The copy now leaves the spare cells out and ties the scan input that each spare
+flop fed, which ``scan_en = 0`` leaves unread, and the run passed five times of five
+(``tools/README.rst``). Sign-off's own equivalence and RTL checks read the full netlist and passed.
+
