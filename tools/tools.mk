@@ -12,7 +12,7 @@ export LAYOUT_OPTIONS := tools/layout.tcl
 
 # PICTURES, EXTRACTION OF THE VIEWS AND GDS
 VIEWER = openroad -no_splash -threads $(THREADS) -exit
-EXTRACTOR = $(VIEWER)
+export EXTRACTOR = $(VIEWER)
 STREAM = klayout -zz -r
 
 # Every command that the flow, the checks and CI call.
