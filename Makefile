@@ -7,7 +7,7 @@ NETLIST ?= $(BUILD)/synth/$(TOP).v
 
 include tools/tools.mk
 
-FLOW_SETUP := flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/common.tcl $(LAYOUT_OPTIONS)
+FLOW_SETUP := flow/common.tcl flow/options.tcl flow/settings.tcl flow/extract.tcl constraints/flow.sdc constraints/common.tcl $(LAYOUT_OPTIONS)
 STAMPS := $(BUILD)/stamps
 
 export TOP NETLIST THREADS RTL_FILES
@@ -41,7 +41,7 @@ $(eval $(call stamp,3_scan,$(BUILD)/2_grid.odb flow/scan_swap.tcl $(FLOW_SETUP),
 $(eval $(call stamp,4_gplace,$(BUILD)/3_scan.odb flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/pins.tcl \
 	$(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,5_place,$(BUILD)/4_gplace.odb flow/place.tcl $(FLOW_SETUP),$(LAYOUT)))
-$(eval $(call stamp,6_cts,$(BUILD)/5_place.odb flow/cts.tcl $(FLOW_SETUP),$(LAYOUT)))
+$(eval $(call stamp,6_cts,$(BUILD)/5_place.odb flow/cts.tcl flow/scan_order.tcl $(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,7_groute,$(BUILD)/6_cts.odb flow/global_route.tcl $(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,8_route,$(BUILD)/7_groute.odb flow/detail_route.tcl $(FLOW_SETUP),$(LAYOUT)))
 $(eval $(call stamp,9_final,$(BUILD)/8_route.odb flow/final.tcl $(FLOW_SETUP),$(LAYOUT)))
@@ -56,7 +56,7 @@ $(eval $(call stamp,routing_picture,$(BUILD)/9_final.def flow/picture.tcl flow/s
 .PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture routing-picture place-picture \
 	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
 	compare-arrangements clean-flow views kit eco signoff-eco banned-report banned-check eco-vt-mix eco-check banned-bad eco-timing \
-	views-check views-bad FORCE
+	views-check views-bad final-check layout-figures hold-cells-bad eco-figures correlation FORCE
 
 all: gds picture routing-picture check vt-mix clock-report
 
@@ -133,7 +133,7 @@ ECO_SIGNOFF := build/signoff/eco
 export ECO_DIR := $(ECO)
 
 $(eval $(call stamp,kit,scripts/kit_update.py flow/settings.tcl flow/eco_settings.tcl,python3 $(FLOW_HOME)))
-$(eval $(call stamp,10_eco,$(BUILD)/9_final.odb $(KIT)/manifest.txt flow/eco.tcl flow/eco_settings.tcl \
+$(eval $(call stamp,10_eco,$(BUILD)/9_final.odb $(KIT)/manifest.txt flow/eco.tcl flow/eco_settings.tcl flow/options.tcl flow/extract.tcl $(LAYOUT_OPTIONS) \
 	flow/settings.tcl constraints/flow.sdc constraints/common.tcl,$(LAYOUT)))
 $(eval $(call stamp,eco_gds,$(ECO)/10_eco.def flow/stream_gds.py flow/settings.tcl,$(STREAM)))
 
@@ -153,7 +153,7 @@ $(ECO)/10_eco.gds: $(STAMPS)/eco_gds
 # The ECO's own checks: no banned instance left, the Vt mix and the floorplan rules on its layout,
 # the scan and four-state runs of tools/equiv.mk on its netlist, and the hand-off views with their
 # checks.
-ECO_CHECKS += banned-check banned-bad eco-vt-mix eco-check views-check views-bad
+ECO_CHECKS += banned-check banned-bad eco-vt-mix eco-check eco-figures views-check views-bad
 BANNED_CHECK = python3 scripts/banned_cells.py --kit $(KIT)
 
 banned-report: $(BUILD)/9_final.odb $(KIT)/manifest.txt
@@ -206,6 +206,11 @@ check-test:
 check: $(BUILD)/4_gplace.odb
 	$(FLOORPLAN_CHECK)
 
+# The routed layout, whose chains were put in order again after the clock tree.
+final-check: $(BUILD)/9_final.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/9_final.def --floorplan $(BUILD)/3_scan.def \
+		--settings flow/settings.tcl --pins flow/west_pins.txt --pending signoff/pending
+
 # Unconstrained endpoints, names that match nothing, illegal cells or macros and open supplies, in every mode.
 LAYOUT_CHECK_SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 layout-checks: $(BUILD)/4_gplace.odb
@@ -226,11 +231,48 @@ clock-report: $(BUILD)/9_final.odb
 	STAGE=9_final $(LAYOUT) scripts/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1; status=$$?; \
 		cat $(BUILD)/reports/clock.txt; exit $$status
 
+# HOLD CELLS, CLOCK TREE, POWER AND AREA
+# Figures of a routed layout and of its sign-off run, with the bound on hold cells. The bad input is
+# the same layout against a bound it cannot meet.
+FIGURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+MAX_HOLD_CELLS := 2600
+LAYOUT_FIGURES = python3 scripts/layout_figures.py --lef $(FIGURE_LEFS)
+
+layout-figures: $(BUILD)/9_final.odb
+	$(LAYOUT_FIGURES) --case base $(BUILD)/9_final.def $(BUILD)/signoff --max-hold-cells $(MAX_HOLD_CELLS) \
+		--out $(BUILD)/reports/layout_figures.rst
+
+hold-cells-bad: $(BUILD)/9_final.odb
+	$(call expect_failure,hold_cells_bound,$(LAYOUT_FIGURES) --case base $(BUILD)/9_final.def $(BUILD)/signoff \
+		--max-hold-cells 10,build/bad_inputs/hold_cells_bound.txt)
+
+eco-figures: $(ECO)/10_eco.odb
+	$(LAYOUT_FIGURES) --case base $(BUILD)/9_final.def $(BUILD)/signoff --case eco $(ECO)/10_eco.def $(ECO_SIGNOFF) \
+		--out $(ECO)/reports/layout_figures.rst
+
+# CORRELATION
+# Endpoint slacks of the routed layout as the flow times it, and of the clock tree's and global
+# route's estimates, against sign-off's run on the same layout.
+CORRELATION := $(BUILD)/correlation
+correlation: $(BUILD)/9_final.odb
+	@mkdir -p $(CORRELATION)
+	STAGE=9_final PARASITICS=$(BUILD)/9_final.spef OUT=$(CORRELATION)/final.tsv $(LAYOUT) scripts/timing_ends.tcl \
+		> $(CORRELATION)/final.log 2>&1
+	STAGE=6_cts PARASITICS=placement OUT=$(CORRELATION)/cts.tsv $(LAYOUT) scripts/timing_ends.tcl \
+		> $(CORRELATION)/cts.log 2>&1
+	STAGE=7_groute PARASITICS=global_routing OUT=$(CORRELATION)/groute.tsv $(LAYOUT) scripts/timing_ends.tcl \
+		> $(CORRELATION)/groute.log 2>&1
+	python3 scripts/correlate_timing.py --out $(CORRELATION)/signoff.rst signoff $(CORRELATION)/final.tsv $(BUILD)/signoff
+	python3 scripts/correlate_timing.py --out $(CORRELATION)/cts.rst stages $(CORRELATION)/cts.tsv $(CORRELATION)/final.tsv
+	python3 scripts/correlate_timing.py --out $(CORRELATION)/groute.rst stages $(CORRELATION)/groute.tsv \
+		$(CORRELATION)/final.tsv
+
 # SIGN-OFF
 # The project's own checks run after the sign-off command, each to the end whatever the others gave.
 # Equivalence and simulation checks join through SIGNOFF_CHECKS from their own make include. The ECO
 # and its own sign-off follow.
-SIGNOFF_CHECKS += vt-mix check check-test clock-report bad-inputs
+SIGNOFF_CHECKS += vt-mix check final-check check-test clock-report layout-figures hold-cells-bad correlation bad-inputs
 -include tools/equiv.mk
 bad-inputs: banned-bad
 
@@ -315,7 +357,7 @@ endef
 VIEW_SETTINGS := flow/views.tcl flow/settings.tcl flow/eco_settings.tcl
 $(eval $(call view_stamp,gds,,$(ECO)/10_eco.gds,cp))
 $(eval $(call view_stamp,abstract,$(VIEW_SETTINGS),$(ECO)/10_eco.odb,$(LAYOUT)))
-$(eval $(call view_stamp,extracted,flow/view_parasitics.tcl flow/settings.tcl flow/eco_settings.tcl,\
+$(eval $(call view_stamp,extracted,flow/extract.tcl flow/settings.tcl,\
 	$(ECO)/10_eco.def $(KIT)/manifest.txt,$(EXTRACTOR)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),$(VIEW_SETTINGS) \
 	$(VIEW_SDC) $(VIEWS)/$(TOP)_extracted.spef,$(ECO)/10_eco.odb $(KIT)/manifest.txt,$(LAYOUT))))
@@ -336,7 +378,8 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(VIEWS)/stamps
 
 # One extraction of the ECO's layout serves every corner.
 $(VIEWS)/$(TOP)_extracted.spef: $(VIEWS)/stamps/extracted
-	$(call run_view,extracted,VIEWS_DIR=$(VIEWS) $(EXTRACTOR) flow/view_parasitics.tcl)
+	$(call run_view,extracted,DEF=$(ECO)/10_eco.def SPEF=$(VIEWS)/$(TOP)_extracted.spef RULES=$(KIT)/rcx_patterns.rules \
+		$(EXTRACTOR) flow/extract.tcl)
 
 # Each corner's session writes its timing model and the block's own figures that the model is checked
 # against, and the extraction becomes the corner's SPEF.

@@ -13,13 +13,7 @@ foreach corner {ss ff} {
     foreach lib [lib_files [string toupper $corner]] { read_liberty -corner $corner $lib }
 }
 
-# Options of the router's own come from the tool folder, keyed by command.
-set tool_options [dict create]
-if {[info exists ::env(LAYOUT_OPTIONS)]} { source $::env(LAYOUT_OPTIONS) }
-proc tool_options {command} {
-    if {[dict exists $::tool_options $command]} { return [dict get $::tool_options $command] }
-    return {}
-}
+source flow/options.tcl
 
 # Open a stage's database, or link the netlist for the first stage.
 proc open_design {stage {sdc constraints/flow.sdc}} {
@@ -38,11 +32,14 @@ proc open_design {stage {sdc constraints/flow.sdc}} {
     if {$stage ne "netlist"} { set_routing_layers -signal $::signal_layers -clock $::clock_layers }
 }
 
-# Extraction reaches the timer only through a SPEF file.
-proc extract_for_timing {name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::build_dir/$name.spef
-    read_spef $::build_dir/$name.spef
+# Routed timing reads the same extraction as sign-off, made from the stage's DEF in a session of its
+# own, because the router's extraction reads about 8% more wire capacitance (runs/correlation.rst).
+proc extract_for_timing {name {rules ""}} {
+    if {$rules eq ""} { set rules $::platform_dir/rcx_patterns.rules }
+    set spef $::build_dir/$name.spef
+    exec env DEF=$::build_dir/$name.def SPEF=$spef RULES=$rules {*}$::env(EXTRACTOR) flow/extract.tcl \
+        > $::build_dir/logs/${name}_extract.log 2>@1
+    read_spef $spef
 }
 
 proc save_stage {stage} {

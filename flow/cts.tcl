@@ -184,6 +184,7 @@ foreach entry $macro_buffers {
         $lead [dict get $entry lead]]
 }
 close $report
+source flow/scan_order.tcl
 detailed_placement
 
 # TIMING WITH THE TREE
@@ -196,7 +197,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $repair_max_utilization {*}[tool_options repair_hold]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -25,6 +25,17 @@ proc net_pins {} {
     return $pins
 }
 
+# Nets with pins to join and no wires, also those that the repair unrouted itself.
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set block [ord::get_db_block]
 for {set round 1} {1} {incr round} {
     save_stage 8_route
@@ -37,18 +48,14 @@ for {set round 1} {1} {incr round} {
     set before [net_pins]
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-    repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $repair_max_utilization
+    repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $repair_max_utilization {*}[tool_options repair_hold]
     detailed_placement
-    set rerouted 0
     dict for {name pins} [net_pins] {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "Route repair $round: $rerouted nets routed again"
+    puts "Route repair $round: [unrouted_nets] nets to route"
     global_route -end_incremental
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $report_dir/route_drc.rpt -verbose 1

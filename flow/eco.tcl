@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/eco_settings.tcl
+source flow/options.tcl
 
 set top $::env(TOP)
 set start_dir $::env(BUILD_DIR)
@@ -92,11 +93,12 @@ proc save_eco {} {
     write_def $::eco_dir/$::eco_stage.def
 }
 
-# Extraction with the updated rules reaches the timer only through a SPEF file.
+# Each state is extracted with the updated rules as sign-off extracts it, from the DEF just written.
 proc time_stage {name} {
-    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-    write_spef $::eco_dir/$name.spef
-    read_spef $::eco_dir/$name.spef
+    set spef $::eco_dir/$name.spef
+    exec env DEF=$::eco_dir/$::eco_stage.def SPEF=$spef RULES=$::kit_dir/rcx_patterns.rules \
+        {*}$::env(EXTRACTOR) flow/extract.tcl > $::env(BUILD_DIR)/logs/${name}_extract.log 2>@1
+    read_spef $spef
 
     set setup [worst_slack -max -corner ss]
     set hold [worst_slack -min -corner ff]
@@ -162,6 +164,7 @@ while {[llength $banned] || $violations || ($setup ne "" && ($setup < $eco_setup
     set before_masters [logic_masters]
     global_route -start_incremental
 
+    set swapped [llength $banned]
     set unmatched {}
     set grown {}
     foreach entry $banned {
@@ -187,14 +190,15 @@ while {[llength $banned] || $violations || ($setup ne "" && ($setup < $eco_setup
     }
     set banned {}
 
-    # The wider cells load their drivers more, and the wires carry more capacitance.
-    estimate_parasitics -placement
+    # The wider cells load their drivers more, and their wires no longer reach their pins, so a round
+    # with swaps repairs on estimates. A later round repairs on the last extraction.
+    if {$swapped} { estimate_parasitics -placement }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $eco_max_utilization
     if {$setup ne "" && $setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
     }
     if {$setup ne "" && $hold < $eco_hold_floor} {
-        repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $eco_max_utilization
+        repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $eco_max_utilization {*}[tool_options repair_hold]
     }
 
     set locked {}
@@ -215,12 +219,16 @@ while {[llength $banned] || $violations || ($setup ne "" && ($setup < $eco_setup
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 
-    set rerouted 0
+    # The repairs unroute the nets that they change themselves, so the count is of every net with pins
+    # to join and no wires.
     dict for {name pins} [net_pins] {
         if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} continue
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr rerouted
         }
     }

@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $clock_hold_margin -max_utilization $repair_max_utilization {*}[tool_options repair_hold]
 # Hold repair can put a delay cell in front of several macro inputs, whose slew then breaks the limit
 # (runs/routing.rst), so the design rules are repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization

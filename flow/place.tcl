@@ -13,8 +13,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Hold waits for the clock tree, since ideal clocks say nothing of the skew that decides it.
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring
 check_placement

@@ -142,6 +142,7 @@ set scan_end_flops {*$_SDFF_* *$_SDFFE_* u_regs.reg_rdata*}
 set scan_strip_width 20                      ;# width of one north or south run of a chain
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 24
+set scan_leaf_change 20                      ;# um of link wire that a change of clock leaf is worth
 
 # PLACEMENT
 set place_density 0.62
@@ -149,32 +150,39 @@ set place_pad_left 1
 set place_pad_right 1
 
 # REPAIR
+# The tree's and the global route's estimates read setup 12 to 19 ps below the routed extraction at
+# the worst ends, so setup repair keeps no margin of its own (runs/correlation.rst).
 set slew_margin 10                           ;# percent
 set cap_margin 10                            ;# percent
 set setup_margin 0                           ;# ps
-set hold_margin 5                            ;# ps
 set repair_max_utilization 80                ;# percent
 
 # CLOCK TREE
+# SLVT buffers from x8 to x24 and leaves of up to 32 flops keep the insertion near 210 ps at SS
+# (runs/clock_tree.rst). Clock gates and flops stay LVT.
 set macro_clock_pins {rclk wclk}
 set clock_wire_layer M5
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40                ;# um
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_cluster_size 32
+set clock_cluster_diameter 50                ;# um
 set clock_max_skew 25                        ;# ps
 # Lead of each macro's clock over the flops that feed it, in ps on placement estimates. The queue
 # macros capture port paths and get none.
 set macro_clock_lead {fakeregfile_128x64 10 fakeregfile_64x64 0}
-set macro_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_hold_margin 10                     ;# ps
+set macro_clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Hold is repaired only at ends under this margin, on estimates after the tree and at global route
+# and on extracted wires after routing. At the 300 worst hold ends of release 1.1 the estimates read
+# within 0.1 ps of the extraction at the median and at most 5.2 ps above it. The ends that they
+# leave short are repaired on the routed wires, which the flow extracts as sign-off does.
+set clock_hold_margin 3                      ;# ps
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25                    ;# share of each layer's tracks held back in global route
 set route_repair_rounds 2                    ;# repairs on extracted wires, each routed again
-set route_hold_floor 5                       ;# ps of hold on extracted wires under which they run
+set route_hold_floor 3                       ;# ps of hold on extracted wires under which they run
 
 # FILL
 set fill_cells [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -81,3 +81,12 @@ scheme = "qualified"
 from = ["u_regs.hold"]
 to = ["u_regs.reg_rdata"]
 reason = "read data, captured before the acknowledge rises and held while it is up"
+
+# AREA AND CLOCK RECOVERY
+[[goal]]
+figure = "cell_area_um2"
+max = 2800
+
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+max = 0.220
