@@ -101,10 +101,11 @@ for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} 
     if {[lsort $order] ne [lsort $chain]} { error "chain $index changed its flops while put in order" }
 
     # Connect
-    set net [$port getNet]
-    foreach flop $order {
-        [$flop findITerm SI] connect $net
-        set net [scan_net_of [$flop findITerm QN]]
+    # The first flop keeps its link, which runs through the scan input's port buffer.
+    set previous [lindex $order 0]
+    foreach flop [lrange $order 1 end] {
+        [$flop findITerm SI] connect [scan_net_of [$previous findITerm QN]]
+        set previous $flop
     }
     puts $scan_report [format "%d %d %d %.0f %d %.0f" $index [llength $chain] {*}[link_figures $chain] \
         {*}[link_figures $order]]
