@@ -12,10 +12,10 @@ REFERENCE = gatesyn tools/equiv_ref.tcl
 EQUIVALENCE = tools/equiv.sh
 SIMULATE = poppy sim --threads $(THREADS) -nospecify
 
-SIGNOFF_CHECKS += equiv scan-shift four-state
+SIGNOFF_CHECKS += equiv scan-shift final-scan-shift four-state
 ECO_CHECKS += eco-scan-shift eco-four-state
 
-.PHONY: equiv scan-shift four-state bad-inputs equiv-bad scan-shift-bad four-state-bad eco-scan-shift eco-four-state
+.PHONY: equiv scan-shift final-scan-shift four-state bad-inputs equiv-bad scan-shift-bad four-state-bad eco-scan-shift eco-four-state
 
 # A bad input passes only if its check fails with the line that the case expects.
 define expect_failure
@@ -79,6 +79,14 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SCAN_DIR)/models.f --bench
 
 scan-shift: $(SCAN_DIR)/$(SCAN_STAGE).v $(SCAN_DIR)/models.f
 	@$(SCAN_SHIFT) --netlist $< --out $(SCAN_DIR)/shift
+
+# The routed netlist, whose chains the clock tree stage put in order again.
+$(SCAN_DIR)/9_final.v: $(BUILD)/9_final.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=9_final NETLIST_OUT=$@ $(LAYOUT) flow/write_netlist.tcl > $(@D)/write_netlist_final.log 2>&1
+
+final-scan-shift: $(SCAN_DIR)/9_final.v $(SCAN_DIR)/models.f
+	@$(SCAN_SHIFT) --netlist $< --out $(SCAN_DIR)/final_shift
 
 # FOUR-STATE RUN
 $(SCAN_DIR)/four_state/rtl.f: $(RTL_FILES) tools/equiv.mk
