@@ -46,14 +46,14 @@ if {$view eq "abstract"} {
     # whether the path passes a macro, whose typical view stands in at every corner.
     file mkdir $views_dir/reports
     set figures [open $views_dir/reports/figures_$view.txt w]
-    set columns "%-24s %-8s %-13s %-5s %13s %11s %9s %9s %10s %9s %10s %5s"
+    set columns "%-24s %-8s %-13s %-5s %13s %11s %9s %9s %10s %9s %10s %5s %s"
     puts $figures [format $columns "# pin" clock kind edge clock_slew_ps pin_slew_ps load_ff data_ps latency_ps \
-        check_ps figure_ps macro]
-    proc write_figure {pin clock kind edge clock_slew pin_slew load data latency check figure macro} {
+        check_ps figure_ps macro endpoint]
+    proc write_figure {pin clock kind edge clock_slew pin_slew load data latency check figure macro {endpoint -}} {
         set values [lmap value [list $clock_slew $pin_slew $load $data $latency $check $figure] {
             if {$value eq "-"} { string cat - } else { format %.3f $value }
         }]
-        puts $::figures [format $::columns $pin $clock $kind $edge {*}$values $macro]
+        puts $::figures [format $::columns $pin $clock $kind $edge {*}$values $macro $endpoint]
     }
 
     proc point {path section index key} {
@@ -69,7 +69,7 @@ if {$view eq "abstract"} {
         regsub -all {\s+} $text { } text
         if {![regexp {"source_clock": "([^"]*)".*"target_clock": "([^"]*)"} $text -> source target]} { return {} }
         regexp {"endpoint": "([^"]*)"} $text -> endpoint
-        set path [dict create source_clock $source target_clock $target macro no]
+        set path [dict create source_clock $source target_clock $target macro no endpoint $endpoint]
         foreach section {source_clock_path source_path target_clock_path} {
             set points {}
             if {[regexp "\"$section\": \\\[(.*?)\\\]," $text -> body]} {
@@ -125,7 +125,8 @@ if {$view eq "abstract"} {
                     }
                     dict set clock_slews $clock_name [point $path target_clock_path 0 slew]
                     write_figure $pin $clock_name $kind $edge [dict get $clock_slews $clock_name] \
-                        [point $path source_path 0 slew] - $data $latency $check $figure [dict get $path macro]
+                        [point $path source_path 0 slew] - $data $latency $check $figure [dict get $path macro] \
+                        [string map {\\ {}} [dict get $path endpoint]]
                 }
             }
         }

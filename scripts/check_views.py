@@ -23,7 +23,7 @@ PORT_CLOCKS = [
 ]
 SHOWN_PORTS = ["req_valid", "res_valid", "rdr_valid", "reg_req", "rsp_valid", "reg_ack"]
 FIGURE_COLUMNS = ["pin", "clock", "kind", "edge", "clock_slew", "pin_slew", "load", "data", "latency",
-                  "check", "figure", "macro"]
+                  "check", "figure", "macro", "endpoint"]
 NUMBER_COLUMNS = FIGURE_COLUMNS[4:11]
 
 
@@ -636,7 +636,7 @@ def check_liberty(checker, corner, path, design, figures_path, kit_dir, top, sig
 
     check_figures(checker, corner, figures_path, pins, Tables(library), required)
     if signoff:
-        check_signoff(checker, corner, signoff, pins, Tables(library), required)
+        check_signoff(checker, corner, signoff, pins, Tables(library), required, figures_path)
 
 
 # FIGURES
@@ -744,14 +744,13 @@ def check_figures(checker, corner, path, pins, tables, required):
 #
 # The bound is 3 ps for the data ports' spread about their median drive and the reports' rounding (2.06 ps
 # at most on the 1.1 views). Both runs extract the same layout with the same rules and extractor, so the
-# wires get no allowance. Sign-off keeps only the worst path to each
-# endpoint, so a port's setup or hold figure can come out too low. Those are bounded on the side where the
-# model would be optimistic, and at least half of each clock's ports must lie within the bound both ways.
+# wires get no allowance. Setup and hold are compared at the endpoint that sets the model's figure, so
+# every figure is bounded both ways.
 SIGNOFF_MODES = ("func", "shift")
 SIGNOFF_ROWS = {"call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin", "nearest", "port", "reference",
                 "register", "sdc", "sink", "slack", "width", "worst"}
 PORT_DRIVE_PS = 3.0
-MISSING_SHARE = 0.05
+MISSING_SHARE = 0.07
 SIGNOFF_KINDS = ["setup", "hold", "output_max", "output_min"]
 PORT_LINE = re.compile(r"^\s*\d+\s+[-.\d]+\s+([-.\d]+)\s+([-.\d]+)\s+[-.\d]+\s+[\^v]\s+(\S+) \(in\)$", re.M)
 PIN_LINE = re.compile(r"\s+[-.\d]+\s+[-.\d]+\s+([-.\d]+)\s+[\^v]\s+(\S+) \(\S+\)")
@@ -939,8 +938,9 @@ def signoff_figures(table, clocks):
             kind, value = "setup", period - setup - delay - late - slack
         else:
             kind, value = "hold", early + delay - hold - slack
-        if (port, kind) not in figures or value > figures[(port, kind)][0]:
-            figures[(port, kind)] = (value, clock)
+        ends = figures.setdefault((port, kind), {})
+        if end not in ends or value > ends[end][0]:
+            ends[end] = (value, clock)
     return figures
 
 
@@ -989,19 +989,47 @@ def same_layout(checker, run, def_path):
                          f"{def_path}" + ("" if digests[0] == digests[1] else ", so its timing is not compared"))
 
 
-def check_signoff(checker, corner, run, pins, tables, required):
+# The endpoint of the path that sets each setup and hold figure of the block's own timing, taken from
+# the edge with the larger figure.
+def binding_endpoints(path):
+    ends = {}
+    for row in read_figures(path):
+        if row["kind"] in ("setup", "hold") and row["endpoint"] != "-":
+            key = (row["pin"], row["kind"])
+            if key not in ends or row["figure"] > ends[key][0]:
+                ends[key] = (row["figure"], row["endpoint"])
+    return {key: end for key, (_, end) in ends.items()}
+
+
+def check_signoff(checker, corner, run, pins, tables, required, figures_path):
     corner_dirs = [Path(run) / "timing" / mode / corner.upper() for mode in SIGNOFF_MODES]
     try:
         signoff = [read_signoff_table(corner_dir / "sta.tsv") for corner_dir in corner_dirs]
         clocks, data = signoff_conditions(corner_dirs, signoff)
-        figures = {}
+        by_end = {}
         for table in signoff:
-            for key, (value, clock) in signoff_figures(table, clocks).items():
-                if key not in figures or value > figures[key][0]:
-                    figures[key] = (value, clock)
+            for key, ends in signoff_figures(table, clocks).items():
+                for end, (value, clock) in ends.items():
+                    found = by_end.setdefault(key, {})
+                    if end not in found or value > found[end][0]:
+                        found[end] = (value, clock)
+        binding = binding_endpoints(figures_path)
     except (OSError, ValueError, KeyError) as error:
         checker.check(f"{corner} sign-off timing", False, f"cannot be read: {error}")
         return
+    # A setup or hold figure of sign-off stands for the port only at the endpoint that sets the model's
+    # figure. Sign-off keeps each endpoint's worst path alone, so where another start point takes that
+    # endpoint, sign-off's figure at the port's other endpoints would describe another path.
+    figures = {}
+    elsewhere = []
+    for key, ends in sorted(by_end.items()):
+        if key[1] in ("setup", "hold") and key in binding:
+            if binding[key] in ends:
+                figures[key] = ends[binding[key]]
+            else:
+                elsewhere.append(f"{key[0]} {key[1]}")
+        else:
+            figures[key] = max(ends.values())
     checker.check(f"{corner} sign-off timing", True,
                   f"{len(figures)} port figures from {', '.join(str(path) for path in corner_dirs)}; "
                   + "; ".join(f"{clock} reference pin at {found['early']:.1f} to {found['late']:.1f} ps, port drive "
@@ -1027,15 +1055,15 @@ def check_signoff(checker, corner, run, pins, tables, required):
             unread.append(f"{port} {kind}: {error}")
             continue
         bound = PORT_DRIVE_PS
-        low, high = (None, bound) if kind in ("setup", "hold") else (-bound, bound)
+        low, high = -bound, bound
         compared[(port, kind)] = (value, expected, value - expected, bound, low, high, clock)
 
     for line in unread[:20]:
         checker.check(f"{corner} sign-off figure", False, line)
-    # Sign-off keeps the worst path of each endpoint only, so a port whose paths are never the worst at
-    # any endpoint has no figure there (the register port's address bits, whose flops are also reached
-    # from the core). Such arcs are listed and rest on the same-session comparison alone, up to a small
-    # share of the arcs.
+    # Sign-off keeps the worst path of each endpoint only, so a port whose paths are not the worst at the
+    # endpoint of the model's figure has no figure there (the register port's address and data bits,
+    # whose registers are also reached from the core). Such arcs are listed and rest on the same-session
+    # comparison alone, up to 7% of the arcs: 15 to 17 of 282 on the 1.2 views.
     keys = {(port, kind) for port, _, kind, _ in required}
     missing = sorted(f"{port} {kind}" for port, kind in keys if (port, kind) not in figures)
     share = len(missing) / len(keys) if keys else 1.0
@@ -1044,7 +1072,9 @@ def check_signoff(checker, corner, run, pins, tables, required):
                   + (f", {len(unread)} could not be compared" if unread else "")
                   + (f", none for {len(missing)} of {len(keys)} required arcs ({100 * share:.1f}%, at most "
                      f"{100 * MISSING_SHARE:.0f}%), compared with the session's own figures only: {', '.join(missing)}"
-                     if missing else ", every required arc among them"))
+                     if missing else ", every required arc among them")
+                  + (f"; of these, {len(elsewhere)} have sign-off paths only at endpoints other than the model's: "
+                     f"{', '.join(elsewhere)}" if elsewhere else ""))
 
     for kind in SIGNOFF_KINDS:
         found = {key: values for key, values in compared.items() if key[1] == kind}
