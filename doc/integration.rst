@@ -1,7 +1,7 @@
 Sylhet-BPU integration notes
 ============================
 
-Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 87.804 x 129.6 um (11,379 um2) with 20 register-file macros in six columns. The core, which holds the rows and the macros, is 83.484 x 125.28 um and lies 2.16 um inside every edge of the die. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from ``build/eco/10_eco.odb``, the database of the late kit update on the release 1.1 base (``make eco``, ``runs/eco.rst``), and timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views`` reads that database but never rebuilds it, so ``make eco`` must have run first. ``make views-check`` then compares the abstract, the netlists and the models with that database, with the block's own timing and with the ECO's sign-off run.
+Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 87.804 x 129.6 um (11,379 um2) with 20 register-file macros in six columns. The core, which holds the rows and the macros, is 83.484 x 125.28 um and lies 2.16 um inside every edge of the die. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from ``build/eco/10_eco.odb``, the database of the late kit update on the release 1.2 base (``make eco``, ``runs/eco.rst``), and timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views`` reads that database but never rebuilds it, so ``make eco`` must have run first. ``make views-check`` then compares the abstract, the netlists and the models with that database, with the block's own timing and with the ECO's sign-off run.
 
 Views
 -----
@@ -149,22 +149,24 @@ The models are written from ``constraints/views.sdc``. It reads the layout flow'
 
 The register port uses ``reg_wdata[3:0]`` only. ``reg_wdata[31:4]`` reach no cell inside the block, so the models give them a pin capacitance and no arc.
 
-The figures below are values of the models' own tables, as ``make views-check`` printed them for the views of release 1.1's ECO database (the layout of commit ``c884a45``). They are read at 0 ps of slew on every input pin and, on the outputs, at the 4 fF load of the constraints plus the block's own wire to the pin (4.229 fF on ``rsp_valid``, 4.240 fF on ``reg_ack``). A setup or hold figure is the larger of the rise and fall values, a minimum clock-to-output delay or insertion the smaller and a maximum the larger. Setup and hold count from the clock edge at the clock pin, so an input whose data delay to its register is shorter than the clock insertion there shows a negative setup and a large hold (``req_valid``). A figure marked (est.) rests on a path through a macro (the last column of ``build/views/reports/figures_<corner>.txt``). The macro's typical view stands in at every corner with the constraints' derates of 10%, so such a figure is an estimate.
+The figures below are values of the models' own tables, as ``make views-check`` printed them for the views of release 1.2's ECO database (the layout of commit ``e941830``). They are read at 0 ps of slew on every input pin and, on the outputs, at the 4 fF load of the constraints plus the block's own wire to the pin (4.229 fF on ``rsp_valid``, 4.240 fF on ``reg_ack``). A setup or hold figure is the larger of the rise and fall values, a minimum clock-to-output delay or insertion the smaller and a maximum the larger. Setup and hold count from the clock edge at the clock pin, so an input whose data delay to its register is shorter than the clock insertion there shows a small or negative setup and a large hold (``req_valid``). A figure marked (est.) rests on a path through a macro (the last column of ``build/views/reports/figures_<corner>.txt``). The macro's typical view stands in at every corner with the constraints' derates of 10%, so such a figure is an estimate.
 
-========================================= ========================== ========================== ==========================
-Figure (ps)                               ss                         tt                         ff
-========================================= ========================== ========================== ==========================
-``clk`` to ``rsp_valid``, min and max     352.27, 375.60             257.05, 269.12             202.01, 209.11
-``cfg_clk`` to ``reg_ack``, min and max   155.23, 169.25             111.94, 119.35             86.41, 90.73
-``req_valid`` setup and hold to ``clk``   -7.69, 113.44              -21.38, 86.92              -28.44, 77.34
-``res_valid`` setup and hold to ``clk``   158.77 (est.), 109.34      103.82 (est.), 92.09       75.56 (est.), 85.43 (est.)
-``rdr_valid`` setup and hold to ``clk``   201.21, 103.16             128.02 (est.), 81.63       97.49 (est.), 71.27
-``reg_req`` setup and hold to ``cfg_clk`` 566.80, -34.30             381.20, -19.59             274.65, -11.67
-``clk`` minimum period                    1,098.70                   771.13                     622.04
-``clk`` insertion, min to max             212.03 to 262.42           157.77 to 193.67           126.73 to 156.84
-``cfg_clk`` minimum period                819.55                     561.28                     424.62
-``cfg_clk`` insertion, min to max         40.84 to 47.28             30.82 to 34.95             25.02 to 28.48
-========================================= ========================== ========================== ==========================
+========================================= ============================== ============================== ==============================
+Figure (ps)                               ss                             tt                             ff
+========================================= ============================== ============================== ==============================
+``clk`` to ``rsp_valid``, min and max     308.86, 331.66                 229.96, 242.41                 186.06, 194.14
+``cfg_clk`` to ``reg_ack``, min and max   154.19, 166.94                 112.30, 118.88                 87.87, 91.65
+``req_valid`` setup and hold to ``clk``   49.25, 54.38                   15.49, 50.33                   -5.50, 54.29
+``res_valid`` setup and hold to ``clk``   143.73 (est.), 118.81 (est.)   89.90 (est.), 101.17 (est.)    58.73 (est.), 97.10 (est.)
+``rdr_valid`` setup and hold to ``clk``   178.12 (est.), 111.94          117.92 (est.), 88.98           85.19 (est.), 81.24 (est.)
+``reg_req`` setup and hold to ``cfg_clk`` 558.85, -35.23                 374.36, -19.87                 269.12, -10.68
+``clk`` minimum period                    1,083.94                       754.12                         622.74
+``clk`` insertion, min to max             159.55 to 213.53               123.70 to 166.73               104.73 to 142.94
+``cfg_clk`` minimum period                805.21                         551.63                         417.75
+``cfg_clk`` insertion, min to max         38.53 to 45.78                 30.05 to 34.50                 25.24 to 29.15
+========================================= ============================== ============================== ==============================
+
+On release 1.1 the ``clk`` insertion was 212.03 to 262.42 ps at ss, and the hold that ``req_valid`` asks at the west pins was 113.44 ps at ss. The shallower tree of release 1.2 (``runs/recovery.rst``) takes these to 159.55 to 213.53 ps and 54.38 ps.
 
 Check of the views
 ------------------
@@ -175,24 +177,22 @@ Check of the views
 - Both netlists against the DEF. They declare the DEF's port bits with the same directions (VDD and VSS only in the power netlist), and they hold as many instances of each cell type as the DEF, less the taps and fill of ``flow/settings.tcl``.
 - Each model (ss, tt and ff). Its voltage and temperature are those of the kit's Liberty of the same corner. Its pins, their directions and the bus widths agree with the DEF. Every input, except the clocks, the scan ports and the 28 inputs that reach no cell, has setup and hold arcs to its clock, and every output has an early and a late clock-to-output arc.
 - Each model against the block's own timing. The session that writes a model also writes ``build/views/reports/figures_<corner>.txt`` from the same constraints and parasitics. It holds, for every port and its own clock, the data delay from the port to its first register less the clock latency there plus the setup or hold time, the arrival at each output, and each clock's insertion and minimum period. The check interpolates each arc's table at the slew and load of the figure, as the timer does, and passes it within 5 ps. The setup and hold figures carry the constraints' derates, and the clock-to-output and insertion figures none, because that is how the models hold them.
-- Each model against the ECO's sign-off run, ``build/signoff/eco`` (the recorded SIGNOFF PASS run of this database) unless ``VIEW_SIGNOFF`` names another. The run's ``layout/final.def`` must be the ECO's DEF from its die area on, or the item fails and no timing is compared. For each corner the check reads ``sta.tsv`` of the functional and the shift mode, which hold the worst slack at every endpoint with its start point and the constraints that sign-off applied. A port's figure follows from the slack of each path that starts at the input or ends at the output, with the period, the uncertainty, the port delay and the early or late latency of the reference pin that the port delays refer to. Paths into a register of the other clock are crossings and are not used, and each port takes its largest figure over its endpoints and both modes. ``setup.rpt`` and ``hold.rpt`` give the reference pin's latency and the delay and slew of the driving cell at the clock and data ports. The model is read at those slews, the drives are added (the median drive for the data ports), and the clock-to-output arcs take sign-off's derates.
+- Each model against the ECO's sign-off run, ``build/signoff/eco`` (the recorded SIGNOFF PASS run of this database) unless ``VIEW_SIGNOFF`` names another. The run's ``layout/final.def`` must be the ECO's DEF from its die area on, or the item fails and no timing is compared. For each corner the check reads ``sta.tsv`` of the functional and the shift mode, which hold the worst slack at every endpoint with its start point and the constraints that sign-off applied. A port's figure follows from the slack of each path that starts at the input or ends at the output, with the period, the uncertainty, the port delay and the early or late latency of the reference pin that the port delays refer to. Paths into a register of the other clock are crossings and are not used. A setup or hold figure is taken at the endpoint of the model's figure (below), and an output's figure is the largest over both modes. ``setup.rpt`` and ``hold.rpt`` give the reference pin's latency and the delay and slew of the driving cell at the clock and data ports. The model is read at those slews, the drives are added (the median drive for the data ports), and the clock-to-output arcs take sign-off's derates.
 
-A sign-off figure passes within 3 ps of the model. The 3 ps cover the spread of the data ports' drive about the median that is added and the rounding of the reports. The largest difference on the checked side in the last run was 2.06 ps (setup of ``scan_in[3]`` at ss). Both runs extract the same layout with OpenROAD and the same rules, so the wires get no allowance. Sign-off keeps only the worst path to each endpoint, so a port whose worst endpoint is taken by another start point shows too low a setup or hold figure. Setup and hold are therefore bounded only on the side where the model would be optimistic (sign-off less model at most +3 ps), and at least half of each clock's ports must lie within 3 ps both ways. The outputs are bounded both ways.
+A sign-off figure passes within 3 ps of the model both ways. The 3 ps cover the spread of the data ports' drive about the median that is added and the rounding of the reports. Both runs extract the same layout with OpenROAD and the same rules, so the wires get no allowance. At least half of each clock's ports must also lie within the bound.
 
-A port whose paths are never the worst at any endpoint has no sign-off figure. Such arcs are listed and rest on the comparison with the block's own timing alone, and the item fails if they exceed 5% of the required arcs. In every corner 7 of the 282 required arcs (2.5%) have none: setup and hold of ``reg_addr[0]`` and ``reg_addr[1]``, hold of ``reg_addr[2]``, and setup of ``reg_req`` and ``reg_write``.
+The block's own figures also name the endpoint of the path that sets each setup and hold figure, and sign-off's figure of that arc is taken at that endpoint alone. Sign-off keeps only the worst path to each endpoint, so where another start point is the worst there, the port's paths to other endpoints would describe other paths, and the arc has no sign-off figure. A port whose paths are never the worst at any endpoint has none either. Such arcs are listed and rest on the comparison with the block's own timing alone, and the item fails if they exceed 7% of the required arcs. On the release 1.2 views 17 (ss), 16 (tt) and 15 (ff) of the 282 required arcs have none. Seven of them are the register port's address and control bits, whose registers are also reached from the core, as on release 1.1. The others are setup of ``reg_wdata[3:0]``, of some bits of ``res_ftq_idx`` and ``rdr_ftq_idx``, and hold of ``res_ftq_idx[5]``, whose model figure is set at an endpoint where another start point is sign-off's worst. Before the endpoint was taken into account, the setup of ``reg_wdata[0]`` was compared with sign-off's figure at another register, 55 ps below the model's, and setup and hold could be bounded on one side only.
 
-In the last run on the views of release 1.1's ECO database all 136 items passed (``build/views/views_check.log``). Against the block's own timing the 610 arcs of each model agreed within 1.51 ps (ss), 1.03 ps (tt) and 0.77 ps (ff), the largest on the rise setup arc of ``reg_addr[1]`` in every corner. Against sign-off, 291 arcs of each model had a figure. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways.
+In the last run on the views of release 1.2's ECO database all 136 items passed (``build/views/views_check.log``). Against the block's own timing the 610 arcs of each model agreed within 1.51 ps (ss), 0.96 ps (tt) and 0.76 ps (ff), the largest on the rise setup arc of ``reg_addr[1]`` in every corner. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways.
 
 ======================== ============================ ============================ ============================
 Figure (ports)           ss                           tt                           ff
 ======================== ============================ ============================ ============================
-setup (92)               -133.38 to +2.06 (+0.12), 85 -55.34 to +1.80 (+0.42), 86  -14.71 to +1.50 (+0.72), 86
-hold (93)                -97.74 to +0.58 (+0.15), 88  -51.69 to +0.24 (-0.48), 90  -27.89 to -0.06 (-0.73), 91
-output, late (53)        -0.24 to +1.45 (+0.69), 53   -0.81 to +0.74 (+0.26), 53   -0.85 to +0.38 (+0.01), 53
-output, early (53)       +0.10 to +1.02 (+0.54), 53   -0.15 to +0.68 (+0.31), 53   -0.50 to +0.42 (+0.13), 53
+setup                    -0.35 to +2.95 (+0.05), 83   -0.22 to +1.93 (+0.01), 84   -0.07 to +1.44 (+0.19), 85
+hold                     -1.41 to +0.49 (+0.14), 92   -0.90 to +0.20 (-0.05), 92   -0.96 to -0.05 (-0.17), 92
+output, late (53)        +0.47 to +1.42 (+0.76), 53   +0.09 to +0.75 (+0.27), 53   -0.10 to +0.39 (+0.03), 53
+output, early (53)       +0.40 to +1.43 (+0.62), 53   +0.23 to +0.97 (+0.38), 53   +0.13 to +0.67 (+0.28), 53
 ======================== ============================ ============================ ============================
-
-The low ends of setup and hold are ports whose sign-off figure lies far below the model's, ``res_ftq_idx[0]`` for setup and ``rdr_ftq_idx[4]`` for hold in every corner, on the side that the bound leaves open.
 
 ``make views-bad`` runs three bad inputs through the check, each of which passes only if the check fails with the line of its ``expect.txt``. They are the LEF with the two northmost west pins swapped (``tests/cases/views_bad``), the ss model with the setup arc of ``req_valid`` 20 ps short (``tests/cases/views_bad_arc``), and the sign-off run with its SS timing in place of FF (``tests/cases/views_bad_corner``). All three fail the check as they must. The last two need a sign-off run of the same layout.
 
@@ -202,8 +202,7 @@ The check leaves out the following:
 - The obstructions of the LEF and the antenna data that it lacks.
 - Table points other than those at the figures' slews and loads.
 - The arcs of ``scan_en``. Those to ``cfg_clk`` cross from the clock of its port delay, and sign-off holds ``scan_en`` constant in both modes, so it has no figure.
-- The 7 arcs without a sign-off figure, beyond the comparison with the block's own timing, which comes from the same session as the model.
-- Setup or hold arcs of a single port that are too pessimistic. Sign-off's figures bound them on one side only, and a shift of a whole corner shows on the outputs and in the share of ports within the bound.
+- The 15 to 17 arcs without a sign-off figure, beyond the comparison with the block's own timing, which comes from the same session as the model.
 
 What the views leave out
 ------------------------

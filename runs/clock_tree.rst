@@ -166,6 +166,27 @@ the pins that it ends on, 3,283 end on scan inputs, 944 on macro inputs, 404 on 
 and 583 on gates or on several kinds. We did not look further into the rise of 924 cells. The same
 count on the 1.0 layout was not taken, so we cannot say which kind grew.
 
+Release 1.2: SLVT buffers and 32-flop leaves
+--------------------------------------------
+
+The tree of release 1.2 (``recovery.rst`` gives the runs and the cause of the rise above) is built
+from SLVT BUFx8 to BUFx24 with a BUFx24 root, and leaves of up to 32 flops within 50 um. It has 262
+buffers on ``clk``, 5 to 7 levels to the flops and 15,258 um of routed wire. The macro buffers are
+SLVT too, and none needs more than the leaf's grandparent now: 19 hang there and one on the parent.
+The routed base of commit ``e941830`` (``make clock-report``, on the flow's extraction, which is now
+sign-off's) reads::
+
+    clock    registers    ss_min   ss_mean    ss_max    ff_min   ff_mean    ff_max
+    clk           3962     196.1     208.3     230.4     104.4     114.0     126.6
+    cfg_clk         54      60.2      61.1      61.6      30.3      31.9      32.4
+
+    Registers on functional port paths against the mean arrival of their clock
+    clock    registers      ss_spread      ff_spread
+    clk             90   -6.6..16.7     -3.5..12.0
+
+Every macro lies within -6.7 to +17.8 ps of its feeders at SS and -3.8 to +7.2 ps at FF. Sign-off
+read a mean arrival of 191.2 ps at SS, a clock skew of 33.0 ps and a port skew of 15.6 ps.
+
 Not checked
 -----------
 

@@ -68,7 +68,9 @@ instances by type (``build/eco/reports/banned.txt``) and runs a round:
 3. Nets whose pins changed or moved lose their wires and are routed again, then the block is
    refilled and extracted with the updated rules.
 4. Design rules are repaired, and setup and hold only if setup is below 0 or hold at FF below
-   5 ps. The repair may fill the core to 85% in its own measure, which counts the macros.
+   3 ps, the base's routed floor. The repair may fill the core to 85% in its own measure, which
+   counts the macros. A round with swaps repairs on placement estimates, because the swapped cells'
+   wires no longer reach their pins. A later round repairs on the last extraction.
 
 The stage stops with an error if a banned instance remains, if the outline, a pin or a macro
 moved, if the router leaves a violation or if slack is negative. Two runs from the same base gave
@@ -161,6 +163,57 @@ output unknown, the Vt mix is 4.0% SLVT (951 of 23,632 cells), the floorplan che
 item, and the 242 spare cells are in the ECO's DEF with their names, cells and places. Power and IR
 drop rest on the macros' typical-only views and the specification's macro powers, so they are
 estimates.
+
+Release 1.2
+-----------
+
+The base of release 1.2 (commit ``e941830``) carries the same 7,921 banned instances in 34 types,
+and the same 1,218 of them grow. Each state of the ECO is now extracted by OpenROAD with the
+updated rules, as sign-off extracts it (``runs/correlation.rst``), so the stage's slack is
+sign-off's.
+
+On the first base of release 1.2 the round of swaps, which repairs on estimates, ended at +1.9 ps
+of hold at FF, under the 3 ps floor, and the second round found nothing to repair on the same
+estimates and left it there. The second round now repairs on the extraction of the first. On the
+released base the stage reads::
+
+    ECO: 7921 banned instances in 9_final
+    ECO round 1: 13978 nets routed again
+    ECO 10_eco_round1: setup 92.1 ps at SS, hold 3.0 ps at FF, 0 slew and capacitance violations
+    ECO round 2: 2 nets routed again
+    ECO 10_eco_round2: setup 92.1 ps at SS, hold 3.2 ps at FF, 0 slew and capacitance violations
+    ECO: 2 rounds, 1 cells added, 0 removed, 7921 resized
+
+The count of nets routed again now includes the nets that the repair unrouted itself, which the
+earlier count missed. ``signoff run --record`` on both layouts of commit ``e941830``
+(``build/flow/signoff`` and ``build/signoff/eco``)::
+
+    SIGNOFF PASS sylhet_bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       5 of 5 items passed
+    SIGNOFF PASS sylhet_bpu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+============================== =============== ===============
+Sign-off figure                Base            ECO
+============================== =============== ===============
+Setup at SS, func              +153.1 ps       +92.4 ps
+Hold at FF, TT and SS          +2.4, +7.3,     +3.2, +7.4,
+                               +8.9 ps         +12.9 ps
+Setup at SS, shift             +5.36 ns        +5.26 ns
+Mean ``clk`` arrival, SS       191.2 ps        192.9 ps
+Port skew on ``clk`` at SS     15.6 ps         15.0 ps
+IR drop, VDD and VSS           0.77%, 1.06%    0.73%, 1.07%
+Power                          126.8 mW        127.0 mW
+Cell area                      2,661 um2       2,719 um2
+Hold cells                     896             897
+Frozen: resized, added, moved                  7,921, 1, 1,033
+============================== =============== ===============
+
+Hold cells and the mean arrival come from ``make eco-figures``, which holds the ECO's layout
+against the base's: the ECO added one hold cell and moved the mean arrival by 1.7 ps at SS. Sign-off
+counts 9,502 nets whose routing differs. The ECO's own checks pass: no banned instance, the scan
+shift through all eight chains and the four-state run on the ECO's netlist, 6.7% SLVT (1,276 of
+19,057 cells), and the floorplan check. Against release 1.1 the ECO's setup rose from +74.3 to
++92.4 ps, and its hold fell from +11.1 to +3.2 ps with the base's margin.
 
 Release 1.0
 -----------

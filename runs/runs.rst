@@ -32,6 +32,14 @@ six_north, spare cells                      GDS            +128.6  0     +8.2   
 same, macro clocks up to three levels up    GDS            +124.9  0     +10.5  none      0          0     2,940      ``clock_tree.rst``
 same, ECO at the base's 80% bound           ECO stopped    -       -     -      -         -          -     -          ``eco.rst``
 same, kit update by ECO, own 85% bound      ECO            +74.3   0     +11.1  none      0          0     2,998      ``eco.rst``
+x8 to x24 tree, 32-flop leaves              clock tree     +130.6  0     +10.0  -         not run    -     not read   ``recovery.rst``
+same, scan order by leaf groups             clock tree     +67.5   0     -      -         not run    -     not read   ``recovery.rst``
+same, scan order by nearest flop, 3 ps      clock tree     +133.6  0     -      -         not run    -     not read   ``recovery.rst``
+same, sign-off's extraction, LVT tree       GDS            +148.6  0     +3.1   none      0          -     not read   ``recovery.rst``
+same, SLVT clock buffers                    GDS            +155.6  0     +2.5   none      0          0     2,659      ``recovery.rst``
+same, ECO repairing hold on estimates       ECO            +98.3   0     +1.9   none      0          -     not read   ``eco.rst``
+same, first scan links kept (release 1.2)   GDS            +153.1  0     +2.4   none      0          0     2,661      ``recovery.rst``
+same, kit update by ECO (release 1.2)       ECO            +92.4   0     +3.2   none      0          0     2,719      ``eco.rst``
 =========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
 
 Rows from the fifth on that reached GDS or the ECO give sign-off's figures, and the others the
@@ -48,3 +56,9 @@ route, before the spare cells (``floorplan.rst`` gives two later runs of each). 
 ``scripts/region_area.py``'s sum at global route, without taps and fill. The first routed block
 with spare cells (commit ``3c78053``) gives the flow's own figures on extracted wires, because its
 clock report failed and sign-off was not run on it.
+
+The rows of release 1.2 start with three runs at the tree stage from release 1.1's placement. Their
+hold is the tree repair's on placement estimates, and was not read in the runs with the leaf-group
+order and the 3 ps margin. The routed rows that follow extract as sign-off does, so the flow's
+figures of the LVT tree and of the ECO that repaired hold on estimates stand close to sign-off's.
+``recovery.rst`` also gives the routed runs that tried other buffers, skew bounds and clusters.

@@ -7,19 +7,19 @@ sylhet_bpu,bench_responses_per_kcycle,778
 sylhet_bpu,bench_trainings_per_kcycle,1000
 sylhet_bpu,bench_window_end_ns,7240.16
 sylhet_bpu,bench_window_start_ns,2535.73
-sylhet_bpu,cell_area_um2,2940.36
+sylhet_bpu,cell_area_um2,2660.75
 sylhet_bpu,core_area_um2,10458.9
 sylhet_bpu,die_area_um2,11379.4
 sylhet_bpu,excepted_endpoints,284
 sylhet_bpu,exceptions,5
-sylhet_bpu,hold_slack_ns,0.010539
+sylhet_bpu,hold_slack_ns,0.002437
 sylhet_bpu,max_delays_ns,11.176
 sylhet_bpu,period_ns,1.176
-sylhet_bpu,power_mw,127.169
-sylhet_bpu,setup_slack_ns,0.124883
+sylhet_bpu,power_mw,126.792
+sylhet_bpu,setup_slack_ns,0.153113
 sylhet_bpu,synth_cells,15311
 sylhet_bpu,timed_endpoints,20912
-sylhet_bpu,wire_length_um,147035
+sylhet_bpu,wire_length_um,146027
 sylhet_bpu_eco,bench_cycles,6312
 sylhet_bpu_eco,bench_mispredict_pct,18.97
 sylhet_bpu_eco,bench_predictions_per_kcycle,1000
@@ -28,16 +28,16 @@ sylhet_bpu_eco,bench_responses_per_kcycle,778
 sylhet_bpu_eco,bench_trainings_per_kcycle,1000
 sylhet_bpu_eco,bench_window_end_ns,7240.16
 sylhet_bpu_eco,bench_window_start_ns,2535.73
-sylhet_bpu_eco,cell_area_um2,2998.48
+sylhet_bpu_eco,cell_area_um2,2718.86
 sylhet_bpu_eco,core_area_um2,10458.9
 sylhet_bpu_eco,die_area_um2,11379.4
 sylhet_bpu_eco,excepted_endpoints,284
 sylhet_bpu_eco,exceptions,5
-sylhet_bpu_eco,hold_slack_ns,0.011116
+sylhet_bpu_eco,hold_slack_ns,0.003203
 sylhet_bpu_eco,max_delays_ns,11.176
 sylhet_bpu_eco,period_ns,1.176
-sylhet_bpu_eco,power_mw,127.375
-sylhet_bpu_eco,setup_slack_ns,0.074281
+sylhet_bpu_eco,power_mw,126.983
+sylhet_bpu_eco,setup_slack_ns,0.092443
 sylhet_bpu_eco,synth_cells,15311
 sylhet_bpu_eco,timed_endpoints,20912
-sylhet_bpu_eco,wire_length_um,148594
+sylhet_bpu_eco,wire_length_um,146844
