@@ -110,7 +110,11 @@ SLVT x8 to x24, 40 flops in 60 um             199.1     871      +108.4        2
 ============================================= ========= ======== ============= =========================
 
 Leaving BUFx8 out made the tree deeper, and larger clusters pushed two table macros outside their
-30 ps window. SLVT clock buffers took 21 ps off the mean at the same
+30 ps window. The tree builder placed the root of release 1.2 over the ``clk`` pin on the south edge
+(x = 21.6 um against the pin's 21.132 um), where release 1.1's root stood 18.6 um west of the pin in
+the south-west corner; in both the first level sits near the middle of the core. The 69 clock gates
+were left where placement put them, and the macro buffers now hang on the leaf's grandparent (19)
+or parent (one), none higher. SLVT clock buffers took 21 ps off the mean at the same
 structure, and were kept. The flops and clock gates stay LVT. SLVT cells are 6.7% of the layout,
 within the 32% of the specification.
 

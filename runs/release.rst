@@ -1,6 +1,66 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``63580e0``. It was built by ``make signoff`` from a clean clone of that
+commit, placed beside the project's locked limits and testbench, with an empty build folder, on 8
+threads. The run rebuilt synthesis, the base layout to GDS, the updated kit, the ECO and the
+hand-off views, and ran both sign-offs as release runs and every own check. It took 40 minutes 7
+seconds and ended with exit 0. Later commits change documents only.
+
+Both databases came out byte for byte equal to those of the recorded sign-off runs
+(``runs/recovery.rst``, ``runs/eco.rst``):
+
+================ ==================================================================
+File             SHA-256
+================ ==================================================================
+``9_final.def``  ``393a43f62b4cc3ffb9ece7934527ac1b9f5e7694a9424a154d84c207bbb85b20``
+``10_eco.def``   ``7417c3c65f2efeed967dfd078e172c41f6cb4867139cffc2d832462b62716b5e``
+================ ==================================================================
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sylhet_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS sylhet_bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` compared the limits and the testbench, which is now locked too. The base run's ``goals``
+check holds the cell area (2,661 um2, at most 2,800) and the mean ``clk`` arrival at SS (191.2 ps,
+at most 220) beside the locked goals.
+
+============================================ ==================================================
+Own check                                    Result
+============================================ ==================================================
+Floorplan and scan, placed and routed base   every item passes, utilization 45.44%
+and ECO (``check``, ``final-check``,
+``eco-check``)
+Bad inputs of the floorplan check            9 passed, 0 failed
+Vt mix, base and ECO                         6.7% SLVT (1,276 of 19,056 and 1,276 of 19,057)
+Clock report                                 every macro within 30 ps of its feeders
+Hold cells (``layout-figures``)              896, at most 2,600; the bad input (a bound of 10)
+                                             fails as it must
+Correlation with sign-off                    every sign-off endpoint matched
+Equivalence, placed netlist to RTL           proved
+Scan shift, placed, routed and ECO netlists  8 chains, 4,016 flops, pattern returned intact
+Four-state, RTL, synthesized and ECO netlist no output unknown from cycle A on
+Banned instances in the ECO's layout         0
+Hand-off views (``make views-check``)        every item passes in SS, TT and FF, against the
+                                             ECO's DEF, the models' own figures and the ECO's
+                                             sign-off run
+Bad inputs (equivalence, scan shift,         each fails as its case expects
+four-state, banned cells, hold cells, three
+for views)
+============================================ ==================================================
+
+A clean clone of the same commit outside the project's workspace ran the continuous-integration
+command (``.ci/run`` with an empty ``HOME``, 4 threads, beside the release run): ``5 passed, 0
+failed`` in 862 s. An earlier attempt of it shared its folder with a stopped run that was still
+writing and failed, so it was repeated in a folder of its own.
+
 Release 1.1
 -----------
 
