@@ -1,7 +1,7 @@
 Sylhet-BPU design review
 ========================
 
-The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, and rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells.
+The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells, and rows F9 to F13 from the review of the metal-only revision.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,28 @@ The plan was reviewed against the requirements and the specification's limits be
      - Serious
      - A spare flop is an SDFHx1, the chains' own type, with D tied low and its clock on ``clk``, stitched into the ``clk`` chains by location. An AO22 with an inverter stands in for the multiplexer.
      - Scan stitch and the scan check (``scan flops stitched``: 4,016 flops in 8 chains, the 11 spare flops among them), the scan shift and four-state runs on the ECO's netlist, and sign-off on the layout with spares (``runs/spares.rst``).
+   * - F9
+     - The design file already lists twelve bench runs, the most that sign-off allows. Runs of their own for mode 3 and ``ID`` would make thirteen or more, and an extra bench counts only for coverage and mutants, so the bench and gate-level checks would never run the new cases on the final netlist.
+     - Serious
+     - The revision's cases go into the existing runs ``mode``, ``regs`` and ``random``, and the patched testbench keeps twelve runs.
+     - Sign-off's design, bench and gatesim checks on ``sylhet_bpu_metal`` (``runs/metal.rst``).
+   * - F10
+     - The kit-update ECO removes the wiring of every changed net and routes it again on M2 to M7, and the router also moves neighbours and clock trunks. Any changed net with M6 or M7 wiring would change those masks, and a moved trunk would shift clock arrivals at +3.2 ps of FF hold with no cell to add.
+     - Serious
+     - The revision routes only its changed connections, on M2 to M5, with every other net held as special wiring in a scratch session read from the DEF, and splices their wiring back. Taps and cuts are chosen on nets whose wiring stays below M6. The sign-off configuration holds M6 to M9 and the vias above M5.
+     - Sign-off's frozen check (held layers, clock tree, base layers), the layer-by-layer GDS comparison ``make metal-masks`` with its bad input, and the held-net comparison of the DEFs.
+   * - F11
+     - CTRL changes from PREDICT = 1, MODE = 3 to PREDICT = 0, MODE = 0 at edge *k*. The request of cycle *k* - 2 takes PREDICT in cycle *k* - 1 (still 1) and the hold in cycle *k* + 2 (already 0), so a weak slot overrides, which neither value allows.
+     - Minor
+     - ``revision.rst`` states the window: requests of cycles *k* - 4 to *k* - 2 take the old PREDICT and lengths with the new hold. The testbench drives a write into it in both directions.
+     - Patched bench run ``mode`` against the patched model.
+   * - F12
+     - The design file named ``interface.rst`` as the specification, which still gave ``ID`` as ``0x5342_01NN`` and mode 3 as mode 0.
+     - Minor
+     - ``revision.rst`` specifies the revision, and the revision's design file (``eco/design.json``) names it. The base's specification stays true of the base.
+     - Sign-off's design check on ``sylhet_bpu_metal``, and the patched testbench written from ``revision.rst``.
+   * - F13
+     - The project's own equivalence job leaves every ``spare_*`` instance out of its netlist copy and ties the spare flops low, so on the revision it would strip the hold logic and the ``ID`` gates.
+     - Minor
+     - The revision's run leaves out only spare cells that are still unconnected. Sign-off's ``equiv`` (against the patched RTL's synthesis) and ``rtl`` are the proof of the patch.
+     - ``make metal-equiv`` with its bad input, and sign-off's equiv and rtl on ``sylhet_bpu_metal``.

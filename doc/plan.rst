@@ -225,6 +225,38 @@ Spare cells
 
 The base carries 11 clusters of spare cells for metal-only fixes, about 1% of the cell area: two-input NAND and NOR, inverters, buffers, AOI22, OAI22, AO22 with an inverter for a two-input select, tie cells and one scan flop each. They lie on a grid over the west region, the band and the channels, are fixed at placement, carry the prefix ``spare_`` and are of types that the late kit update keeps. The spare flops are stitched into the ``clk`` chains like any other flop. The floorplan's utilization counts the netlist without them (``runs/spares.rst``).
 
+Metal-only revision
+-------------------
+
+Revision 2 (``revision.rst``) holds weak slots in mode 3 and reads ``ID`` as ``0x5342_020D``. It is made on the released kit-update database with spare cells alone, so the patch is derived from the released netlist rather than from a new synthesis. The patched RTL's synthesis serves only as the equivalence reference.
+
+The response registers take their data from a small cone of the decide stage: the sign bits of the sum registers (``dir_s``), the guess, condition and guess-only registers, the weak flags and the live term. The sign nets and the weak flags' buffered nets are wired up to M6 and M7, because they also feed the training fields and the magnitude compare, so cutting or tapping them would change those masks. The patch therefore acts one gate later, on nets that stay below M6:
+
+============================ =============================================== ========================
+Change                       Patch                                           Spares
+============================ =============================================== ========================
+Mode decode                  ``mode3`` from the inverted outputs of           NOR2
+                             ``core_ctrl[3:2]``
+Hold terms                   ``hold_s`` and its complement from ``mode3``     NAND2 and INV per slot
+                             and the weak flag ahead of its buffer
+``pred_0``                   the complement of ``pred_0`` ahead of its        AO22
+                             buffer is replaced by that of ``guess_0`` when
+                             slot 0 is held
+``rsp_override[0]``          the mismatch term into its NOR3 is forced when   INV and NAND2
+                             slot 0 is held
+``rsp_override[1]``          the same for slot 1                              NOR2 and INV
+``rsp_taken[1]``             ``guess_1 & live & ~pred_0`` is selected when    NOR2 and AO22
+                             slot 1 is held
+``ID`` bit 8                 the ID-read select of the bit's gate is tied     tie-high net
+                             high
+``ID`` bit 9                 the ID-read term is ORed into the register's     NOR2, NOR2 and INV
+                             data
+============================ =============================================== ========================
+
+Every other response term follows from the new ``pred_0``: ``rsp_taken[0]``, the ``~pred_0`` terms of slot 1 and ``rsp_weak`` already take the buffered ``pred_0``. The patch needs 15 gates and a tie: five NOR2, three NAND2, five inverters and two AO22. One cluster holds three NOR2, three NAND2, five inverters (two of them the select inverters) and two AO22, so the twelve response gates fit the cluster nearest the response registers and the three register-read gates the cluster nearest ``reg_rdata``. The other nine clusters and the rest of those two stay for later fixes.
+
+The added gates lengthen only the paths into ``rsp_taken``, ``rsp_override``, ``rsp_weak`` and ``reg_rdata[9:8]``, so hold there cannot get worse. The paths that lengthen start at the sum registers and end at the response registers, which had the ECO's worst slack of +92.4 ps as a bound. The revision is routed on M2 to M5 with every other net held, so M6 to M9 and the vias above M5 stay as released, and is extracted and timed on the updated kit.
+
 Power grid
 ----------
 
