@@ -146,3 +146,61 @@ four-state-bad: $(SCAN_DIR)/four_state/rtl.f
 	@sed 's|^rtl/|$(SCAN_DIR)/four_state_unreset/rtl/|' $< > $(SCAN_DIR)/four_state_unreset/rtl.f
 	$(call expect_failure,four_state_unreset,$(FOUR_STATE) --out $(SCAN_DIR)/four_state_unreset \
 		--run rtl=$(SCAN_DIR)/four_state_unreset/rtl.f,$(SCAN_DIR)/four_state_unreset/result.txt)
+
+# REVISION 2
+# The revision's routed netlist against its own RTL. Only the spare cells that drive nothing are left
+# out, and a spare flop that feeds only the next scan input counts as such. Every spare in use stays.
+METAL_EQUIV = $(EQUIV_DIR)/metal
+METAL_EQUIV_BAD = $(EQUIV_DIR)/metal_spare_moved
+METAL_CHECKS += metal-equiv metal-equiv-bad metal-scan-shift metal-four-state
+
+.PHONY: metal-equiv metal-equiv-bad metal-scan-shift metal-four-state
+
+$(METAL_EQUIV)/job.yaml: $(METAL_SRC)/applied flow/settings.tcl tools/equiv_ref.tcl tools/eqcheck_job.yaml
+	@mkdir -p $(@D)
+	RTL_FILES="$(METAL_RTL)" EQUIV_RUN=$(METAL_EQUIV) $(REFERENCE) > $(METAL_EQUIV)/reference.log 2>&1
+
+# The scan outputs come off the ports as in the base run.
+define metal_equiv_netlist
+	@python3 scripts/spare_record.py netlist $(1) --out $(2)/spares_out.v > $(2)/spares.txt \
+		|| { cat $(2)/spares.txt; exit 1; }
+	@head -1 $(2)/spares.txt
+	@mkdir -p $(2)/in
+	@perl -0777 -pe 's/^(module\s+\w+\s*\()(.*?)\);/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . ");"/mse; \
+		s/^(\s*)output(\s+\[\d+:0\])\s+scan_out;/$${1}wire$${2} scan_out;/m' $(2)/spares_out.v > $(2)/in/net.v
+endef
+
+metal-equiv: $(METAL_EQUIV)/job.yaml
+	$(call metal_require,$(METAL_LAYOUT).v)
+	$(call metal_equiv_netlist,$(METAL_LAYOUT).v,$(METAL_EQUIV))
+	@$(EQUIVALENCE) $(METAL_EQUIV)
+
+# The revision's netlist with the mode input of the slot 0 hold gate moved to its cluster's low tie
+# must fail.
+metal-equiv-bad: $(METAL_EQUIV)/job.yaml
+	$(call metal_require,$(METAL_LAYOUT).v $(METAL_EQUIV)/in/ref.v)
+	@rm -rf $(METAL_EQUIV_BAD) && mkdir -p $(METAL_EQUIV_BAD)/in
+	@cp $(METAL_EQUIV)/job.yaml $(METAL_EQUIV_BAD)
+	@cp $(METAL_EQUIV)/in/ref.v $(METAL_EQUIV)/in/ref.v.boxes $(METAL_EQUIV_BAD)/in
+	@sed -f $(CASES)/metal_equiv_spare_moved/edit.sed $(METAL_LAYOUT).v > $(METAL_EQUIV_BAD)/layout.v
+	@! cmp -s $(METAL_LAYOUT).v $(METAL_EQUIV_BAD)/layout.v \
+		|| { echo "FAIL metal_equiv_spare_moved: the edit changed nothing"; exit 1; }
+	$(call metal_equiv_netlist,$(METAL_EQUIV_BAD)/layout.v,$(METAL_EQUIV_BAD))
+	$(call expect_failure,metal_equiv_spare_moved,$(EQUIVALENCE) $(METAL_EQUIV_BAD),$(METAL_EQUIV_BAD)/result.txt)
+
+# Scan shift and the four-state run on the revision's netlist with the revision's testbenches.
+METAL_SCAN_SHIFT = python3 scripts/scan_shift.py --models $(SCAN_DIR)/models.f --bench $(METAL_SRC)/tb/scan_shift_tb.sv \
+	--simulator "$(SIMULATE) --top scan_shift_tb"
+METAL_FOUR_STATE = $(SCAN_DIR)/metal_four_state
+
+metal-scan-shift: $(SCAN_DIR)/models.f $(METAL_SRC)/applied
+	$(call metal_require,$(METAL_LAYOUT).v)
+	@$(METAL_SCAN_SHIFT) --netlist $(METAL_LAYOUT).v --out $(SCAN_DIR)/metal_shift
+
+metal-four-state: $(SCAN_DIR)/models.f $(METAL_SRC)/applied
+	$(call metal_require,$(METAL_LAYOUT).v)
+	@mkdir -p $(METAL_FOUR_STATE)
+	@printf '%s\n' $(METAL_RTL) $(METAL_SRC)/tb/models/*.sv $(METAL_SRC)/tb/four_state_tb.sv > $(METAL_FOUR_STATE)/rtl.f
+	@{ cat $(SCAN_DIR)/models.f; echo $(METAL_LAYOUT).v; echo $(METAL_SRC)/tb/four_state_tb.sv; } \
+		> $(METAL_FOUR_STATE)/netlist.f
+	@$(FOUR_STATE) --out $(METAL_FOUR_STATE) --run rtl=$(METAL_FOUR_STATE)/rtl.f --run netlist=$(METAL_FOUR_STATE)/netlist.f
