@@ -165,7 +165,7 @@ The plan was reviewed against the requirements and the specification's limits be
    * - F9
      - The design file already lists twelve bench runs, the most that sign-off allows. Runs of their own for mode 3 and ``ID`` would make thirteen or more, and an extra bench counts only for coverage and mutants, so the bench and gate-level checks would never run the new cases on the final netlist.
      - Serious
-     - The revision's cases go into the existing runs ``mode``, ``regs`` and ``random``, and the patched testbench keeps twelve runs.
+     - The revision's cases go into the existing runs ``mode``, ``regs`` and ``random``, and the patched testbench keeps twelve runs. ``reset`` also checks held answers where its traffic runs in mode 3, and ``saturate`` gained one case for a mutant that the changed traffic of ``reset`` no longer caught.
      - Sign-off's design, bench and gatesim checks on ``sylhet_bpu_metal`` (``runs/metal.rst``).
    * - F10
      - The kit-update ECO removes the wiring of every changed net and routes it again on M2 to M7, and the router also moves neighbours and clock trunks. Any changed net with M6 or M7 wiring would change those masks, and a moved trunk would shift clock arrivals at +3.2 ps of FF hold with no cell to add.
