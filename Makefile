@@ -56,7 +56,7 @@ $(eval $(call stamp,routing_picture,$(BUILD)/9_final.def flow/picture.tcl flow/s
 .PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture routing-picture place-picture \
 	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
 	compare-arrangements clean-flow views kit eco signoff-eco banned-report banned-check eco-vt-mix eco-check banned-bad eco-timing \
-	views-check views-bad final-check layout-figures hold-cells-bad eco-figures correlation FORCE
+	views-check views-bad final-check layout-figures hold-cells-bad eco-figures correlation metal-src metal-synth signoff-metal ci-revision FORCE
 
 all: gds picture routing-picture check vt-mix clock-report
 
@@ -172,7 +172,7 @@ eco-check: $(ECO)/10_eco.odb
 signoff-eco: eco
 	@status=0; \
 	signoff run -j $(THREADS) --release --out $(ECO_SIGNOFF) signoff/$(TOP)_eco.toml || status=1; \
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) VIEW_SOURCE=eco || status=1; \
 	exit $$status
 
 # Timing of the base and the ECO's layout with the installed or updated cells and wires.
@@ -268,6 +268,241 @@ correlation: $(BUILD)/9_final.odb
 	python3 scripts/correlate_timing.py --out $(CORRELATION)/groute.rst stages $(CORRELATION)/groute.tsv \
 		$(CORRELATION)/final.tsv
 
+# REVISION 2
+# The metal-only revision starts from copies of the RTL, model and testbench with the patches of eco/
+# applied, so the released sources stay as they are. Its synthesis is the equivalence reference.
+METAL := build/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+METAL_RTL := $(patsubst %,$(METAL_SRC)/%,$(RTL_FILES))
+METAL_NETLIST := $(METAL)/synth/$(TOP).v
+
+$(eval $(call stamp,metal_src,$(RTL_FILES) model/bpu_model.sv $(wildcard tb/*.sv tb/models/*) $(METAL_PATCHES),patch -p1))
+
+metal-src: $(METAL_SRC)/applied
+$(METAL_SRC)/applied: $(STAMPS)/metal_src
+	@rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	@cp -r rtl model tb $(METAL_SRC)/
+	@for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	@touch $@
+
+metal-synth: $(METAL_SRC)/applied
+	@$(MAKE) --no-print-directory synth BUILD=$(METAL) NETLIST=$(METAL_NETLIST) RTL_FILES="$(METAL_RTL)"
+
+# METAL ECO
+# Revision 2 on the released kit-update database: the pin moves of flow/metal_edits.txt on spare cells,
+# the changed nets routed on M2 to M5 in a scratch session that holds every other net, and their wires
+# spliced back into the edited DEF. The released database is hashed into the first stamp but is no
+# prerequisite, because its stamp names another THREADS and would redo the ECO. Run make eco first.
+export METAL_DIR := $(METAL)
+METAL_STAMPS := $(METAL)/stamps
+METAL_TIMING := $(METAL)/timing
+METAL_LAYERS := M1 M2 M3 M4 M5
+METAL_VIAS := VIA12 VIA23 VIA34 VIA45
+HELD_NETS = python3 scripts/held_nets.py
+
+define metal_stamp
+$(METAL_STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(METAL_STAMPS)
+	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define run_metal
+	@mkdir -p $(METAL)/logs
+	@start=$$(date +%s); \
+	$(2) > $(METAL)/logs/$(1).log 2>&1 || { tail -20 $(METAL)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(METAL)/logs/times.txt
+	@tail -3 $(METAL)/logs/$(1).log
+endef
+
+$(eval $(call metal_stamp,11_edit,flow/metal.tcl flow/metal_edits.txt flow/settings.tcl flow/eco_settings.tcl,\
+	$(ECO)/10_eco.odb,$(LAYOUT)))
+$(eval $(call metal_stamp,11_route,$(METAL)/11_edit.def $(METAL)/changed_nets.txt flow/metal_route.tcl \
+	flow/settings.tcl scripts/held_nets.py,,$(LAYOUT)))
+$(eval $(call metal_stamp,11_metal,$(METAL)/11_spliced.def flow/metal_final.tcl flow/settings.tcl,,$(LAYOUT)))
+$(eval $(call metal_stamp,metal_gds,$(METAL)/11_metal.def flow/stream_gds.py flow/settings.tcl,,$(STREAM)))
+
+metal: $(METAL)/11_metal.gds
+
+$(METAL)/11_edit.odb $(METAL)/11_edit.def $(METAL)/changed_nets.txt &: $(METAL_STAMPS)/11_edit
+	$(call run_metal,11_edit,$(LAYOUT) flow/metal.tcl)
+
+$(METAL)/11_spliced.def: $(METAL_STAMPS)/11_route
+	$(call run_metal,11_route,$(LAYOUT) flow/metal_route.tcl)
+	$(HELD_NETS) splice --edited $(METAL)/11_edit.def --routed $(METAL)/11_route.def --nets $(METAL)/changed_nets.txt \
+		--out $@
+
+$(METAL)/11_metal.odb $(METAL)/11_metal.def $(METAL)/11_metal.v &: $(METAL_STAMPS)/11_metal
+	$(call run_metal,11_metal,$(LAYOUT) flow/metal_final.tcl)
+
+$(METAL)/11_metal.gds: $(METAL_STAMPS)/metal_gds
+	$(call run_metal,metal_gds,$(STREAM) flow/stream_gds.py -rd def=$(METAL)/11_metal.def -rd gds=$@)
+
+# Every net but the changed ones must be as released, and the changed ones must stay below M6.
+METAL_CHECK = $(HELD_NETS) check --start $(ECO)/10_eco.def --nets $(METAL)/changed_nets.txt --layers $(METAL_LAYERS) \
+	--vias $(METAL_VIAS)
+metal-check: $(METAL)/11_metal.def
+	$(METAL_CHECK) --result $(METAL)/11_metal.def
+
+# The revision's layout with one M2 wire of a held net moved up 36 nm must fail the check.
+METAL_BAD := build/bad_inputs/metal_held_moved
+metal-held-bad: $(METAL)/11_metal.def
+	@mkdir -p $(METAL_BAD)
+	@sed -f $(CASES)/metal_held_moved/edit.sed $(METAL)/11_metal.def > $(METAL_BAD)/11_metal.def
+	@! cmp -s $(METAL)/11_metal.def $(METAL_BAD)/11_metal.def || { echo "FAIL metal_held_moved: the edit changed nothing"; exit 1; }
+	$(call expect_failure,metal_held_moved,$(METAL_CHECK) --result $(METAL_BAD)/11_metal.def,$(METAL_BAD)/result.txt)
+
+# Both layouts extracted with the updated rules and timed in each sign-off mode and corner, one session
+# each, with the worst slack of the paths that the change touches.
+METAL_MODES := func shift
+METAL_CORNERS := SS TT FF
+metal-timing: $(METAL)/11_metal.def
+	@mkdir -p $(METAL_TIMING)
+	@for layout in $(ECO)/10_eco.def $(METAL)/11_metal.def; do \
+		name=$$(basename $$layout .def); \
+		DEF=$$layout SPEF=$(METAL_TIMING)/$$name.spef RULES=$(KIT)/rcx_patterns.rules $(EXTRACTOR) flow/extract.tcl \
+			> $(METAL_TIMING)/$${name}_extract.log 2>&1 || exit 1; \
+		for mode in $(METAL_MODES); do for corner in $(METAL_CORNERS); do \
+			LAYOUT_DEF=$$layout SPEF=$(METAL_TIMING)/$$name.spef MODE=$$mode CORNER=$$corner \
+				REPORT=$(METAL_TIMING)/$${name}_$${mode}_$$corner.txt $(LAYOUT) scripts/metal_timing.tcl \
+				> $(METAL_TIMING)/$${name}_$${mode}_$$corner.log 2>&1 || exit 1; \
+		done; done; \
+	done
+	@for mode in $(METAL_MODES); do for corner in $(METAL_CORNERS); do \
+		echo "$$mode $$corner: released, revision 2"; \
+		paste $(METAL_TIMING)/10_eco_$${mode}_$$corner.txt $(METAL_TIMING)/11_metal_$${mode}_$$corner.txt \
+			| awk '{ printf "  %-24s %10s %10s\n", $$1, $$2, $$4 }'; \
+	done; done | tee $(METAL_TIMING)/summary.txt
+
+.PHONY: metal metal-check metal-held-bad metal-timing
+
+# REVISION CHECKS
+# Revision 2 against release 1.2's ECO: the masks, the spare cells, banned cells, the Vt mix and the clock
+# tree. The databases are no prerequisites, because their stamps name the THREADS that built them, so
+# each check first fails on a missing file. The equivalence and simulation runs of the revision join
+# from tools/equiv.mk. METAL_LAYOUT and METAL_RELEASED name other databases for a trial.
+METAL_LAYOUT ?= $(METAL)/11_metal
+METAL_RELEASED ?= $(ECO)/10_eco
+METAL_REPORTS := $(METAL)/reports
+METAL_CHECKS += metal-masks metal-masks-bad metal-spares metal-spares-bad metal-banned metal-vt-mix \
+	metal-clock-report metal-clock-bad
+
+define metal_require
+	@for file in $(1); do \
+		test -f $$file || { echo "FAIL $@: $$file is missing"; exit 1; }; \
+	done
+endef
+
+# A Python with the klayout module.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+COMPARE_MASKS = $(GDS_PYTHON) scripts/compare_gds_layers.py --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+MASKS_BAD := build/bad_inputs/metal_masks
+
+metal-masks:
+	$(call metal_require,$(METAL_RELEASED).gds $(METAL_LAYOUT).gds)
+	@$(COMPARE_MASKS) --out $(METAL_REPORTS)/masks.txt $(METAL_RELEASED).gds $(METAL_LAYOUT).gds
+
+# The released GDS with one M7 wire moved by 144 nm must fail. The same move on M3 must pass.
+metal-masks-bad:
+	$(call metal_require,$(METAL_RELEASED).gds)
+	@mkdir -p $(MASKS_BAD)
+	@$(GDS_PYTHON) $(CASES)/metal_masks_m7/move_shape.py $(METAL_RELEASED).gds $(MASKS_BAD)/m7.gds 70/0 0.144
+	$(call expect_failure,metal_masks_m7,$(COMPARE_MASKS) $(METAL_RELEASED).gds $(MASKS_BAD)/m7.gds,$(MASKS_BAD)/m7.txt)
+	@$(GDS_PYTHON) $(CASES)/metal_masks_m7/move_shape.py $(METAL_RELEASED).gds $(MASKS_BAD)/m3.gds 30/0 0.144
+	@$(COMPARE_MASKS) $(METAL_RELEASED).gds $(MASKS_BAD)/m3.gds > $(MASKS_BAD)/m3.txt 2>&1 \
+		&& grep -q '^ *30/0 .* differs$$' $(MASKS_BAD)/m3.txt \
+		&& echo "PASS metal_masks_m3: a moved M3 wire is allowed" \
+		|| { cat $(MASKS_BAD)/m3.txt; echo "FAIL metal_masks_m3: a moved M3 wire was not allowed"; exit 1; }
+
+# Spare cells by cluster, and every cell with the master and place that it has in the released layout.
+SPARE_RECORD = python3 scripts/spare_record.py record --settings flow/settings.tcl
+SPARES_BAD := build/bad_inputs/metal_spares
+
+metal-spares:
+	$(call metal_require,$(METAL_RELEASED).def $(METAL_LAYOUT).def)
+	@$(SPARE_RECORD) --reference $(METAL_RELEASED).def --out $(METAL_REPORTS)/spares.rst $(METAL_LAYOUT).def
+
+# The released layout with one spare's placement unreadable, and with cluster 10 renamed away.
+metal-spares-bad:
+	$(call metal_require,$(METAL_RELEASED).def)
+	@mkdir -p $(SPARES_BAD)
+	@for case in metal_spares_unparsed metal_spares_cluster; do \
+		sed -f $(CASES)/$$case/edit.sed $(METAL_RELEASED).def > $(SPARES_BAD)/$$case.def; \
+		! cmp -s $(METAL_RELEASED).def $(SPARES_BAD)/$$case.def || { echo "FAIL $$case: the edit changed nothing"; exit 1; }; \
+	done
+	$(call expect_failure,metal_spares_unparsed,$(SPARE_RECORD) --reference $(METAL_RELEASED).def \
+		$(SPARES_BAD)/metal_spares_unparsed.def,$(SPARES_BAD)/metal_spares_unparsed.txt)
+	$(call expect_failure,metal_spares_cluster,$(SPARE_RECORD) --reference $(METAL_RELEASED).def \
+		$(SPARES_BAD)/metal_spares_cluster.def,$(SPARES_BAD)/metal_spares_cluster.txt)
+
+metal-banned:
+	$(call metal_require,$(METAL_LAYOUT).def)
+	$(BANNED_CHECK) --none $(METAL_LAYOUT).def
+
+metal-vt-mix:
+	$(call metal_require,$(METAL_RELEASED).def $(METAL_LAYOUT).def)
+	python3 scripts/vt_mix.py $(METAL_RELEASED).def $(METAL_LAYOUT).def
+
+# The clock report of both databases, each in a folder of its own, and the arrival of every clock pin. The report extracts only stages
+# named 8_* or 9_*, so each database is linked there under such a name. Every clock cell and wire is as
+# released, but the extraction couples the clock nets to the revision's new wires: on the first revision
+# database this raised the capacitance of one leaf net by 0.36 fF and moved single sinks by up to 0.36 ps
+# at SS, which the report's figures showed as 0.1 ps at most. A figure that moves by more than 0.4 ps fails.
+METAL_CLOCKS := $(METAL_REPORTS)/clock
+METAL_CLOCK_TOLERANCE_PS := 0.4
+COMPARE_CLOCKS = awk -v tolerance=$(METAL_CLOCK_TOLERANCE_PS) -v number='[-+]?[0-9]+(\\.[0-9]+)?' ' \
+	FNR == NR { released[FNR] = $$0; released_lines = FNR; next } \
+	{ revision_lines = FNR } \
+	FNR == 1 { next } \
+	{ old = released[FNR]; new = $$0; old_shape = old; new_shape = new; \
+	  gsub(number, "\#", old_shape); gsub(number, "\#", new_shape); \
+	  gsub(/[ \t]+/, " ", old_shape); gsub(/[ \t]+/, " ", new_shape); \
+	  if (old_shape != new_shape) { print "FAIL clock report line " FNR " changed: " new; failed++; next } \
+	  while (match(old, number)) { \
+	    first = substr(old, RSTART, RLENGTH) + 0; old = substr(old, RSTART + RLENGTH); \
+	    match(new, number); second = substr(new, RSTART, RLENGTH) + 0; new = substr(new, RSTART + RLENGTH); \
+	    moved = second > first ? second - first : first - second; compared++; \
+	    if (moved > largest) largest = moved; \
+	    if (moved > tolerance + 1e-6) { print "FAIL clock figure moved by " moved " ps: " $$0; failed++; break } } } \
+	END { if (released_lines != revision_lines) { print "FAIL the clock reports have " released_lines \
+	        " and " revision_lines " lines"; failed++ } \
+	      if (failed) { print "FAIL " failed " clock report lines differ beyond " tolerance " ps"; exit 1 } \
+	      printf "PASS the clock report as released, %d numbers compared, largest difference %.2f ps (tolerance %.1f ps)\n", \
+	        compared, largest, tolerance }'
+
+metal-clock-report:
+	$(call metal_require,$(METAL_RELEASED).odb $(METAL_RELEASED).def $(METAL_LAYOUT).odb $(METAL_LAYOUT).def)
+	@status=0; \
+	for run in released:$(METAL_RELEASED) revision:$(METAL_LAYOUT); do \
+		name=$${run%%:*}; database=$$(realpath $${run#*:}); folder=$(METAL_CLOCKS)/$$name; \
+		rm -rf $$folder && mkdir -p $$folder/logs; \
+		ln -s $$database.odb $$folder/9_$$name.odb && ln -s $$database.def $$folder/9_$$name.def || exit 1; \
+		BUILD_DIR=$$folder STAGE=9_$$name $(LAYOUT) scripts/clock_report.tcl > $$folder/logs/clock_report.log 2>&1 \
+			|| { tail -3 $$folder/logs/clock_report.log; status=1; }; \
+		test -s $$folder/reports/clock.txt || { echo "FAIL no clock report of $$database"; exit 1; }; \
+	done; \
+	cat $(METAL_CLOCKS)/revision/reports/clock.txt; \
+	$(COMPARE_CLOCKS) $(METAL_CLOCKS)/released/reports/clock.txt $(METAL_CLOCKS)/revision/reports/clock.txt \
+		> $(METAL_CLOCKS)/comparison.txt || status=1; \
+	$(COMPARE_CLOCKS) $(METAL_CLOCKS)/released/reports/clock_sinks.txt $(METAL_CLOCKS)/revision/reports/clock_sinks.txt \
+		> $(METAL_CLOCKS)/sink_comparison.txt || status=1; \
+	cat $(METAL_CLOCKS)/comparison.txt; sed 's/clock report/clock sinks/' $(METAL_CLOCKS)/sink_comparison.txt; exit $$status
+
+# The revision's report with the first macro's clock lead 1 ps larger at SS must fail the comparison.
+CLOCK_BAD := build/bad_inputs/metal_clock_moved
+metal-clock-bad:
+	$(call metal_require,$(METAL_CLOCKS)/released/reports/clock.txt $(METAL_CLOCKS)/revision/reports/clock.txt)
+	@mkdir -p $(CLOCK_BAD)
+	@perl -p $(CASES)/metal_clock_moved/edit.pl $(METAL_CLOCKS)/revision/reports/clock.txt > $(CLOCK_BAD)/clock.txt
+	@! cmp -s $(METAL_CLOCKS)/revision/reports/clock.txt $(CLOCK_BAD)/clock.txt \
+		|| { echo "FAIL metal_clock_moved: the edit changed nothing"; exit 1; }
+	$(call expect_failure,metal_clock_moved,$(COMPARE_CLOCKS) $(METAL_CLOCKS)/released/reports/clock.txt \
+		$(CLOCK_BAD)/clock.txt,$(CLOCK_BAD)/result.txt)
+
+.PHONY: metal-masks metal-masks-bad metal-spares metal-spares-bad metal-banned metal-vt-mix metal-clock-report \
+	metal-clock-bad
+
 # SIGN-OFF
 # The project's own checks run after the sign-off command, each to the end whatever the others gave.
 # Equivalence and simulation checks join through SIGNOFF_CHECKS from their own make include. The ECO
@@ -276,12 +511,22 @@ SIGNOFF_CHECKS += vt-mix check final-check check-test clock-report layout-figure
 -include tools/equiv.mk
 bad-inputs: banned-bad
 
-# Both sign-off runs are release runs, which run every check and allow nothing open.
+# The three sign-off runs are release runs, which run every check and allow nothing open.
 signoff: gds picture routing-picture
 	@status=0; \
 	signoff run -j $(THREADS) --release --out $(BUILD)/signoff signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; \
+	exit $$status
+
+# Revision 2 with its own checks, and the hand-off views of its database.
+METAL_CHECKS += metal-check metal-held-bad views-check views-bad
+METAL_SIGNOFF := build/signoff/metal
+signoff-metal: metal metal-synth
+	@status=0; \
+	signoff run -j $(THREADS) --release --out $(METAL_SIGNOFF) signoff/$(TOP)_metal.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(METAL_CHECKS) || status=1; \
 	exit $$status
 
 # Constraints and taps of the placed layout, as CI judges them.
@@ -316,11 +561,15 @@ clean-flow:
 
 # CONTINUOUS INTEGRATION
 # Each step runs to its end whatever the others gave, and the last line counts them.
-CI_STEPS := ci-function ci-layout equiv signoff-early bad-inputs
+CI_STEPS := ci-function ci-revision ci-layout equiv signoff-early bad-inputs
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run -j $(THREADS) --out build/signoff/ci_function --only $(CI_FUNCTION_CHECKS) signoff/$(TOP).toml
+
+# The revision's sources are the released ones with the patches of eco/ applied.
+ci-revision: metal-src
+	signoff run -j $(THREADS) --out build/signoff/ci_revision --only design,bench signoff/$(TOP)_metal.toml
 
 ci:
 	@passed=0; failed=0; \
@@ -332,10 +581,24 @@ ci:
 	test $$failed -eq 0
 
 # VIEWS
-# Hand-off views of the ECO's database on the updated kit, for chip integration. The database, GDS and
-# kit are hashed into the stamps but are no prerequisites, because a THREADS other than the layout's
-# changes every stage's stamp and would redo the layout. Run make eco first.
+# Hand-off views on the updated kit, for chip integration. By default they are revision 2's, from the
+# metal-only database build/metal/11_metal, in build/views, checked against build/signoff/metal.
+# VIEW_SOURCE=eco makes release 1.2's from the ECO's database build/eco/10_eco in build/views_eco,
+# checked against build/signoff/eco. The database, GDS and kit are hashed into the stamps but are no
+# prerequisites, because a THREADS other than the layout's changes every stage's stamp and would redo
+# the layout. Make the database first.
+VIEW_SOURCE ?= metal
+ifeq ($(VIEW_SOURCE),metal)
+VIEW_DATABASE := build/metal/11_metal
 VIEWS := build/views
+VIEW_SIGNOFF ?= build/signoff/metal
+else ifeq ($(VIEW_SOURCE),eco)
+VIEW_DATABASE := $(ECO)/10_eco
+VIEWS := build/views_eco
+VIEW_SIGNOFF ?= $(ECO_SIGNOFF)
+else
+$(error VIEW_SOURCE is metal or eco, not $(VIEW_SOURCE))
+endif
 VIEW_CORNERS := ss tt ff
 VIEW_SDC := constraints/views.sdc constraints/flow.sdc constraints/common.tcl
 SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
@@ -343,6 +606,7 @@ SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 define view_stamp
 $(VIEWS)/stamps/$(1): $(2) FORCE
 	@mkdir -p $(VIEWS)/stamps
+	@for file in $(3); do [ -f $$$$file ] || { echo "$$$$file is missing"; exit 1; }; done
 	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -355,36 +619,36 @@ define run_view
 endef
 
 VIEW_SETTINGS := flow/views.tcl flow/settings.tcl flow/eco_settings.tcl
-$(eval $(call view_stamp,gds,,$(ECO)/10_eco.gds,cp))
-$(eval $(call view_stamp,abstract,$(VIEW_SETTINGS),$(ECO)/10_eco.odb,$(LAYOUT)))
+$(eval $(call view_stamp,gds,,$(VIEW_DATABASE).gds,cp))
+$(eval $(call view_stamp,abstract,$(VIEW_SETTINGS),$(VIEW_DATABASE).odb,$(LAYOUT)))
 $(eval $(call view_stamp,extracted,flow/extract.tcl flow/settings.tcl,\
-	$(ECO)/10_eco.def $(KIT)/manifest.txt,$(EXTRACTOR)))
+	$(VIEW_DATABASE).def $(KIT)/manifest.txt,$(EXTRACTOR)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,$(corner),$(VIEW_SETTINGS) \
-	$(VIEW_SDC) $(VIEWS)/$(TOP)_extracted.spef,$(ECO)/10_eco.odb $(KIT)/manifest.txt,$(LAYOUT))))
+	$(VIEW_SDC) $(VIEWS)/$(TOP)_extracted.spef,$(VIEW_DATABASE).odb $(KIT)/manifest.txt,$(LAYOUT))))
 
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef \
 	$(VIEWS)/reports/figures_$(corner).txt) $(addprefix $(VIEWS)/sdc/,$(notdir $(SIGNOFF_SDC))) $(VIEWS)/west_pins.txt
 
 $(VIEWS)/$(TOP).gds: $(VIEWS)/stamps/gds
-	cp $(ECO)/10_eco.gds $@
+	cp $(VIEW_DATABASE).gds $@
 
 $(VIEWS)/west_pins.txt: flow/west_pins.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(VIEWS)/stamps/abstract
-	$(call run_view,abstract,VIEW=abstract VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
+	$(call run_view,abstract,VIEW=abstract VIEWS_DIR=$(VIEWS) LAYOUT_DB=$(VIEW_DATABASE).odb $(LAYOUT) flow/views.tcl)
 
-# One extraction of the ECO's layout serves every corner.
+# One extraction of the layout serves every corner.
 $(VIEWS)/$(TOP)_extracted.spef: $(VIEWS)/stamps/extracted
-	$(call run_view,extracted,DEF=$(ECO)/10_eco.def SPEF=$(VIEWS)/$(TOP)_extracted.spef RULES=$(KIT)/rcx_patterns.rules \
+	$(call run_view,extracted,DEF=$(VIEW_DATABASE).def SPEF=$(VIEWS)/$(TOP)_extracted.spef RULES=$(KIT)/rcx_patterns.rules \
 		$(EXTRACTOR) flow/extract.tcl)
 
 # Each corner's session writes its timing model and the block's own figures that the model is checked
 # against, and the extraction becomes the corner's SPEF.
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(VIEWS)/reports/figures_%.txt: $(VIEWS)/stamps/%
-	$(call run_view,$*,VIEW=$* VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl)
+	$(call run_view,$*,VIEW=$* VIEWS_DIR=$(VIEWS) LAYOUT_DB=$(VIEW_DATABASE).odb $(LAYOUT) flow/views.tcl)
 	cp $(VIEWS)/$(TOP)_extracted.spef $(VIEWS)/$(TOP)_$*.spef
 
 # The sign-off modes, copied as they are, so func.sdc and shift.sdc still find common.tcl beside them.
@@ -393,23 +657,47 @@ $(VIEWS)/sdc/%: constraints/%
 	cp $< $@
 
 # VIEW CHECK
-# Each view against the ECO's DEF, the west pin order, the block's own timing in each corner and the timing
-# of a sign-off run of the same layout, by default the ECO's own.
-VIEW_SIGNOFF ?= $(ECO_SIGNOFF)
-VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --def $(ECO)/10_eco.def --west-pins flow/west_pins.txt \
+# Each view against its DEF, the west pin order, the block's own timing in each corner and the timing of
+# the sign-off run VIEW_SIGNOFF of the same layout.
+view_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+VIEW_ARCS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reports/signoff_arcs_$(corner).tsv)
+VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --def $(VIEW_DATABASE).def --west-pins flow/west_pins.txt \
 	--netlist $(VIEWS)/$(TOP).v --power-netlist $(VIEWS)/$(TOP)_power.v --settings flow/settings.tcl \
 	--kit-lib $(KIT)/lib $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib \
-	--figures $(corner)=$(VIEWS)/reports/figures_$(corner).txt)
+	--figures $(corner)=$(VIEWS)/reports/figures_$(corner).txt \
+	--signoff-arcs $(corner)=$(VIEWS)/reports/signoff_arcs_$(corner).tsv)
 
-views-check: views
+# Sign-off reports each endpoint's worst path alone, so some ports have no path there to the endpoint of
+# the model's figure. Each port is timed to those endpoints on the sign-off run's SPEF of the corner, in
+# a session of that corner alone for each sign-off mode.
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,signoff_arcs_$(corner),scripts/arc_timing.tcl \
+	flow/settings.tcl flow/eco_settings.tcl $(SIGNOFF_SDC) $(VIEWS)/reports/figures_$(corner).txt,\
+	$(VIEW_DATABASE).def $(KIT)/manifest.txt $(VIEW_SIGNOFF)/parasitics/$(call view_upper,$(corner)).spef,\
+	$(LAYOUT) $(VIEW_SIGNOFF))))
+
+define arc_timing
+	$(call run_view,signoff_arcs_$(1)_$(2),VIEW=$(1) SDC=constraints/$(2).sdc DEF=$(VIEW_DATABASE).def \
+		PARASITICS=$(VIEW_SIGNOFF)/parasitics/$(call view_upper,$(1)).spef FIGURES=$(VIEWS)/reports/figures_$(1).txt \
+		OUT=$(VIEWS)/reports/signoff_arcs_$(1)_$(2).tsv $(LAYOUT) scripts/arc_timing.tcl)
+endef
+
+$(VIEWS)/reports/signoff_arcs_%.tsv: $(VIEWS)/stamps/signoff_arcs_%
+	$(call arc_timing,$*,func)
+	$(call arc_timing,$*,shift)
+	cat $(VIEWS)/reports/signoff_arcs_$*_func.tsv $(VIEWS)/reports/signoff_arcs_$*_shift.tsv > $@
+
+views-check: views $(VIEW_ARCS)
 	@$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --signoff $(VIEW_SIGNOFF)
 
 # Each must fail the check: the abstract with the two northmost west pins swapped, the ss model with the
-# setup arc of req_valid 20 ps short, and the sign-off run with its SS timing in place of FF.
-VIEWS_BAD := build/bad_inputs/views_bad
-VIEWS_BAD_ARC := build/bad_inputs/views_bad_arc
-VIEWS_BAD_CORNER := build/bad_inputs/views_bad_corner
-views-bad: views
+# setup arc of req_valid 20 ps short, the sign-off run with its SS timing in place of FF, and the ss
+# timing on sign-off's extraction with the setup of reg_wdata[0] 20 ps short or left out.
+VIEWS_BAD := build/bad_inputs/$(notdir $(VIEWS))_bad
+VIEWS_BAD_ARC := $(VIEWS_BAD)_arc
+VIEWS_BAD_CORNER := $(VIEWS_BAD)_corner
+VIEWS_BAD_TIMED := $(VIEWS_BAD)_timed
+VIEWS_BAD_UNTIMED := $(VIEWS_BAD)_untimed
+views-bad: views $(VIEW_ARCS)
 	@mkdir -p $(VIEWS_BAD)
 	@sed -f $(CASES)/views_bad/edit.sed $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
 	@! cmp -s $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/$(TOP).lef || { echo "FAIL views_bad: the edit changed nothing"; exit 1; }
@@ -420,7 +708,16 @@ views-bad: views
 	$(call expect_failure,views_bad_arc,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --liberty ss=$(VIEWS_BAD_ARC)/$(TOP)_ss.lib --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD_ARC)/result.txt)
 	@rm -rf $(VIEWS_BAD_CORNER)/run && mkdir -p $(VIEWS_BAD_CORNER)/run/timing
 	@ln -s $(abspath $(VIEW_SIGNOFF))/layout $(VIEWS_BAD_CORNER)/run/layout
+	@ln -s $(abspath $(VIEW_SIGNOFF))/parasitics $(VIEWS_BAD_CORNER)/run/parasitics
 	@while read mode corner taken; do mkdir -p $(VIEWS_BAD_CORNER)/run/timing/$$mode && \
 		ln -s $(abspath $(VIEW_SIGNOFF))/timing/$$mode/$$taken $(VIEWS_BAD_CORNER)/run/timing/$$mode/$$corner || exit 1; \
 	done < $(CASES)/views_bad_corner/corners.txt
 	$(call expect_failure,views_bad_corner,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --signoff $(VIEWS_BAD_CORNER)/run,$(VIEWS_BAD_CORNER)/result.txt)
+	@for case in timed untimed; do mkdir -p $(VIEWS_BAD)_$$case && \
+		perl -p $(CASES)/views_bad_$$case/edit.pl $(VIEWS)/reports/signoff_arcs_ss.tsv > $(VIEWS_BAD)_$$case/signoff_arcs_ss.tsv && \
+		! cmp -s $(VIEWS)/reports/signoff_arcs_ss.tsv $(VIEWS_BAD)_$$case/signoff_arcs_ss.tsv || \
+		{ echo "FAIL views_bad_$$case: the edit changed nothing"; exit 1; }; done
+	$(call expect_failure,views_bad_timed,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef \
+		--signoff-arcs ss=$(VIEWS_BAD_TIMED)/signoff_arcs_ss.tsv --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD_TIMED)/result.txt)
+	$(call expect_failure,views_bad_untimed,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef \
+		--signoff-arcs ss=$(VIEWS_BAD_UNTIMED)/signoff_arcs_ss.tsv --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD_UNTIMED)/result.txt)

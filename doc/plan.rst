@@ -253,7 +253,7 @@ Hold terms                   ``hold_s`` and its complement from ``mode3``     NA
                              data
 ============================ =============================================== ========================
 
-Every other response term follows from the new ``pred_0``: ``rsp_taken[0]``, the ``~pred_0`` terms of slot 1 and ``rsp_weak`` already take the buffered ``pred_0``. The patch needs 15 gates and a tie: five NOR2, three NAND2, five inverters and two AO22. One cluster holds three NOR2, three NAND2, five inverters (two of them the select inverters) and two AO22, so the twelve response gates fit the cluster nearest the response registers and the three register-read gates the cluster nearest ``reg_rdata``. The other nine clusters and the rest of those two stay for later fixes.
+Every other response term follows from the new ``pred_0``: ``rsp_taken[0]``, the ``~pred_0`` terms of slot 1 and ``rsp_weak`` already take the buffered ``pred_0``. The logic needs 15 gates and a tie: five NOR2, three NAND2, five inverters and two AO22. One cluster holds three NOR2, three NAND2, five inverters (two of them the select inverters) and two AO22, so the twelve response gates fit the cluster nearest the response registers and the three register-read gates the cluster nearest ``reg_rdata``. The weak flags come from OAI21xp5 gates about 50 um east of that cluster, and that branch alone took their slew to 465 ps at SS against the 320 ps limit, so two spare buffers of the cluster beside those gates drive it. The patch thus takes 18 of the 242 spare cells (17 gates and a tie cell) from three clusters, and leaves 224 (``runs/metal.rst``).
 
 The added gates lengthen only the paths into ``rsp_taken``, ``rsp_override``, ``rsp_weak`` and ``reg_rdata[9:8]``, so hold there cannot get worse. The paths that lengthen start at the sum registers and end at the response registers, which had the ECO's worst slack of +92.4 ps as a bound. The revision is routed on M2 to M5 with every other net held, so M6 to M9 and the vias above M5 stay as released, and is extracted and timed on the updated kit.
 

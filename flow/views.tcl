@@ -15,7 +15,7 @@ if {$view ne "abstract"} {
     define_corners $view
     foreach lib [lib_files [string toupper $view]] { read_liberty -corner $view $kit_dir/lib/[file tail $lib] }
 }
-read_db $::env(ECO_DIR)/$eco_stage.odb
+read_db $::env(LAYOUT_DB)
 
 if {$view eq "abstract"} {
     # ABSTRACT
@@ -32,7 +32,7 @@ if {$view eq "abstract"} {
     set_propagated_clock [all_clocks]
 
     # PARASITICS
-    # The ECO's layout is extracted once, outside this session (tools/README.rst says why), and every
+    # The layout is extracted once, outside this session (tools/README.rst says why), and every
     # corner reads that file, which make hands on as the corner's view.
     read_spef $views_dir/${top}_extracted.spef
 

@@ -542,7 +542,7 @@ def arcs(pin, timing_type, related=None, early=None):
     return found
 
 
-def check_liberty(checker, corner, path, design, figures_path, kit_dir, top, signoff):
+def check_liberty(checker, corner, path, design, figures_path, kit_dir, top, signoff, arcs_path, def_path):
     library = read_liberty(path)
     cells = [cell for cell in library.children("cell") if cell.args[0] == top]
     if not checker.check(f"{corner} liberty cell", len(cells) == 1, f"{len(cells)} cells named {top} in {path}"):
@@ -636,7 +636,7 @@ def check_liberty(checker, corner, path, design, figures_path, kit_dir, top, sig
 
     check_figures(checker, corner, figures_path, pins, Tables(library), required)
     if signoff:
-        check_signoff(checker, corner, signoff, pins, Tables(library), required, figures_path)
+        check_signoff(checker, corner, signoff, pins, Tables(library), required, figures_path, arcs_path, def_path)
 
 
 # FIGURES
@@ -746,11 +746,18 @@ def check_figures(checker, corner, path, pins, tables, required):
 # at most on the 1.1 views). Both runs extract the same layout with the same rules and extractor, so the
 # wires get no allowance. Setup and hold are compared at the endpoint that sets the model's figure, so
 # every figure is bounded both ways.
+#
+# Sign-off keeps each endpoint's worst path alone, so a port whose path is not the worst at the model's
+# endpoint has no figure in its report. scripts/arc_timing.tcl times every port to each such endpoint on
+# sign-off's own SPEF of the corner, in sign-off's modes, and its figures stand in for those arcs. Where
+# both exist they must agree within 1 ps (0.35 ps at most on release 1.2's ECO views), or the timing is
+# not used.
 SIGNOFF_MODES = ("func", "shift")
 SIGNOFF_ROWS = {"call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin", "nearest", "port", "reference",
                 "register", "sdc", "sink", "slack", "width", "worst"}
 PORT_DRIVE_PS = 3.0
-MISSING_SHARE = 0.07
+ARC_AGREEMENT_PS = 1.0
+ARC_COLUMNS = ["pin", "kind", "mode", "clock", "endpoint", "slack_ps", "figure_ps"]
 SIGNOFF_KINDS = ["setup", "hold", "output_max", "output_min"]
 PORT_LINE = re.compile(r"^\s*\d+\s+[-.\d]+\s+([-.\d]+)\s+([-.\d]+)\s+[-.\d]+\s+[\^v]\s+(\S+) \(in\)$", re.M)
 PIN_LINE = re.compile(r"\s+[-.\d]+\s+[-.\d]+\s+([-.\d]+)\s+[\^v]\s+(\S+) \(\S+\)")
@@ -1001,7 +1008,65 @@ def binding_endpoints(path):
     return {key: end for key, (_, end) in ends.items()}
 
 
-def check_signoff(checker, corner, run, pins, tables, required, figures_path):
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# SIGN-OFF EXTRACTION TIMING
+# The file holds one part for each mode, each headed by its corner, constraints, DEF and SPEF with their
+# digests. It must be of this corner, of both modes, of the checked DEF and of the sign-off run's own SPEF.
+def read_arc_timing(path, corner, run, def_path):
+    spef = Path(run) / "parasitics" / f"{corner.upper()}.spef"
+    wanted = {"def": sha256(def_path), "parasitics": sha256(spef)}
+    modes = set()
+    header = {}
+    figures = {}
+    count = 0
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        where = f"{path}:{number}"
+        words = line.split()
+        if line.startswith("#"):
+            if len(words) < 3:
+                raise ValueError(f"{where} is a header line without a value")
+            if words[1] == "corner":
+                header = {}
+            header[words[1]] = words[2:]
+            if words[1] == "corner" and words[2] != corner:
+                raise ValueError(f"{where} times corner {words[2]}, not {corner}")
+            if words[1] == "mode":
+                modes.add(words[2])
+            if words[1] in wanted and words[-1] != wanted[words[1]]:
+                raise ValueError(f"{where} gives a digest of {words[2]} other than that of "
+                                 + (def_path if words[1] == "def" else f"the sign-off run's {spef}") + " as it is now")
+            continue
+        fields = line.split("\t")
+        if fields == ARC_COLUMNS:
+            if not all(key in header for key in ("corner", "mode", *wanted)):
+                raise ValueError(f"{where} starts a part whose header lacks its corner, mode, DEF or SPEF")
+            continue
+        if len(fields) != len(ARC_COLUMNS):
+            raise ValueError(f"{where} has {len(fields)} fields, not {len(ARC_COLUMNS)}")
+        row = dict(zip(ARC_COLUMNS, fields))
+        if row["kind"] not in ("setup", "hold") or row["mode"] != header.get("mode", [None])[0]:
+            raise ValueError(f"{where} is a {row['kind']} arc of mode {row['mode']} in a part of mode "
+                             f"{header.get('mode', ['none'])[0]}")
+        value = float(row["figure_ps"])
+        ends = figures.setdefault((row["pin"], row["kind"]), {})
+        if row["endpoint"] not in ends or value > ends[row["endpoint"]][0]:
+            ends[row["endpoint"]] = (value, row["clock"])
+        count += 1
+    if modes != set(SIGNOFF_MODES):
+        raise ValueError(f"{path} holds the modes {sorted(modes)}, not {list(SIGNOFF_MODES)}")
+    if not count:
+        raise ValueError(f"{path} holds no arc")
+    return figures, spef
+
+
+def check_signoff(checker, corner, run, pins, tables, required, figures_path, arcs_path, def_path):
     corner_dirs = [Path(run) / "timing" / mode / corner.upper() for mode in SIGNOFF_MODES]
     try:
         signoff = [read_signoff_table(corner_dir / "sta.tsv") for corner_dir in corner_dirs]
@@ -1017,21 +1082,55 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path):
     except (OSError, ValueError, KeyError) as error:
         checker.check(f"{corner} sign-off timing", False, f"cannot be read: {error}")
         return
+    try:
+        if not arcs_path:
+            raise ValueError(f"no file given for {corner}")
+        timed, spef = read_arc_timing(arcs_path, corner, run, def_path)
+    except (OSError, ValueError) as error:
+        checker.check(f"{corner} sign-off extraction timing", False, f"cannot be used: {error}")
+        timed, spef = {}, None
+
     # A setup or hold figure of sign-off stands for the port only at the endpoint that sets the model's
     # figure. Sign-off keeps each endpoint's worst path alone, so where another start point takes that
-    # endpoint, sign-off's figure at the port's other endpoints would describe another path.
+    # endpoint, sign-off's figure at the port's other endpoints would describe another path, and the
+    # port's own path to it is taken from the timing on sign-off's extraction.
     figures = {}
+    sources = {}
     elsewhere = []
-    for key, ends in sorted(by_end.items()):
+    agreement = {}
+    keys = {(port, kind) for port, _, kind, _ in required}
+    for key in sorted(keys | set(by_end)):
+        ends = by_end.get(key, {})
         if key[1] in ("setup", "hold") and key in binding:
-            if binding[key] in ends:
-                figures[key] = ends[binding[key]]
-            else:
-                elsewhere.append(f"{key[0]} {key[1]}")
-        else:
-            figures[key] = max(ends.values())
+            end = binding[key]
+            extracted = timed.get(key, {}).get(end)
+            if end in ends:
+                figures[key], sources[key] = ends[end], "report"
+                if extracted:
+                    agreement[key] = extracted[0] - ends[end][0]
+            elif extracted:
+                figures[key], sources[key] = extracted, "extraction"
+                if ends:
+                    elsewhere.append(f"{key[0]} {key[1]}")
+        elif ends:
+            figures[key], sources[key] = max(ends.values()), "report"
+
+    if timed:
+        differences = sorted(agreement.values())
+        apart = sorted(f"{port} {kind} {difference:+.2f} ps" for (port, kind), difference in agreement.items()
+                       if abs(difference) > ARC_AGREEMENT_PS)
+        checker.check(f"{corner} sign-off extraction timing", differences and not apart,
+                      f"{sum(len(ends) for ends in timed.values())} port arcs timed on {spef} in "
+                      f"{' and '.join(SIGNOFF_MODES)}, {len(differences)} of them at an endpoint of sign-off's report"
+                      + (f", timing less report from {differences[0]:+.2f} to {differences[-1]:+.2f} ps" if differences
+                         else ", so none could be held against it")
+                      + (f", {len(apart)} beyond {ARC_AGREEMENT_PS:g} ps: {', '.join(apart[:20])}" if apart
+                         else f", all within {ARC_AGREEMENT_PS:g} ps"))
+        if apart:
+            figures = {key: value for key, value in figures.items() if sources[key] == "report"}
     checker.check(f"{corner} sign-off timing", True,
-                  f"{len(figures)} port figures from {', '.join(str(path) for path in corner_dirs)}; "
+                  f"{sum(source == 'report' for source in sources.values())} port figures from "
+                  f"{', '.join(str(path) for path in corner_dirs)}; "
                   + "; ".join(f"{clock} reference pin at {found['early']:.1f} to {found['late']:.1f} ps, port drive "
                               f"{found['early_drive']:.1f} to {found['late_drive']:.1f} ps at {found['early_slew']:.1f} "
                               f"to {found['late_slew']:.1f} ps of slew" for clock, found in sorted(clocks.items()))
@@ -1060,21 +1159,20 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path):
 
     for line in unread[:20]:
         checker.check(f"{corner} sign-off figure", False, line)
-    # Sign-off keeps the worst path of each endpoint only, so a port whose paths are not the worst at the
-    # endpoint of the model's figure has no figure there (the register port's address and data bits,
-    # whose registers are also reached from the core). Such arcs are listed and rest on the same-session
-    # comparison alone, up to 7% of the arcs: 15 to 17 of 282 on the 1.2 views.
-    keys = {(port, kind) for port, _, kind, _ in required}
+    # Every required arc needs a figure on sign-off's extraction, from its report or from the timing on its
+    # SPEF. The block's own figures come from the model's session and do not count.
     missing = sorted(f"{port} {kind}" for port, kind in keys if (port, kind) not in figures)
-    share = len(missing) / len(keys) if keys else 1.0
-    checker.check(f"{corner} sign-off figures", share <= MISSING_SHARE and not unread,
-                  f"{len(compared)} arcs of the model have a sign-off figure"
+    from_timing = sorted(f"{key[0]} {key[1]} {compared[key][2]:+.2f}" for key in compared
+                         if sources[key] == "extraction")
+    checker.check(f"{corner} sign-off figures", not missing and not unread,
+                  f"{len(compared)} arcs of the model compared, {len(compared) - len(from_timing)} with sign-off's "
+                  f"report and {len(from_timing)} with the timing on its extraction"
                   + (f", {len(unread)} could not be compared" if unread else "")
-                  + (f", none for {len(missing)} of {len(keys)} required arcs ({100 * share:.1f}%, at most "
-                     f"{100 * MISSING_SHARE:.0f}%), compared with the session's own figures only: {', '.join(missing)}"
-                     if missing else ", every required arc among them")
-                  + (f"; of these, {len(elsewhere)} have sign-off paths only at endpoints other than the model's: "
-                     f"{', '.join(elsewhere)}" if elsewhere else ""))
+                  + (f", no figure on sign-off's extraction for {len(missing)} of {len(keys)} required arcs: "
+                     f"{', '.join(missing)}" if missing else ", every required arc among them")
+                  + (f"; sign-off less model on the timed arcs (ps): {', '.join(from_timing)}" if from_timing else "")
+                  + (f"; of these, {len(elsewhere)} have sign-off paths only at endpoints other than the model's"
+                     if elsewhere else ""))
 
     for kind in SIGNOFF_KINDS:
         found = {key: values for key, values in compared.items() if key[1] == kind}
@@ -1086,7 +1184,8 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path):
         for (port, _), (value, expected, difference, bound, low, high, clock) in sorted(outside.items())[:20]:
             checker.check(f"{corner} sign-off {kind} {port}", False,
                           f"sign-off {value:.2f} ps, model {expected:.2f} ps, difference {difference:+.2f} ps outside "
-                          + (f"{low:+.2f} to " if low is not None else "") + f"{high:+.2f} ps")
+                          + (f"{low:+.2f} to " if low is not None else "") + f"{high:+.2f} ps"
+                          + (", timed on its extraction" if sources[(port, kind)] == "extraction" else ""))
         short_of_half = []
         for clock in sorted({values[6] for values in found.values()}):
             of_clock = [values for values in found.values() if values[6] == clock]
@@ -1095,8 +1194,10 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path):
                 short_of_half.append(f"{clock} {within} of {len(of_clock)}")
         differences = sorted(values[2] for values in found.values())
         within = sum(abs(values[2]) <= values[3] for values in found.values())
+        timing = sum(sources[key] == "extraction" for key in found)
         checker.check(f"{corner} sign-off {kind}", not outside and not short_of_half,
-                      f"{len(found)} ports, sign-off less model from {differences[0]:+.2f} to {differences[-1]:+.2f} ps "
+                      f"{len(found)} ports ({len(found) - timing} from sign-off's report, {timing} timed on its "
+                      f"extraction), sign-off less model from {differences[0]:+.2f} to {differences[-1]:+.2f} ps "
                       f"(median {statistics.median(differences):+.2f}), {within} within {PORT_DRIVE_PS:g} ps both ways"
                       + (f", {len(outside)} outside the bounds" if outside else "")
                       + (f", fewer than half of the ports within it for {', '.join(short_of_half)}" if short_of_half else ""))
@@ -1107,7 +1208,8 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path):
                 value, expected, difference, bound, low, high, clock = compared[(port, kind)]
                 ok = difference <= high and (low is None or difference >= low)
                 checker.check(f"{corner} sign-off {port} {kind} to {clock}", ok,
-                              f"sign-off {value:.2f} ps, model {expected:.2f} ps, difference {difference:+.2f} ps")
+                              f"sign-off {value:.2f} ps, model {expected:.2f} ps, difference {difference:+.2f} ps"
+                              + (", timed on its extraction" if sources[(port, kind)] == "extraction" else ""))
 
 
 def corner_paths(values, option):
@@ -1133,6 +1235,8 @@ def main():
     parser.add_argument("--figures", action="append", default=[], help="CORNER=PATH of the block's own figures")
     parser.add_argument("--kit-lib", required=True, help="Liberty folder of the kit the models were timed on")
     parser.add_argument("--signoff", required=True, help="sign-off run of the same layout, for its timing")
+    parser.add_argument("--signoff-arcs", action="append", default=[],
+                        help="CORNER=PATH of scripts/arc_timing.tcl's timing on the sign-off run's SPEF")
     args = parser.parse_args()
 
     checker = Checker()
@@ -1151,13 +1255,14 @@ def main():
     ]
     libraries = corner_paths(args.liberty, "--liberty")
     figures = corner_paths(args.figures, "--figures")
+    signoff_arcs = corner_paths(args.signoff_arcs, "--signoff-arcs")
     signoff = args.signoff if same_layout(checker, args.signoff, args.def_file) else None
     if not libraries:
         checker.check("liberty", False, "no model given")
     for corner, path in libraries.items():
         steps.append((f"{corner} liberty", lambda corner=corner, path=path: check_liberty(
             checker, corner, path, design, figures.get(corner, f"(no figures for {corner})"), args.kit_lib, args.top,
-            signoff)))
+            signoff, signoff_arcs.get(corner), args.def_file)))
     for label, step in steps:
         try:
             step()

@@ -49,6 +49,22 @@ foreach clock {clk cfg_clk} {
         [tcl::mathfunc::min {*}$early] [mean $early] [tcl::mathfunc::max {*}$early]]
 }
 
+# SINKS
+# Every register and macro clock pin, for a comparison sink by sink with another layout.
+set rows {}
+foreach clock {clk cfg_clk} {
+    dict for {pin times} [dict get $register_pins $clock] { lappend rows [list $pin {*}$times] }
+}
+foreach macro [get_cells -filter "ref_name =~ fakeregfile*" *] {
+    foreach pin [get_pins -of_objects $macro -filter "name == rclk || name == wclk"] {
+        lappend rows [list [get_full_name $pin] {*}[arrivals $pin]]
+    }
+}
+set sinks [open $report_dir/clock_sinks.txt w]
+puts $sinks "Clock pins of $stage, arrivals in ps (latest at SS, earliest at FF)"
+foreach row [lsort -index 0 $rows] { puts $sinks [format "%s %.2f %.2f" {*}$row] }
+close $sinks
+
 # PORT REGISTERS
 # Registers and macros on a path from or to a functional port, against their clock's mean over all
 # registers. scan_en reaches every flop, so the scan ports are left out. Clock gates stand above the

@@ -1,0 +1,1 @@
+/^COMPONENTS /,/^END COMPONENTS/s/^    - spare_10_/    - unused_10_/

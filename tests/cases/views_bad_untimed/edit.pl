@@ -1,0 +1,1 @@
+$_ = "" if /^reg_wdata\[0\]\tsetup\t/;
