@@ -56,7 +56,7 @@ $(eval $(call stamp,routing_picture,$(BUILD)/9_final.def flow/picture.tcl flow/s
 .PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture routing-picture place-picture \
 	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
 	compare-arrangements clean-flow views kit eco signoff-eco banned-report banned-check eco-vt-mix eco-check banned-bad eco-timing \
-	views-check views-bad final-check layout-figures hold-cells-bad eco-figures correlation metal-src metal-synth signoff-metal ci-revision FORCE
+	views-check views-bad final-check layout-figures hold-cells-bad eco-figures correlation metal-src metal-synth signoff-metal ci-revision metal-figures FORCE
 
 all: gds picture routing-picture check vt-mix clock-report
 
@@ -520,8 +520,13 @@ signoff: gds picture routing-picture
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
 	exit $$status
 
-# Revision 2 with its own checks, and the hand-off views of its database.
-METAL_CHECKS += metal-check metal-held-bad views-check views-bad
+# Revision 2 with its own checks, the hand-off views of its database and its sign-off figures beside
+# those of release 1.2's ECO.
+METAL_CHECKS += metal-check metal-held-bad views-check views-bad metal-figures
+
+metal-figures:
+	python3 scripts/signoff_figures.py --column "release 1.2 ECO" $(ECO_SIGNOFF) --column "revision 2" $(METAL_SIGNOFF) \
+		--out $(METAL)/reports/figures.rst
 METAL_SIGNOFF := build/signoff/metal
 signoff-metal: metal metal-synth
 	@status=0; \
@@ -567,8 +572,9 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
 	signoff run -j $(THREADS) --out build/signoff/ci_function --only $(CI_FUNCTION_CHECKS) signoff/$(TOP).toml
 
-# The revision's sources are the released ones with the patches of eco/ applied.
-ci-revision: metal-src
+# The revision's sources are the released ones with the patches of eco/ applied, and its corners are
+# those of the updated kit.
+ci-revision: metal-src $(KIT)/manifest.txt
 	signoff run -j $(THREADS) --out build/signoff/ci_revision --only design,bench signoff/$(TOP)_metal.toml
 
 ci:
