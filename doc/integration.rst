@@ -1,7 +1,7 @@
 Sylhet-BPU integration notes
 ============================
 
-Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 87.804 x 129.6 um (11,379 um2) with 20 register-file macros in six columns. The core, which holds the rows and the macros, is 83.484 x 125.28 um and lies 2.16 um inside every edge of the die. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from ``build/eco/10_eco.odb``, the database of the late kit update on the release 1.2 base (``make eco``, ``runs/eco.rst``), and timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views`` reads that database but never rebuilds it, so ``make eco`` must have run first. ``make views-check`` then compares the abstract, the netlists and the models with that database, with the block's own timing and with the ECO's sign-off run.
+Sylhet-BPU is delivered as a hard block, ``sylhet_bpu``, laid out flat in ASAP7 on a die of 87.804 x 129.6 um (11,379 um2) with 20 register-file macros in six columns. The core, which holds the rows and the macros, is 83.484 x 125.28 um and lies 2.16 um inside every edge of the die. ``make views`` writes the views that the chip needs into ``build/views``. They are taken from ``build/metal/11_metal.odb``, the database of revision 2 (``doc/revision.rst``, ``runs/metal.rst``), which was made in metal on the database of the late kit update of release 1.2 (``build/eco/10_eco.odb``, ``runs/eco.rst``). Both are timed on the updated kit, whose Liberty has no xp33 or SLVT sequential cell and whose M1 to M5 wires carry 15% more capacitance. ``make views VIEW_SOURCE=eco`` writes release 1.2's views of the kit-update database into ``build/views_eco`` instead, so both can be kept. ``make views`` reads its database but never rebuilds it, so ``make metal`` (or ``make eco``) must have run first. ``make views-check`` then compares the abstract, the netlists and the models with that database, with the block's own timing and with the database's sign-off run (``build/signoff/metal``, or ``build/signoff/eco`` with ``VIEW_SOURCE=eco``).
 
 Views
 -----
@@ -9,11 +9,11 @@ Views
 ====================================================================== ==============================================================
 File                                                                   Contents
 ====================================================================== ==============================================================
-``sylhet_bpu.gds``                                                     the final layout, copied from ``build/eco/10_eco.gds``
+``sylhet_bpu.gds``                                                     the final layout, copied from ``build/metal/11_metal.gds``
 ``sylhet_bpu.lef``                                                     abstract with 180 signal pins, VDD, VSS and obstructions
 ``sylhet_bpu.v``                                                       routed netlist, 23,652 instances with the 20 macros and the 242 spare cells
 ``sylhet_bpu_power.v``                                                 the same netlist with VDD and VSS ports and connections
-``sylhet_bpu_ss.spef``, ``sylhet_bpu_tt.spef``, ``sylhet_bpu_ff.spef`` one OpenROAD extraction of the ECO's DEF, copied for each corner
+``sylhet_bpu_ss.spef``, ``sylhet_bpu_tt.spef``, ``sylhet_bpu_ff.spef`` one OpenROAD extraction of the DEF, copied for each corner         
 ``sylhet_bpu_ss.lib``, ``sylhet_bpu_tt.lib``, ``sylhet_bpu_ff.lib``    timing models of the cell ``sylhet_bpu``
 ``sdc/func.sdc``, ``sdc/shift.sdc``                                    sign-off constraints, with the ``common.tcl`` that they source
 ``west_pins.txt``                                                      west-edge pin order, north to south
@@ -21,7 +21,7 @@ File                                                                   Contents
 
 The slow corner (ss) is the kit's SS at 0.63 V and 100 C, the typical corner (tt) its TT at 0.70 V and 25 C, and the fast corner (ff) its FF at 0.77 V and 0 C. Each model is written in a session of its own that reads only its own corner's Liberty of the updated kit, so that no delay of one corner reaches another corner's model. The macros have a typical view only, which is read at every corner and derated by the constraints, as in the layout flow.
 
-The kit has one set of extraction rules, so one extraction serves every corner. OpenROAD extracts the ECO's DEF once with the updated rules (``flow/view_parasitics.tcl``, run through make's ``EXTRACTOR``), each corner's session reads that file, and make copies it as the corner's SPEF. The three SPEF files are therefore identical. Sign-off also extracts with OpenROAD, and the views' SPEF matches sign-off's SS extraction of the same DEF line for line, apart from the date in its header (26.06 pF of wire capacitance over 24,829 nets). The router's own extraction is not used for the views. On the ECO database of the 60-step core it read 27.92 pF against 25.79 pF in sign-off's extraction of the same DEF with the same rules, and the models written on it were 14 ps optimistic on the hold arc of ``req_ftq_idx[5]`` at ss (``tools/README.rst``).
+The kit has one set of extraction rules, so one extraction serves every corner. OpenROAD extracts the DEF once with the updated rules (``flow/extract.tcl``, run through make's ``EXTRACTOR``), each corner's session reads that file, and make copies it as the corner's SPEF. The three SPEF files are therefore identical. Sign-off also extracts with OpenROAD, and the views' SPEF matches sign-off's SS extraction of the same DEF line for line, apart from the date in its header (26.06 pF of wire capacitance over 24,829 nets). The router's own extraction is not used for the views. On the ECO database of the 60-step core it read 27.92 pF against 25.79 pF in sign-off's extraction of the same DEF with the same rules, and the models written on it were 14 ps optimistic on the hold arc of ``req_ftq_idx[5]`` at ss (``tools/README.rst``).
 
 The netlists leave out the 49,153 taps and fill cells of the DEF (3,520 taps and 45,633 fill cells), which carry no logic.
 
@@ -35,7 +35,7 @@ West   M4    89   0.24 x 0.024  request, response, resolution and redirect, nort
 South  M5    91   0.024 x 0.084 register port, clocks, resets and scan, as the pin placer left them, from x = 0.78 um to 86.988 um, with ``clk`` at x = 21.132 um and ``cfg_clk`` at x = 9.996 um
 ====== ===== ==== ============= ============================================================================
 
-Sizes are given in x by y, and positions are the centres of the pin shapes, which touch the die's edge. The pins and the die are those of ``sylhet_bpu.lef``, which ``make views-check`` found equal to the ECO's DEF.
+Sizes are given in x by y, and positions are the centres of the pin shapes, which touch the die's edge. The pins and the die are those of ``sylhet_bpu.lef``, which ``make views-check`` found equal to the database's DEF.
 
 VDD and VSS are pins on M9 alone. Each has 8 straps, 1.6 um wide, running north to south from y = 2.151 to 127.449 um at a pitch of 10.8 um for each net. The VSS straps are centred at x = 4.16 + 10.8 k um and the VDD straps at x = 6.76 + 10.8 k um (k = 0 to 7), so the westmost VSS strap starts at x = 3.36 um and the westmost VDD strap at x = 5.96 um. The chip's grid must land on these straps. The abstract obstructs every layer from M1 to M9 over the whole die, so the chip routes nothing across the block and reaches it only at its pins.
 
@@ -83,12 +83,13 @@ The block's supplies are VDD and VSS on M9 (see above). Inside, the grid has rai
 and M6 straps over the cells and across the macros' M4 supply pins, and M8 and M9 straps that carry
 power alone. Each macro has straps of its own.
 
-Sign-off put the power of the bench's workload at 127.37 mW on the ECO's database, 120.72 mW of it
-in the macros as their Liberty and the specification's macro powers give it. It put the static drop
-at 0.708% of VDD (4.96 mV) and 0.880% of VSS (6.16 mV), with ideal supplies on the block's M9 pins.
-Both rest on the macros' typical views and are estimates. The chip's own grid drop to those pins adds
-to this figure. Of a 2.5% budget for the whole path, the block uses 0.708% on VDD and 0.880% on VSS,
-which leaves 1.79% (12.5 mV at 0.7 V) on VDD and 1.62% (11.3 mV) on VSS for the chip's grid.
+Sign-off put the power of the bench's workload at 126.99 mW on revision 2's database (126.98 mW on
+release 1.2's ECO), 120.72 mW of it in the macros as their Liberty and the specification's macro
+powers give it. It put the static drop at 0.728% of VDD (5.09 mV) and 1.071% of VSS (7.50 mV) on
+both databases, with ideal supplies on the block's M9 pins. Both rest on the macros' typical views
+and are estimates. The chip's own grid drop to those pins adds to this figure. Of a 2.5% budget for
+the whole path, the block uses 0.728% on VDD and 1.071% on VSS, which leaves 1.77% (12.4 mV at
+0.7 V) on VDD and 1.43% (10.0 mV) on VSS for the chip's grid.
 
 Scan and constraint modes
 -------------------------
@@ -142,6 +143,30 @@ Every spare is FIXED in the DEF. The gates, ties and tie nets are ``dont_touch``
 
 The gate outputs are open. A metal-only fix takes a spare gate's inputs off its tie net and connects them, with the open output, to the nets of the fix, on metal and via layers alone. A two-input mux is an ao22 with a muxinv of the same cluster on its select. A fix that uses a spare flop takes its D off the low tie. Its clock and scan enable are already connected, and its QN drives the scan input of the next flop in its chain, directly or through hold buffers, so the fix must keep that connection or restitch the chain.
 
+Revision 2
+----------
+
+The views are those of revision 2, which differs from release 1.2 in function at two points only (``doc/revision.rst``):
+
+- ``ID`` reads ``0x5342_020D``. Its byte above ``NUM_TABLES`` is the revision, 1 in release 1.2.
+- ``CTRL.MODE`` = 3 still takes the history lengths from the monitor, and in addition a weak conditional slot (``|sum_s| <= theta``) is held: it is answered with the fetch unit's guess, never overrides, and still sets ``rsp_weak``. The mode is taken in cycle *n* + 4 of a request, so a CTRL write that lands at core edge *k* gives the requests of cycles *k* - 4 to *k* - 2 the old PREDICT and lengths with the new hold. Training, the counters and the register map's counts are those of mode 0.
+
+The revision was made in metal on release 1.2's kit-update database with 18 spare cells, and no cell was added, removed, moved or resized. Its GDS differs from release 1.2's in eight masks: M2, M3, M4 and M5 and the vias V1 to V4. M1, V0, M6 to M9, V5 to V9, the pins and every base layer are unchanged (``make metal-masks``). Ports, pins, the clock tree and the scan chains are as released, so the abstract and the pin tables above hold for both releases.
+
+============== ======================================== ==================
+Cluster        Spare cells used                         Left of 22
+============== ======================================== ==================
+0              ``nor2_0``, ``nor2_1``, ``inv_0``,        18
+               ``tiehi_0``
+2              ``buf_0``, ``buf_1``                     20
+3              ``nor2_0`` to ``nor2_2``, ``nand2_0`` to  10
+               ``nand2_2``, ``inv_0`` to ``inv_2``,
+               ``muxinv_0``, ``ao22_0``, ``ao22_1``
+1, 4 to 10     none                                     22 each
+============== ======================================== ==================
+
+224 spare cells are left for later metal-only fixes, every spare flop among them. The database of revision 2 is read back from its DEF, so the ``dont_touch`` flags of the spare cells and tie nets must be set again before any repair runs on it.
+
 Timing models
 -------------
 
@@ -149,7 +174,7 @@ The models are written from ``constraints/views.sdc``. It reads the layout flow'
 
 The register port uses ``reg_wdata[3:0]`` only. ``reg_wdata[31:4]`` reach no cell inside the block, so the models give them a pin capacitance and no arc.
 
-The figures below are values of the models' own tables, as ``make views-check`` printed them for the views of release 1.2's ECO database (the layout of commit ``e941830``). They are read at 0 ps of slew on every input pin and, on the outputs, at the 4 fF load of the constraints plus the block's own wire to the pin (4.229 fF on ``rsp_valid``, 4.240 fF on ``reg_ack``). A setup or hold figure is the larger of the rise and fall values, a minimum clock-to-output delay or insertion the smaller and a maximum the larger. Setup and hold count from the clock edge at the clock pin, so an input whose data delay to its register is shorter than the clock insertion there shows a small or negative setup and a large hold (``req_valid``). A figure marked (est.) rests on a path through a macro (the last column of ``build/views/reports/figures_<corner>.txt``). The macro's typical view stands in at every corner with the constraints' derates of 10%, so such a figure is an estimate.
+The figures below are values of the models' own tables, as ``make views-check`` printed them for the views of release 1.2's ECO database (the layout of commit ``e941830``). On revision 2's views the block's own figures of the core-side arcs in this table moved by 0.5 ps or less. The register port's moved more, because its read path now also reaches ``reg_rdata[9]`` through the revision's ``ID`` gates: the setup of ``reg_req`` by +4.4 ps (ss), +2.0 ps (tt) and +0.7 ps (ff), and the ``cfg_clk`` minimum period by +2.6 ps at ss. Across all arcs the largest move is +5.6 ps, on the setup of ``reg_addr[2:0]`` at ss. They are read at 0 ps of slew on every input pin and, on the outputs, at the 4 fF load of the constraints plus the block's own wire to the pin (4.229 fF on ``rsp_valid``, 4.240 fF on ``reg_ack``). A setup or hold figure is the larger of the rise and fall values, a minimum clock-to-output delay or insertion the smaller and a maximum the larger. Setup and hold count from the clock edge at the clock pin, so an input whose data delay to its register is shorter than the clock insertion there shows a small or negative setup and a large hold (``req_valid``). A figure marked (est.) rests on a path through a macro (the last column of ``build/views/reports/figures_<corner>.txt``). The macro's typical view stands in at every corner with the constraints' derates of 10%, so such a figure is an estimate.
 
 ========================================= ============================== ============================== ==============================
 Figure (ps)                               ss                             tt                             ff
@@ -173,28 +198,28 @@ Check of the views
 
 ``make views-check`` runs ``scripts/check_views.py`` on the views of ``make views`` and prints one PASS or FAIL line for each item. It exits with 1 on any FAIL, and an item that cannot be checked (a missing file or section, or a line that it cannot read) fails. It checks:
 
-- The LEF against the ECO's DEF. The macro is as large as the die. Every signal pin of the DEF is in the LEF with the same direction, layer and shape. The west-edge pins lie on the west edge in exactly the order of ``flow/west_pins.txt``, and every other signal pin lies on the south edge. No signal pin is above M7, and VDD and VSS are on M9 alone with the DEF's straps.
+- The LEF against the database's DEF. The macro is as large as the die. Every signal pin of the DEF is in the LEF with the same direction, layer and shape. The west-edge pins lie on the west edge in exactly the order of ``flow/west_pins.txt``, and every other signal pin lies on the south edge. No signal pin is above M7, and VDD and VSS are on M9 alone with the DEF's straps.
 - Both netlists against the DEF. They declare the DEF's port bits with the same directions (VDD and VSS only in the power netlist), and they hold as many instances of each cell type as the DEF, less the taps and fill of ``flow/settings.tcl``.
 - Each model (ss, tt and ff). Its voltage and temperature are those of the kit's Liberty of the same corner. Its pins, their directions and the bus widths agree with the DEF. Every input, except the clocks, the scan ports and the 28 inputs that reach no cell, has setup and hold arcs to its clock, and every output has an early and a late clock-to-output arc.
 - Each model against the block's own timing. The session that writes a model also writes ``build/views/reports/figures_<corner>.txt`` from the same constraints and parasitics. It holds, for every port and its own clock, the data delay from the port to its first register less the clock latency there plus the setup or hold time, the arrival at each output, and each clock's insertion and minimum period. The check interpolates each arc's table at the slew and load of the figure, as the timer does, and passes it within 5 ps. The setup and hold figures carry the constraints' derates, and the clock-to-output and insertion figures none, because that is how the models hold them.
-- Each model against the ECO's sign-off run, ``build/signoff/eco`` (the recorded SIGNOFF PASS run of this database) unless ``VIEW_SIGNOFF`` names another. The run's ``layout/final.def`` must be the ECO's DEF from its die area on, or the item fails and no timing is compared. For each corner the check reads ``sta.tsv`` of the functional and the shift mode, which hold the worst slack at every endpoint with its start point and the constraints that sign-off applied. A port's figure follows from the slack of each path that starts at the input or ends at the output, with the period, the uncertainty, the port delay and the early or late latency of the reference pin that the port delays refer to. Paths into a register of the other clock are crossings and are not used. A setup or hold figure is taken at the endpoint of the model's figure (below), and an output's figure is the largest over both modes. ``setup.rpt`` and ``hold.rpt`` give the reference pin's latency and the delay and slew of the driving cell at the clock and data ports. The model is read at those slews, the drives are added (the median drive for the data ports), and the clock-to-output arcs take sign-off's derates.
+- Each model against the database's sign-off run, ``build/signoff/metal`` (``build/signoff/eco`` for release 1.2's views) unless ``VIEW_SIGNOFF`` names another. The run's ``layout/final.def`` must be the database's DEF from its die area on, or the item fails and no timing is compared. For each corner the check reads ``sta.tsv`` of the functional and the shift mode, which hold the worst slack at every endpoint with its start point and the constraints that sign-off applied. A port's figure follows from the slack of each path that starts at the input or ends at the output, with the period, the uncertainty, the port delay and the early or late latency of the reference pin that the port delays refer to. Paths into a register of the other clock are crossings and are not used. A setup or hold figure is taken at the endpoint of the model's figure (below), and an output's figure is the largest over both modes. ``setup.rpt`` and ``hold.rpt`` give the reference pin's latency and the delay and slew of the driving cell at the clock and data ports. The model is read at those slews, the drives are added (the median drive for the data ports), and the clock-to-output arcs take sign-off's derates.
 
 A sign-off figure passes within 3 ps of the model both ways. The 3 ps cover the spread of the data ports' drive about the median that is added and the rounding of the reports. Both runs extract the same layout with OpenROAD and the same rules, so the wires get no allowance. At least half of each clock's ports must also lie within the bound.
 
-The block's own figures also name the endpoint of the path that sets each setup and hold figure, and sign-off's figure of that arc is taken at that endpoint alone. Sign-off keeps only the worst path to each endpoint, so where another start point is the worst there, the port's paths to other endpoints would describe other paths, and the arc has no sign-off figure. A port whose paths are never the worst at any endpoint has none either. Such arcs are listed and rest on the comparison with the block's own timing alone, and the item fails if they exceed 7% of the required arcs. On the release 1.2 views 17 (ss), 16 (tt) and 15 (ff) of the 282 required arcs have none. Seven of them are the register port's address and control bits, whose registers are also reached from the core, as on release 1.1. The others are setup of ``reg_wdata[3:0]``, of some bits of ``res_ftq_idx`` and ``rdr_ftq_idx``, and hold of ``res_ftq_idx[5]``, whose model figure is set at an endpoint where another start point is sign-off's worst. Before the endpoint was taken into account, the setup of ``reg_wdata[0]`` was compared with sign-off's figure at another register, 55 ps below the model's, and setup and hold could be bounded on one side only.
+The block's own figures also name the endpoint of the path that sets each setup and hold figure, and sign-off's figure of that arc is taken at that endpoint alone. Sign-off keeps only the worst path to each endpoint, so where another start point is the worst there, its report has no figure for the port. Such arcs are timed by ``scripts/arc_timing.tcl`` from the port to that endpoint on the sign-off run's own ``parasitics/<CORNER>.spef``, with the router's timer, the kit's Liberty of that corner alone and sign-off's ``func.sdc`` and ``shift.sdc``, in one session for each corner and mode (``reports/signoff_arcs_<corner>.tsv``). The file names the DEF and SPEF that it read with their SHA-256, and both must be those of the check. The same sessions time the arcs that the report holds, and each must agree with it within 1 ps, or the timing is not used. Every required arc must have a figure from the report or from this timing, and an arc with neither fails the check. On revision 2's views the timing agreed with the report within -0.10 to +0.33 ps (ss), -0.21 to +0.34 ps (tt) and -0.12 to +0.14 ps (ff) on 175 to 177 arcs per corner, and it supplied 13, 12 and 11 setup arcs and 4 hold arcs per corner. Seven of them are the register port's address and control bits, and the others setup of ``reg_wdata[3:0]`` and of some ``res_ftq_idx`` and ``rdr_ftq_idx`` bits and hold of ``res_ftq_idx[5]``.
 
-In the last run on the views of release 1.2's ECO database all 136 items passed (``build/views/views_check.log``). Against the block's own timing the 610 arcs of each model agreed within 1.51 ps (ss), 0.96 ps (tt) and 0.76 ps (ff), the largest on the rise setup arc of ``reg_addr[1]`` in every corner. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways.
+In the last run on the views of revision 2 all 141 items passed (``make signoff-metal``). Against the block's own timing the 610 arcs of each model agreed within 1.51 ps (ss), 0.96 ps (tt) and 0.77 ps (ff), the largest on the rise setup arc of ``reg_addr[1]`` in every corner. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways.
 
 ======================== ============================ ============================ ============================
 Figure (ports)           ss                           tt                           ff
 ======================== ============================ ============================ ============================
-setup                    -0.35 to +2.95 (+0.05), 83   -0.22 to +1.93 (+0.01), 84   -0.07 to +1.44 (+0.19), 85
-hold                     -1.41 to +0.49 (+0.14), 92   -0.90 to +0.20 (-0.05), 92   -0.96 to -0.05 (-0.17), 92
-output, late (53)        +0.47 to +1.42 (+0.76), 53   +0.09 to +0.75 (+0.27), 53   -0.10 to +0.39 (+0.03), 53
-output, early (53)       +0.40 to +1.43 (+0.62), 53   +0.23 to +0.97 (+0.38), 53   +0.13 to +0.67 (+0.28), 53
+setup (96)               -1.03 to +2.99 (+0.09), 96   -0.63 to +1.95 (+0.02), 96   -0.01 to +1.45 (+0.26), 96
+hold (96)                -1.43 to +0.48 (+0.13), 96   -0.92 to +0.15 (-0.07), 96   -0.89 to +0.02 (-0.11), 96
+output, late (53)        +0.46 to +1.41 (+0.74), 53   +0.09 to +0.76 (+0.26), 53   -0.11 to +0.32 (-0.01), 53
+output, early (53)       +0.41 to +1.45 (+0.63), 53   +0.23 to +0.96 (+0.39), 53   +0.14 to +0.73 (+0.30), 53
 ======================== ============================ ============================ ============================
 
-``make views-bad`` runs three bad inputs through the check, each of which passes only if the check fails with the line of its ``expect.txt``. They are the LEF with the two northmost west pins swapped (``tests/cases/views_bad``), the ss model with the setup arc of ``req_valid`` 20 ps short (``tests/cases/views_bad_arc``), and the sign-off run with its SS timing in place of FF (``tests/cases/views_bad_corner``). All three fail the check as they must. The last two need a sign-off run of the same layout.
+``make views-bad`` runs five bad inputs through the check, each of which passes only if the check fails with the line of its ``expect.txt``. They are the LEF with the two northmost west pins swapped (``tests/cases/views_bad``), the ss model with the setup arc of ``req_valid`` 20 ps short (``tests/cases/views_bad_arc``), the sign-off run with its SS timing in place of FF (``tests/cases/views_bad_corner``), and the ss timing on sign-off's extraction with the setup of ``reg_wdata[0]`` 20 ps short (``tests/cases/views_bad_timed``) or left out (``tests/cases/views_bad_untimed``). All five fail the check as they must. The last two need a sign-off run of the same layout.
 
 The check leaves out the following:
 
@@ -202,7 +227,6 @@ The check leaves out the following:
 - The obstructions of the LEF and the antenna data that it lacks.
 - Table points other than those at the figures' slews and loads.
 - The arcs of ``scan_en``. Those to ``cfg_clk`` cross from the clock of its port delay, and sign-off holds ``scan_en`` constant in both modes, so it has no figure.
-- The 15 to 17 arcs without a sign-off figure, beyond the comparison with the block's own timing, which comes from the same session as the model.
 
 What the views leave out
 ------------------------

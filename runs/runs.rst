@@ -40,6 +40,8 @@ same, SLVT clock buffers                    GDS            +155.6  0     +2.5   
 same, ECO repairing hold on estimates       ECO            +98.3   0     +1.9   none      0          -     not read   ``eco.rst``
 same, first scan links kept (release 1.2)   GDS            +153.1  0     +2.4   none      0          0     2,661      ``recovery.rst``
 same, kit update by ECO (release 1.2)       ECO            +92.4   0     +3.2   none      0          0     2,719      ``eco.rst``
+revision 2 in metal, weak flags unbuffered  metal          -       -     -      -         -          -     2,719      ``metal.rst``
+same, weak flags buffered (release 1.3)     metal          +92.4   0     +3.2   -         0          0     2,719      ``metal.rst``
 =========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
 
 Rows from the fifth on that reached GDS or the ECO give sign-off's figures, and the others the
@@ -62,3 +64,9 @@ hold is the tree repair's on placement estimates, and was not read in the runs w
 order and the 3 ps margin. The routed rows that follow extract as sign-off does, so the flow's
 figures of the LVT tree and of the ECO that repaired hold on estimates stand close to sign-off's.
 ``recovery.rst`` also gives the routed runs that tried other buffers, skew bounds and clusters.
+
+The two metal rows rewire spare cells of release 1.2's ECO database and route only the changed nets
+on M2 to M5, so no cell moves and no global route runs. The first was read for slew only
+(``make metal-timing``) and missed the limit on six pins of the two weak flags (465 and 419 ps at SS
+against 320 ps). The second gives sign-off's figures.
+
