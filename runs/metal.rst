@@ -65,7 +65,7 @@ The worst touched path runs from ``u_sum.sum_high[0][7]`` through the magnitude 
 Sign-off
 --------
 
-``signoff run --release`` on ``signoff/sylhet_bpu_metal.toml`` (``build/signoff/metal``, on the database of commit ``1f681ce``) passed 29 checks and failed only ``record``, because the revision had no row in ``runs/signoff.csv`` yet. ``make metal-figures`` prints every figure beside the release 1.2 ECO's. The figures that changed:
+``signoff run --release`` on ``signoff/sylhet_bpu_metal.toml`` (``build/signoff/metal``, on the database of commit ``1f681ce``) passed 29 checks and failed only ``record``, because the revision had no row in ``runs/signoff.csv`` yet. ``signoff run --record`` on the same database then wrote its 21 figures there and ended with SIGNOFF PASS (29 passed). ``make metal-figures`` prints every figure beside the release 1.2 ECO's. The figures that changed:
 
 ================================= ================= ==============
 Figure                            Release 1.2 ECO   Revision 2

@@ -41,3 +41,24 @@ sylhet_bpu_eco,setup_slack_ns,0.092443
 sylhet_bpu_eco,synth_cells,15311
 sylhet_bpu_eco,timed_endpoints,20912
 sylhet_bpu_eco,wire_length_um,146844
+sylhet_bpu_metal,bench_cycles,6312
+sylhet_bpu_metal,bench_mispredict_pct,18.97
+sylhet_bpu_metal,bench_predictions_per_kcycle,1000
+sylhet_bpu_metal,bench_redirects_per_kcycle,44
+sylhet_bpu_metal,bench_responses_per_kcycle,778
+sylhet_bpu_metal,bench_trainings_per_kcycle,1000
+sylhet_bpu_metal,bench_window_end_ns,7240.16
+sylhet_bpu_metal,bench_window_start_ns,2535.73
+sylhet_bpu_metal,cell_area_um2,2718.86
+sylhet_bpu_metal,core_area_um2,10458.9
+sylhet_bpu_metal,die_area_um2,11379.4
+sylhet_bpu_metal,excepted_endpoints,284
+sylhet_bpu_metal,exceptions,5
+sylhet_bpu_metal,hold_slack_ns,0.003196
+sylhet_bpu_metal,max_delays_ns,11.176
+sylhet_bpu_metal,period_ns,1.176
+sylhet_bpu_metal,power_mw,126.987
+sylhet_bpu_metal,setup_slack_ns,0.092443
+sylhet_bpu_metal,synth_cells,15335
+sylhet_bpu_metal,timed_endpoints,20912
+sylhet_bpu_metal,wire_length_um,147095
