@@ -375,7 +375,12 @@ metal-timing: $(METAL)/11_metal.def
 			| awk '{ printf "  %-24s %10s %10s\n", $$1, $$2, $$4 }'; \
 	done; done | tee $(METAL_TIMING)/summary.txt
 
-.PHONY: metal metal-check metal-held-bad metal-timing
+# The revision's changed nets and spare cells on the whole die.
+metal-picture: $(METAL)/11_metal.def
+	QT_QPA_PLATFORM=offscreen DEF=$(METAL)/11_metal.def CHANGED_NETS=$(METAL)/changed_nets.txt IMAGE=$(METAL)/11_metal.png \
+		$(VIEWER) flow/metal_picture.tcl > $(METAL)/logs/metal_picture.log 2>&1
+
+.PHONY: metal metal-check metal-held-bad metal-timing metal-picture
 
 # REVISION CHECKS
 # Revision 2 against release 1.2's ECO: the masks, the spare cells, banned cells, the Vt mix and the clock

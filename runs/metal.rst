@@ -34,6 +34,12 @@ Routing
 
 ``flow/metal_route.tcl`` reads the edited DEF into a scratch session and turns the other 20,389 nets into special nets with their wires copied shape for shape (394,774 shapes), which the router takes as fixed. As special wires the clock nets lose their non-default spacing rule, so 227 temporary obstructions of the rule's extra spacing around their M2 to M5 shapes keep the new wires at that spacing. The 36 nets are then routed on M2 to M5 (4 to 7 s), the router's check finds no violation, and ``scripts/held_nets.py`` splices their wires into the edited DEF. The final stage reads the spliced DEF back and finds no open, dead end or violation.
 
+.. image:: ../doc/metal.png
+   :width: 300
+   :alt: Revision 2's changed nets on the die, new nets red, rewired nets yellow, spare cells in use cyan
+
+``doc/metal.png`` is drawn by ``make metal-picture`` (``flow/metal_picture.tcl``) from the revision's DEF: new nets red, rewired nets yellow, spare cells in use cyan. The long pair runs from the weak flags' buffers in the south band to cluster 3 in the west region, and the short nets at the south-west corner are the ``ID`` gates of cluster 0.
+
 - The changed nets take 348.6 um of wire: M2 8.8, M3 11.9, M4 195.2 and M5 132.7 um, with vias VIA12 to VIA45.
 - ``make metal-check``: the other 20,389 nets and all text outside the nets section are byte-identical to the released DEF, and the changed nets use M1 to M5 only. A DEF with one held M2 wire moved by 36 nm fails it (``tests/cases/metal_held_moved``).
 - ``make metal-masks`` compares the two GDS files layer by layer (XOR of the merged shapes and the labels). The masks that changed are M2, V1, V2, M3, V3, M4, V4 and M5. M1, V0, M6 to M9, V5 to V9, the pin and label layers and every base layer are unchanged. The released GDS with one M7 wire moved fails the comparison, and the same move on M3 passes it.
