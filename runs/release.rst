@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``7cd07e6``. It adds revision 2, made in metal on release 1.2's kit-update
+database (``runs/metal.rst``), and keeps release 1.2's base and ECO as they were. It was built by
+``make signoff`` from a clean clone of that commit, placed beside the project's locked limits,
+testbench, RTL and model, with an empty build folder, on 8 threads. The run rebuilt synthesis, the
+base layout to GDS, the updated kit, the ECO, the revision's patched sources, their synthesis and the
+metal-only database, the hand-off views of the ECO and of the revision, and ran the three sign-offs
+as release runs and every own check. It took 77 minutes 26 seconds and ended with exit 0. Later
+commits add the revision's picture (``make metal-picture``) and documents only.
+
+The base and the ECO came out byte for byte equal to release 1.2's, and the revision equal to its
+recorded sign-off run:
+
+==================== ==================================================================
+File                 SHA-256
+==================== ==================================================================
+``9_final.def``      ``393a43f62b4cc3ffb9ece7934527ac1b9f5e7694a9424a154d84c207bbb85b20``
+``10_eco.def``       ``7417c3c65f2efeed967dfd078e172c41f6cb4867139cffc2d832462b62716b5e``
+``11_metal.def``     ``b9851819153a2c7462521a525fc458cb8ec2316ea09a59b1465f4356774eab6a``
+``11_metal.gds``     ``ce8e08bc290f6fb83e9abc8b0df151ac0fe85d344a46bc73ac0ea5e165f47e85``
+==================== ==================================================================
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sylhet_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS sylhet_bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       15 of 15 items passed, 188 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sylhet_bpu_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` found none of the 22 locked files (the limits, the testbench, the RTL and the model) missing or changed. Every own
+check of release 1.2 passed again, and the revision's own checks passed with each bad input failing
+as its case expects (23 bad inputs in all):
+
+============================================ ==================================================
+Own check of the revision                    Result
+============================================ ==================================================
+Held nets (``metal-check``)                  20,389 nets and all text outside the nets equal
+                                             to release 1.2's, 36 changed nets on M1 to M5
+Masks (``metal-masks``)                      no held layer differs, 8 allowed layers differ
+Spare cells (``metal-spares``)               11 clusters whole, 18 used, 224 left
+Equivalence to the revision's RTL            proved, 18 spares in use kept in
+Scan shift, four-state                       8 chains, 4,016 flops, pattern returned intact;
+                                             no output unknown from cycle A on
+Banned cells, Vt mix                         0 of 77,476 instances; 6.7% SLVT (1,276 of 19,057)
+Clock report and clock pins                  187 figures within 0.10 ps and every clock pin
+                                             within 0.36 ps of release 1.2's ECO
+Hand-off views of the revision               every view check passed
+============================================ ==================================================
+
 Release 1.2
 -----------
 
