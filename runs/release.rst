@@ -56,6 +56,11 @@ Clock report and clock pins                  187 figures within 0.10 ps and ever
 Hand-off views of the revision               every view check passed
 ============================================ ==================================================
 
+A clean clone of commit ``b94dce0`` outside the project's workspace ran the continuous-integration
+command (``.ci/run`` with an empty ``HOME``, 8 threads, with nothing else running): ``6 passed, 0
+failed`` in 1,232 s, the revision's design and bench checks among them. That is over the 20-minute
+aim on this machine. An earlier clean-clone run at 4 threads beside a sign-off run took 1,312 s.
+
 Release 1.2
 -----------
 
