@@ -30,7 +30,7 @@ foreach getter {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} 
 
 # CONSTRAINTS IN EVERY MODE
 # Each mode file is read into a session of its own, so no mode's constraints hide another's gaps.
-set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/flow.sdc"}]
+set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $flow_sdc}]
 set unmatched {}
 open_design 4_gplace $sdc_file
 if {[llength $unmatched]} {

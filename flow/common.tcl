@@ -16,7 +16,8 @@ foreach corner {ss ff} {
 source flow/options.tcl
 
 # Open a stage's database, or link the netlist for the first stage.
-proc open_design {stage {sdc constraints/flow.sdc}} {
+proc open_design {stage {sdc ""}} {
+    if {$sdc eq ""} { set sdc $::flow_sdc }
     if {$stage eq "netlist"} {
         read_verilog $::env(NETLIST)
         link_design $::top
@@ -24,7 +25,7 @@ proc open_design {stage {sdc constraints/flow.sdc}} {
         read_db $::build_dir/$stage.odb
     }
     read_sdc $sdc
-    source $::platform_dir/setRC.tcl
+    source $::layer_rc_script
     # The platform gives M8 and M9 no resistance, which stops drop analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
@@ -35,7 +36,7 @@ proc open_design {stage {sdc constraints/flow.sdc}} {
 # Routed timing reads the same extraction as sign-off, made from the stage's DEF in a session of its
 # own, because the router's extraction reads about 8% more wire capacitance (runs/correlation.rst).
 proc extract_for_timing {name {rules ""}} {
-    if {$rules eq ""} { set rules $::platform_dir/rcx_patterns.rules }
+    if {$rules eq ""} { set rules $::extraction_rules }
     set spef $::build_dir/$name.spef
     exec env DEF=$::build_dir/$name.def SPEF=$spef RULES=$rules {*}$::env(EXTRACTOR) flow/extract.tcl \
         > $::build_dir/logs/${name}_extract.log 2>@1
@@ -66,12 +67,18 @@ proc report_stage {stage} {
 proc report_groups {stage} {
     set timing [open $::report_dir/${stage}_timing.txt a]
     set groups [dict create \
+        history [list -to [concat [get_pins -hierarchical u_history.gen_fold*/D] \
+            [get_pins -hierarchical u_history.ptr*/D]]] \
+        monitor [list -to [concat [get_pins -hierarchical u_train.monitor_long*/D] \
+            [get_pins -hierarchical u_train.alias_count*/D] [get_pins -hierarchical u_train.gen_tag_group*.u_icg/ENA]]] \
         index [list -to [get_pins -hierarchical {gen_table*/raddr_in* gen_table*/ren_in}]] \
         lane [list -through [get_pins -hierarchical gen_table*/rdata_out*]] \
         sum [list -to [get_pins -hierarchical u_sum.sum*/D]] \
         checkpoint [list -to [concat [get_pins -hierarchical u_queue.staging*/D] \
             [get_pins -hierarchical u_queue.gen_checkpoint*/wdata_in*]]] \
-        response [list -to [get_ports rsp_*]]]
+        response [list -to [get_ports rsp_*]] \
+        register_in [list -from [get_ports reg_*]] \
+        register_out [list -to [get_ports reg_*]]]
     dict for {group selection} $groups {
         if {![llength [lindex $selection 1]]} { error "no pins for the $group paths" }
         set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack {*}$selection]

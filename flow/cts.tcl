@@ -190,7 +190,7 @@ detailed_placement
 # TIMING WITH THE TREE
 # Port budgets count from the registers' mean clock arrival, which the constraints read once the tree stands.
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

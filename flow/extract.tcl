@@ -8,7 +8,7 @@ read_def $::env(DEF)
 # VIA RESISTANCE
 # Extraction reads a cut's resistance from the technology, where the kit's LEF gives none, so the
 # platform's per-cut figures (kilohms in its parasitics script) are set on the cut layers.
-set rc_script [open $platform_dir/setRC.tcl]
+set rc_script [open $layer_rc_script]
 foreach line [split [read $rc_script] "\n"] {
     if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
         [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000}]

@@ -10,6 +10,9 @@ set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$maste
 set cell_gds [lmap vt {L R SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 set stream_tech $platform_dir/KLayout/asap7.lyt        ;# holds the layer map for the GDS
 set site asap7sc7p5t
+set layer_rc_script $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
+set flow_sdc constraints/flow.sdc
 
 # LIBRARIES
 # LVT is named first and is the only Vt whose sequential library is read, so flops and clock gates are LVT.
@@ -115,6 +118,7 @@ if {[info exists ::env(MACRO_ARRANGEMENT)]} { set macro_arrangement $::env(MACRO
 set west_pin_file flow/west_pins.txt
 set west_pin_layer M4
 set south_pin_layer M5
+set south_pin_file {}                         ;# empty leaves the south pins to the pin placer
 set pin_depth 0.24
 
 # TAPS
@@ -210,3 +214,7 @@ set spare_clock clk
 set spare_share 0.01                         ;# of the cell area when the spares are added
 set spare_cluster_rows 6
 set spare_search 5.0                         ;# um from a grid point to the centre of its cluster
+
+# SPEED GRADE
+# A grade's own settings follow and replace those that it names.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { source flow/$::env(GRADE)_settings.tcl }

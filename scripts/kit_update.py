@@ -4,6 +4,7 @@ import fnmatch
 import gzip
 import hashlib
 import multiprocessing
+import os
 import re
 import subprocess
 import sys
@@ -24,7 +25,9 @@ def read_settings():
     script = "source flow/settings.tcl\nsource flow/eco_settings.tcl\n"
     script += "".join(f"puts [list {name} ${name}]\n" for name in names)
     script += "".join(f"puts [list lib_files_{corner} [lib_files {corner}]]\n" for corner in CORNERS)
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    # The installed kit's names, whatever grade the caller builds.
+    environment = {name: value for name, value in os.environ.items() if name != "GRADE"}
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True, env=environment)
     values = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition(" ")
