@@ -7,7 +7,14 @@ NETLIST ?= $(BUILD)/synth/$(TOP).v
 
 include tools/tools.mk
 
-FLOW_SETUP := flow/common.tcl flow/options.tcl flow/settings.tcl flow/extract.tcl constraints/flow.sdc constraints/common.tcl $(LAYOUT_OPTIONS)
+# A speed grade reads its own settings after the base's (flow/GRADE_settings.tcl) and the updated kit.
+GRADE ?=
+FLOW_SDC ?= constraints/flow.sdc
+GRADE_FILES := $(if $(GRADE),$(wildcard flow/$(GRADE)_*) flow/eco_settings.tcl build/kit/manifest.txt)
+export GRADE
+
+FLOW_SETUP := flow/common.tcl flow/options.tcl flow/settings.tcl flow/extract.tcl $(FLOW_SDC) constraints/common.tcl \
+	$(LAYOUT_OPTIONS) $(GRADE_FILES)
 STAMPS := $(BUILD)/stamps
 
 export TOP NETLIST THREADS RTL_FILES
@@ -33,7 +40,7 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) flow/settings.tcl constraints/flow.sdc constraints/common.tcl tools/synth.tcl,$(SYNTHESIZE) NUM_TABLES=$(NUM_TABLES)))
+$(eval $(call stamp,synth,$(RTL_FILES) flow/settings.tcl $(FLOW_SDC) constraints/common.tcl tools/synth.tcl $(GRADE_FILES),$(SYNTHESIZE) NUM_TABLES=$(NUM_TABLES)))
 $(eval $(call stamp,1_floorplan,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/west_pins.txt \
 	$(FLOW_SETUP),$(LAYOUT) MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT)))
 $(eval $(call stamp,2_grid,$(BUILD)/1_floorplan.odb flow/grid.tcl $(FLOW_SETUP),$(LAYOUT)))
@@ -64,7 +71,7 @@ all: gds picture routing-picture check vt-mix clock-report
 # The table count comes from flow/settings.tcl unless NUM_TABLES is given.
 synth: $(NETLIST)
 $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth
-	$(call run_stage,synth,SYNTH_DIR=$(BUILD)/synth SDC=constraints/flow.sdc $(SYNTHESIZE))
+	$(call run_stage,synth,SYNTH_DIR=$(BUILD)/synth SDC=$(FLOW_SDC) $(SYNTHESIZE))
 
 # LAYOUT
 floorplan: $(BUILD)/1_floorplan.odb
@@ -132,13 +139,18 @@ ECO := build/eco
 ECO_SIGNOFF := build/signoff/eco
 export ECO_DIR := $(ECO)
 
-$(eval $(call stamp,kit,scripts/kit_update.py flow/settings.tcl flow/eco_settings.tcl,python3 $(FLOW_HOME)))
+# The kit's stamp lies outside every build folder, so a grade's build, which reads the kit, does not make it again.
+KIT_STAMP := build/stamps/kit
+$(KIT_STAMP): scripts/kit_update.py flow/settings.tcl flow/eco_settings.tcl FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'python3 $(FLOW_HOME)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call stamp,10_eco,$(BUILD)/9_final.odb $(KIT)/manifest.txt flow/eco.tcl flow/eco_settings.tcl flow/options.tcl flow/extract.tcl $(LAYOUT_OPTIONS) \
 	flow/settings.tcl constraints/flow.sdc constraints/common.tcl,$(LAYOUT)))
 $(eval $(call stamp,eco_gds,$(ECO)/10_eco.def flow/stream_gds.py flow/settings.tcl,$(STREAM)))
 
 kit: $(KIT)/manifest.txt
-$(KIT)/manifest.txt: $(STAMPS)/kit
+$(KIT)/manifest.txt: $(KIT_STAMP)
 	$(call run_stage,kit,python3 scripts/kit_update.py --threads $(THREADS))
 
 eco: $(ECO)/10_eco.gds
@@ -239,12 +251,13 @@ FIGURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x
 MAX_HOLD_CELLS := 2600
 LAYOUT_FIGURES = python3 scripts/layout_figures.py --lef $(FIGURE_LEFS)
 
+FIGURE_LABEL ?= base
 layout-figures: $(BUILD)/9_final.odb
-	$(LAYOUT_FIGURES) --case base $(BUILD)/9_final.def $(BUILD)/signoff --max-hold-cells $(MAX_HOLD_CELLS) \
+	$(LAYOUT_FIGURES) --case "$(FIGURE_LABEL)" $(BUILD)/9_final.def $(BUILD)/signoff --max-hold-cells $(MAX_HOLD_CELLS) \
 		--out $(BUILD)/reports/layout_figures.rst
 
 hold-cells-bad: $(BUILD)/9_final.odb
-	$(call expect_failure,hold_cells_bound,$(LAYOUT_FIGURES) --case base $(BUILD)/9_final.def $(BUILD)/signoff \
+	$(call expect_failure,hold_cells_bound,$(LAYOUT_FIGURES) --case "$(FIGURE_LABEL)" $(BUILD)/9_final.def $(BUILD)/signoff \
 		--max-hold-cells 10,build/bad_inputs/hold_cells_bound.txt)
 
 eco-figures: $(ECO)/10_eco.odb
@@ -507,6 +520,80 @@ metal-clock-bad:
 
 .PHONY: metal-masks metal-masks-bad metal-spares metal-spares-bad metal-banned metal-vt-mix metal-clock-report \
 	metal-clock-bad
+
+# 1 GHZ GRADE
+# Revision 2's RTL from synthesis on, on the updated kit, at a 1.0 ns clk in release 1.3's outline. The
+# grade runs the base's stages in its own build folder with flow/fast_settings.tcl after the base's.
+FAST := build/fast
+FAST_THREADS := $(THREADS)
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) GRADE=fast FLOW_SDC=constraints/fast_flow.sdc \
+	NETLIST=$(FAST)/synth/$(TOP).v RTL_FILES="$(METAL_RTL)" THREADS=$(FAST_THREADS)
+
+fast-synth: $(METAL_SRC)/applied $(KIT)/manifest.txt
+	@$(FAST_MAKE) synth
+
+fast-groute: fast-synth
+	@$(FAST_MAKE) groute
+
+fast: fast-synth
+	@$(FAST_MAKE) gds picture routing-picture
+
+# Release 1.3's south pins, which the grade's floorplan places where they are. Make the revision first.
+fast-pin-file:
+	$(call metal_require,$(METAL)/11_metal.def)
+	python3 scripts/compare_pins.py positions --layer $(SOUTH_PIN_LAYER) $(METAL)/11_metal.def > flow/fast_south_pins.txt
+SOUTH_PIN_LAYER := M5
+
+# FAST CHECKS
+# The base's own checks run in the grade's folder on its layout, and its equivalence and scan runs on its
+# routed netlist. The grade is also checked for banned cells and against release 1.3's pins and figures.
+FAST_SIGNOFF := $(FAST)/signoff
+FAST_CHECK_DIRS = EQUIV_DIR=$(CHECK_BUILD)/fast/equiv SCAN_DIR=$(CHECK_BUILD)/fast/scan EQUIV_STAGE=9_final
+FAST_LAYOUT_CHECKS := vt-mix check final-check clock-report layout-figures hold-cells-bad correlation
+FAST_EQUIV_CHECKS := equiv equiv-bad scan-shift final-scan-shift scan-shift-bad four-state
+FAST_CHECKS := fast-layout-checks fast-equiv-checks fast-banned fast-pins fast-pins-bad fast-figures
+MAX_FAST_HOLD_CELLS := 1000
+
+fast-layout-checks: fast
+	@$(FAST_MAKE) -k $(FAST_LAYOUT_CHECKS) MAX_HOLD_CELLS=$(MAX_FAST_HOLD_CELLS) FIGURE_LABEL="1 GHz"
+
+fast-equiv-checks: fast
+	@$(FAST_MAKE) -k $(FAST_CHECK_DIRS) $(FAST_EQUIV_CHECKS)
+
+fast-banned: fast
+	$(BANNED_CHECK) --none $(FAST)/9_final.def
+
+fast-pins: fast
+	$(call metal_require,$(METAL)/11_metal.def)
+	python3 scripts/compare_pins.py check $(METAL)/11_metal.def $(FAST)/9_final.def
+
+# The grade's layout with one south pin moved by one M5 track must fail.
+FAST_PINS_BAD := build/bad_inputs/fast_pin_moved
+fast-pins-bad: fast
+	$(call metal_require,$(METAL)/11_metal.def)
+	@mkdir -p $(FAST_PINS_BAD)
+	@sed -f $(CASES)/fast_pin_moved/edit.sed $(FAST)/9_final.def > $(FAST_PINS_BAD)/9_final.def
+	@! cmp -s $(FAST)/9_final.def $(FAST_PINS_BAD)/9_final.def || { echo "FAIL fast_pin_moved: the edit changed nothing"; exit 1; }
+	$(call expect_failure,fast_pin_moved,python3 scripts/compare_pins.py check $(METAL)/11_metal.def \
+		$(FAST_PINS_BAD)/9_final.def,$(FAST_PINS_BAD)/result.txt)
+
+# Hold cells by class, the clock tree, power and area of the grade beside release 1.3's base and revision 2.
+fast-figures: fast
+	$(call metal_require,$(BUILD)/9_final.def $(METAL)/11_metal.def $(BUILD)/signoff/report.json \
+		$(METAL_SIGNOFF)/report.json $(FAST_SIGNOFF)/report.json)
+	$(LAYOUT_FIGURES) --case base $(BUILD)/9_final.def $(BUILD)/signoff --case "revision 2" $(METAL)/11_metal.def \
+		$(METAL_SIGNOFF) --case "1 GHz" $(FAST)/9_final.def $(FAST_SIGNOFF) --out $(FAST)/reports/layout_figures.rst
+	python3 scripts/signoff_figures.py --column "release 1.3 base" $(BUILD)/signoff --column "revision 2" $(METAL_SIGNOFF) \
+		--column "1 GHz" $(FAST_SIGNOFF) --out $(FAST)/reports/figures.rst
+
+signoff-fast: fast
+	@status=0; \
+	signoff run -j $(THREADS) --release --out $(FAST_SIGNOFF) signoff/$(TOP)_fast.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(FAST_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: fast-synth fast-groute fast fast-pin-file fast-layout-checks fast-equiv-checks fast-banned fast-pins fast-pins-bad \
+	fast-figures signoff-fast
 
 # SIGN-OFF
 # The project's own checks run after the sign-off command, each to the end whatever the others gave.

@@ -257,6 +257,53 @@ Every other response term follows from the new ``pred_0``: ``rsp_taken[0]``, the
 
 The added gates lengthen only the paths into ``rsp_taken``, ``rsp_override``, ``rsp_weak`` and ``reg_rdata[9:8]``, so hold there cannot get worse. The paths that lengthen start at the sum registers and end at the response registers, which had the ECO's worst slack of +92.4 ps as a bound. The revision is routed on M2 to M5 with every other net held, so M6 to M9 and the vias above M5 stay as released, and is extracted and timed on the updated kit.
 
+1 GHz grade
+-----------
+
+The grade (``sylhet_bpu_fast``, specified in ``fast.rst``) is revision 2's RTL taken through synthesis and layout again on the updated kit at a 1.000 ns ``clk``, so that it drops into the 850 MHz block's slot. It keeps release 1.3's outline (87.804 x 129.6 um die, 58 height steps), every pin where release 1.3 has it, the macro arrangement, the spare-cell mix and the eight chains. The flow runs the base's stage scripts in ``build/fast`` with ``flow/fast_settings.tcl`` read after ``flow/settings.tcl``.
+
+Path budgets
+~~~~~~~~~~~~
+
+The port delays stay the requirements' absolute figures, so every group gives up the full 176 ps of the shorter cycle inside the block. The updated kit's M1 to M5 capacitance took 51 ps from the base's worst path in the kit-update ECO (``runs/eco.rst``). Starting from the base's global route at 1.176 ns on the installed kit, the same netlist would therefore read as below at 1.0 ns, before anything is done about it:
+
+============= ======================================================== ================ ======================
+Group         Paths                                                    Base at 1.176 ns Same netlist at 1.0 ns
+============= ======================================================== ================ ======================
+History loop  pointer and fold registers back to the folds             +88.0 ps         -139 ps
+Monitor       tag compare into the alias count and the tag clock gates +109.5 ps        -118 ps
+Sum           table lanes into the sum registers                       +129.5 ps        -98 ps
+Checkpoint    staging registers and checkpoint write data              +75.0 ps         -152 ps
+Index         folds to the table macros' address and read enable       +372.8 ps        +146 ps
+Lane          table macro outputs to the lane registers                +620.8 ps        +394 ps
+Response      response registers to ``rsp_*`` (590 ps outside)         +374.3 ps        +147 ps
+Register port ``reg_*`` pins, 2.0 ns outside on ``cfg_clk``            +2,351.7 ps      +2,351.7 ps
+============= ======================================================== ================ ======================
+
+The base figures come from the base's global route with the grade's group report (``runs/fast.rst``). The placement is already the data-flow one, so it gives nothing more. Four levers are left, in this order:
+
+- Synthesis at the 1.0 ns clock on the updated Liberty, which maps the four register-to-register groups for delay.
+- SLVT on the logic of the worst groups. Flops and clock gates stay LVT, and Vt swaps come before upsizing because they keep the footprint. The budget is 32% of the cells, about 5,900 of the 18,500 placed cells, and the base used 3.2%.
+- The clock tree's skew on the history and checkpoint registers, whose launch and capture leaves differ by up to 40 ps in the trial.
+- A larger lead of the table macros' clocks. The lead of 10 ps over the fold and staging registers left about 500 hold cells on the macro inputs, on nets that the fold registers also drive into the history loop. At 20 ps, still inside the 30 ps window that keeps the macros' clocks near their feeders, most of them go and the loop is lighter.
+
+An RTL change for the grade alone comes only after these, as a further patch on revision 2's that keeps every port's cycle behaviour.
+
+Area and Vt
+~~~~~~~~~~~
+
+The core less macros is 10,459 - 5,290 = 5,169 um2, so 45% to 47% allows 2,326 to 2,429 um2 of cells after the scan swap. The kit-update ECO grew the routed cell area by only 58 um2 on the base, because most xp33 cells have a twin of the same footprint, so a netlist near the base's 2,349 um2 is expected. Synthesis is held to that budget and speed is taken by Vt swaps first. A netlist over 47% at global route is listed open with its figure, and the outline is not grown. The trial synthesis gives 2,376 um2 (45.98%) after the scan swap.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The macros' energy per access does not change, so power scales with the clock: the base's 126.8 mW at 850 MHz becomes about 149 mW at 1 GHz, 142 mW of it in the macros. For IR drop the counter and queue macros take 1.77 and 1.18 mW, 1.18 times the base's figures. The drop is set by the macros' M4 supply paths (``runs/ir_drop.rst``), so it scales with them, from the base's 1.06% to about 1.25%, inside the 2.5% limit.
+
+Crossings in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.000 ns a ``cfg_clk`` edge falls at the same point of every fifth ``clk`` cycle, so the testbench would meet the register channel's synchronizers at one phase only. Some of the grade's runs therefore use 0.996 ns, within sign-off's 1% of the period, which moves the offset by 20 ps every ``cfg_clk`` cycle and meets every phase in 50 cycles.
+
 Power grid
 ----------
 

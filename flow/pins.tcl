@@ -38,7 +38,25 @@ set south_pins [lmap bterm [$block getBTerms] {
     if {$name in $west_pins || [$bterm getSigType] in {POWER GROUND}} continue
     set name
 }]
-set south_span [odb::dbStringProperty_find $block south_pin_span]
-set south_region [expr {$south_span eq "NULL" ? "bottom:*" : "bottom:[$south_span getValue]"}]
-set_io_pin_constraint -pin_names $south_pins -region $south_region
-place_pins -hor_layers $west_pin_layer -ver_layers $south_pin_layer
+if {$south_pin_file eq ""} {
+    set south_span [odb::dbStringProperty_find $block south_pin_span]
+    set south_region [expr {$south_span eq "NULL" ? "bottom:*" : "bottom:[$south_span getValue]"}]
+    set_io_pin_constraint -pin_names $south_pins -region $south_region
+    place_pins -hor_layers $west_pin_layer -ver_layers $south_pin_layer
+} else {
+    # A grade keeps the released block's south pins, each with the place and status that it has there.
+    set pin_file [open $south_pin_file]
+    set listed {}
+    foreach line [split [read $pin_file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line name layer x y width height status
+        if {$name ni $south_pins} { error "$south_pin_file names $name, which is no south pin" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        foreach bpin [[$block findBTerm $name] getBPins] { $bpin setPlacementStatus $status }
+        lappend listed $name
+    }
+    close $pin_file
+    foreach name $south_pins {
+        if {$name ni $listed} { error "$name is missing from $south_pin_file" }
+    }
+}
