@@ -157,7 +157,7 @@ proc hang_buffer {entry level master} {
     return 1
 }
 
-foreach level {0 1 2} {
+foreach level $macro_clock_levels {
     foreach master $macro_clock_buffers {
         set hung [lmap entry $macro_buffers { hang_buffer $entry $level $master }]
         estimate_parasitics -placement
