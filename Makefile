@@ -36,8 +36,8 @@ endef
 define stamp
 $(STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/settings.tcl $(FLOW_SDC) constraints/common.tcl tools/synth.tcl $(GRADE_FILES),$(SYNTHESIZE) NUM_TABLES=$(NUM_TABLES)))
@@ -143,8 +143,8 @@ export ECO_DIR := $(ECO)
 KIT_STAMP := build/stamps/kit
 $(KIT_STAMP): scripts/kit_update.py flow/settings.tcl flow/eco_settings.tcl FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo 'python3 $(FLOW_HOME)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo 'python3 $(FLOW_HOME)'; } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 $(eval $(call stamp,10_eco,$(BUILD)/9_final.odb $(KIT)/manifest.txt flow/eco.tcl flow/eco_settings.tcl flow/options.tcl flow/extract.tcl $(LAYOUT_OPTIONS) \
 	flow/settings.tcl constraints/flow.sdc constraints/common.tcl,$(LAYOUT)))
 $(eval $(call stamp,eco_gds,$(ECO)/10_eco.def flow/stream_gds.py flow/settings.tcl,$(STREAM)))
@@ -317,8 +317,8 @@ HELD_NETS = python3 scripts/held_nets.py
 define metal_stamp
 $(METAL_STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $(METAL_STAMPS)
-	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2) $(3); echo '$(4)'; } > $$$$new; \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 define run_metal
@@ -705,8 +705,8 @@ define view_stamp
 $(VIEWS)/stamps/$(1): $(2) FORCE
 	@mkdir -p $(VIEWS)/stamps
 	@for file in $(3); do [ -f $$$$file ] || { echo "$$$$file is missing"; exit 1; }; done
-	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2) $(3); echo '$(4)'; } > $$$$new; \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 define run_view
