@@ -20,12 +20,14 @@ lappend dont_use {*}[lmap type {DFF* SDF* DHL* DLL* ICG*} { string cat $type _AS
 # Release 1.3's outline: 58 steps give the 83.484 x 125.28 um core and the 87.804 x 129.6 um die.
 set core_height_steps 58
 
-# CLOCK TREE
-set macro_clock_lead {fakeregfile_128x64 20 fakeregfile_64x64 0}
-
 # PINS
 # Release 1.3's south pins, from its DEF by scripts/compare_pins.py (make fast-pin-file).
 set south_pin_file flow/fast_south_pins.txt
+
+# CLOCK TREE
+# A macro buffer hung three levels above its leaf read up to 40 ps earlier once routed than on the
+# placement estimates that chose it, which took two tables outside the 30 ps window.
+set macro_clock_levels {0 1}                ;# parent and grandparent of the nearest leaf
 
 # REPAIR
 set setup_margin 25
