@@ -175,7 +175,7 @@ set clock_max_skew 25                        ;# ps
 # macros capture port paths and get none.
 set macro_clock_lead {fakeregfile_128x64 10 fakeregfile_64x64 0}
 set macro_clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set macro_clock_levels {0 1 2}                ;# tree levels above the nearest leaf that a macro's buffer may hang from
+set macro_clock_levels {0 1 2}              ;# parent, grandparent and great-grandparent of the nearest leaf
 # Hold is repaired only at ends under this margin, on estimates after the tree and at global route
 # and on extracted wires after routing. At the 300 worst hold ends of release 1.1 the estimates read
 # within 0.1 ps of the extraction at the median and at most 5.2 ps above it. The ends that they
