@@ -626,9 +626,37 @@ signoff-metal: metal metal-synth
 	$(MAKE) --no-print-directory -k $(METAL_CHECKS) || status=1; \
 	exit $$status
 
-# Constraints and taps of the placed layout, as CI judges them.
+# EARLY RUNS
+# Constraints and taps of the placed layout, as CI judges them, and the constraints of every other level
+# on the synthesized netlist that its configuration names as [files] synth, which needs the updated kit
+# of its corners. A run fails CI when sign-off exits other than 0. Each level NAME has
+# signoff/$(TOP)_NAME.toml and its netlist from make NAME-synth (EARLY_SYNTH_NAME names another target),
+# and joins CI by its name in EARLY_LEVELS alone, as the 1 GHz grade did as fast. EARLY_CONFIG_NAME (base
+# for the placed layout) runs a level on another configuration, for a trial.
+EARLY_JOBS := 4
+EARLY_LEVELS := eco metal fast
+EARLY_SYNTH_eco := synth
+early_config = $(or $(EARLY_CONFIG_$(1)),signoff/$(TOP)_$(1).toml)
+early_netlist = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["synth"])' $(1))
+
+# The early run of LEVEL into FOLDER on INPUT with CONFIGURATION, as one shell command that fails unless
+# the run passes. Its output goes to FOLDER.log beside the folder, which sign-off empties first.
+early_run = ( test -n "$(3)" || { echo "FAIL early run of $(1): $(4) names no [files] synth"; exit 1; }; \
+	echo "signoff run -j $(EARLY_JOBS) --out $(2) --early $(3) $(4)"; \
+	signoff run -j $(EARLY_JOBS) --out $(2) --early $(3) $(4) > $(2).log 2>&1; status=$$?; cat $(2).log; \
+	if [ $$status -eq 0 ]; then echo "PASS early run of $(1)"; \
+	else echo "FAIL early run of $(1): exit $$status"; exit 1; fi )
+
 signoff-early: $(BUILD)/4_gplace.odb
-	signoff run -j $(THREADS) --out $(BUILD)/signoff_early --early $(BUILD)/4_gplace.def signoff/$(TOP).toml
+	@$(call early_run,base,$(BUILD)/signoff_early,$(BUILD)/4_gplace.def,$(or $(EARLY_CONFIG_base),signoff/$(TOP).toml))
+
+define early_level
+signoff-early-$(1): $(or $(EARLY_SYNTH_$(1)),$(1)-synth) $(KIT)/manifest.txt
+	@mkdir -p build/signoff
+	@$$(call early_run,$(1),build/signoff/early_$(1),$$(call early_netlist,$$(call early_config,$(1))),$$(call early_config,$(1)))
+endef
+$(foreach level,$(EARLY_LEVELS),$(eval $(call early_level,$(level))))
+.PHONY: $(addprefix signoff-early-,$(EARLY_LEVELS))
 
 # ARRANGEMENTS
 # Each arrangement runs to global route on the same core, with its picture and the cell area of each
@@ -657,26 +685,69 @@ clean-flow:
 		$(BUILD)/reports $(STAMPS)
 
 # CONTINUOUS INTEGRATION
-# Each step runs to its end whatever the others gave, and the last line counts them.
-CI_STEPS := ci-function ci-revision ci-layout equiv signoff-early bad-inputs
+# Each step runs to its end whatever the others gave, and the last line counts them. The steps run side
+# by side, with pinned thread counts that add up to 14 of the machine's 15 cores, whatever the machine:
+# - ci-function alone in a make of its own, sign-off at CI_FUNCTION_JOBS; it builds nothing.
+# - every other step in one make at CI_JOBS recipes of CI_THREADS threads each, so what several steps
+#   read is made once. It first makes CI_PREPARE: the updated kit, revision 2's sources and both
+#   syntheses, and the base's placement. Then the revision's run, the longest, starts at once in one
+#   slot, and the other steps follow one another in the second.
+# A step's output shows when it ends, and ci-function's after the others.
+CI_STEPS := ci-function ci-revision ci-layout equiv signoff-early $(addprefix signoff-early-,$(EARLY_LEVELS)) \
+	signoff-early-bad bad-inputs
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_FUNCTION_JOBS := 6
+CI_JOBS := 2
+CI_THREADS := 4
+CI_PREPARE := $(KIT)/manifest.txt metal-src $(NETLIST) metal-synth $(BUILD)/4_gplace.odb
+CI_RESULTS := build/signoff/ci_steps
 
 ci-function:
-	signoff run -j $(THREADS) --out build/signoff/ci_function --only $(CI_FUNCTION_CHECKS) signoff/$(TOP).toml
+	signoff run -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_function --only $(CI_FUNCTION_CHECKS) signoff/$(TOP).toml
 
 # The revision's sources are the released ones with the patches of eco/ applied, and its corners are
 # those of the updated kit.
 ci-revision: metal-src $(KIT)/manifest.txt
 	signoff run -j $(THREADS) --out build/signoff/ci_revision --only design,bench signoff/$(TOP)_metal.toml
 
+# The ECO's early run on a copy of its constraints in which the request ports have no setup budget must fail.
+EARLY_BAD := build/signoff/early_bad
+EARLY_BAD_CONFIG := $(EARLY_BAD)/$(notdir $(call early_config,eco))
+EARLY_BAD_NETLIST = $(call early_netlist,$(call early_config,eco))
+signoff-early-bad: $(NETLIST) $(KIT)/manifest.txt
+	@rm -rf $(EARLY_BAD) && mkdir -p $(EARLY_BAD)/constraints
+	@cp constraints/func.sdc constraints/shift.sdc $(EARLY_BAD)/constraints/
+	@sed -f $(CASES)/early_port_delay/edit.sed constraints/common.tcl > $(EARLY_BAD)/constraints/common.tcl
+	@! cmp -s constraints/common.tcl $(EARLY_BAD)/constraints/common.tcl \
+		|| { echo "FAIL early_port_delay: the edit changed nothing"; exit 1; }
+	@sed 's|"constraints/|"$(EARLY_BAD)/constraints/|' $(call early_config,eco) > $(EARLY_BAD_CONFIG)
+	$(call expect_failure,early_port_delay,$(call early_run,eco,$(EARLY_BAD)/run,$(EARLY_BAD_NETLIST),$(EARLY_BAD_CONFIG)),$(EARLY_BAD)/result.txt)
+
+# Each step that passes leaves a mark. After .WAIT, every prerequisite of the revision's run is made, so
+# make starts it first.
+CI_MADE := $(filter-out ci-function,$(CI_STEPS))
+CI_MARKS := $(addprefix ci-step-,ci-revision $(filter-out ci-revision,$(CI_MADE)))
+$(CI_MARKS): ci-step-%: %
+	@touch $(CI_RESULTS)/$*.passed
+
+ci-steps: $(CI_PREPARE) .WAIT $(CI_MARKS)
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS); start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory ci-function > $(CI_RESULTS)/ci-function.log 2>&1 \
+		&& touch $(CI_RESULTS)/ci-function.passed; } & \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target THREADS=$(CI_THREADS) ci-steps; \
+	wait; cat $(CI_RESULTS)/ci-function.log; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
+		if [ -f $(CI_RESULTS)/$$step.passed ]; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
 		else failed=$$((failed + 1)); echo "CI step $$step FAILED"; fi; \
 	done; \
+	echo "CI took $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+.PHONY: ci ci-steps ci-function ci-revision signoff-early-bad $(CI_MARKS)
 
 # VIEWS
 # Hand-off views on the updated kit, for chip integration. By default they are revision 2's, from the
@@ -694,12 +765,24 @@ else ifeq ($(VIEW_SOURCE),eco)
 VIEW_DATABASE := $(ECO)/10_eco
 VIEWS := build/views_eco
 VIEW_SIGNOFF ?= $(ECO_SIGNOFF)
+else ifeq ($(VIEW_SOURCE),fast)
+VIEW_DATABASE := $(FAST)/9_final
+VIEWS := build/views_fast
+VIEW_SIGNOFF ?= $(FAST_SIGNOFF)
+VIEW_GRADE := fast
 else
-$(error VIEW_SOURCE is metal or eco, not $(VIEW_SOURCE))
+$(error VIEW_SOURCE is metal, eco or fast, not $(VIEW_SOURCE))
+endif
+# A grade's views read its settings, constraints and sign-off corners.
+ifneq ($(VIEW_GRADE),)
+GRADE := $(VIEW_GRADE)
+VIEW_PREFIX := $(VIEW_GRADE)_
+SIGNOFF_CORNER_SUFFIX := _update
 endif
 VIEW_CORNERS := ss tt ff
-VIEW_SDC := constraints/views.sdc constraints/flow.sdc constraints/common.tcl
-SIGNOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+VIEW_SDC := constraints/$(VIEW_PREFIX)views.sdc $(if $(VIEW_GRADE),,constraints/flow.sdc) constraints/common.tcl \
+	$(if $(VIEW_GRADE),flow/$(VIEW_GRADE)_settings.tcl)
+SIGNOFF_SDC := constraints/$(VIEW_PREFIX)func.sdc constraints/shift.sdc constraints/common.tcl
 
 define view_stamp
 $(VIEWS)/stamps/$(1): $(2) FORCE
@@ -763,19 +846,20 @@ VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --def $(VIEW_DATABASE).
 	--netlist $(VIEWS)/$(TOP).v --power-netlist $(VIEWS)/$(TOP)_power.v --settings flow/settings.tcl \
 	--kit-lib $(KIT)/lib $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib \
 	--figures $(corner)=$(VIEWS)/reports/figures_$(corner).txt \
-	--signoff-arcs $(corner)=$(VIEWS)/reports/signoff_arcs_$(corner).tsv)
+	--signoff-arcs $(corner)=$(VIEWS)/reports/signoff_arcs_$(corner).tsv) --signoff-corner-suffix "$(SIGNOFF_CORNER_SUFFIX)"
 
 # Sign-off reports each endpoint's worst path alone, so some ports have no path there to the endpoint of
 # the model's figure. Each port is timed to those endpoints on the sign-off run's SPEF of the corner, in
 # a session of that corner alone for each sign-off mode.
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,signoff_arcs_$(corner),scripts/arc_timing.tcl \
 	flow/settings.tcl flow/eco_settings.tcl $(SIGNOFF_SDC) $(VIEWS)/reports/figures_$(corner).txt,\
-	$(VIEW_DATABASE).def $(KIT)/manifest.txt $(VIEW_SIGNOFF)/parasitics/$(call view_upper,$(corner)).spef,\
+	$(VIEW_DATABASE).def $(KIT)/manifest.txt $(VIEW_SIGNOFF)/parasitics/$(call view_upper,$(corner))$(SIGNOFF_CORNER_SUFFIX).spef,\
 	$(LAYOUT) $(VIEW_SIGNOFF))))
 
 define arc_timing
-	$(call run_view,signoff_arcs_$(1)_$(2),VIEW=$(1) SDC=constraints/$(2).sdc DEF=$(VIEW_DATABASE).def \
-		PARASITICS=$(VIEW_SIGNOFF)/parasitics/$(call view_upper,$(1)).spef FIGURES=$(VIEWS)/reports/figures_$(1).txt \
+	$(call run_view,signoff_arcs_$(1)_$(2),VIEW=$(1) MODE=$(2) SDC=constraints/$(if $(filter func,$(2)),$(VIEW_PREFIX))$(2).sdc \
+		DEF=$(VIEW_DATABASE).def PARASITICS=$(VIEW_SIGNOFF)/parasitics/$(call view_upper,$(1))$(SIGNOFF_CORNER_SUFFIX).spef \
+		FIGURES=$(VIEWS)/reports/figures_$(1).txt \
 		OUT=$(VIEWS)/reports/signoff_arcs_$(1)_$(2).tsv $(LAYOUT) scripts/arc_timing.tcl)
 endef
 
@@ -808,7 +892,8 @@ views-bad: views $(VIEW_ARCS)
 	@ln -s $(abspath $(VIEW_SIGNOFF))/layout $(VIEWS_BAD_CORNER)/run/layout
 	@ln -s $(abspath $(VIEW_SIGNOFF))/parasitics $(VIEWS_BAD_CORNER)/run/parasitics
 	@while read mode corner taken; do mkdir -p $(VIEWS_BAD_CORNER)/run/timing/$$mode && \
-		ln -s $(abspath $(VIEW_SIGNOFF))/timing/$$mode/$$taken $(VIEWS_BAD_CORNER)/run/timing/$$mode/$$corner || exit 1; \
+		ln -s $(abspath $(VIEW_SIGNOFF))/timing/$$mode/$$taken$(SIGNOFF_CORNER_SUFFIX) \
+			$(VIEWS_BAD_CORNER)/run/timing/$$mode/$$corner$(SIGNOFF_CORNER_SUFFIX) || exit 1; \
 	done < $(CASES)/views_bad_corner/corners.txt
 	$(call expect_failure,views_bad_corner,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --signoff $(VIEWS_BAD_CORNER)/run,$(VIEWS_BAD_CORNER)/result.txt)
 	@for case in timed untimed; do mkdir -p $(VIEWS_BAD)_$$case && \

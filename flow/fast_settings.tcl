@@ -9,6 +9,7 @@ proc lib_files {corner} {
 set layer_rc_script $kit_dir/setRC.tcl
 set extraction_rules $kit_dir/rcx_patterns.rules
 set flow_sdc constraints/fast_flow.sdc
+set views_sdc constraints/fast_views.sdc
 
 # CELLS BARRED
 # The updated Liberty has no xp33 cell and no SLVT sequential cell, but the LEFs still hold them, so

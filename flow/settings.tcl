@@ -13,6 +13,7 @@ set site asap7sc7p5t
 set layer_rc_script $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/rcx_patterns.rules
 set flow_sdc constraints/flow.sdc
+set views_sdc constraints/views.sdc
 
 # LIBRARIES
 # LVT is named first and is the only Vt whose sequential library is read, so flops and clock gates are LVT.

@@ -28,7 +28,7 @@ if {$view eq "abstract"} {
     write_verilog -include_pwr_gnd -remove_cells $physical_cells $views_dir/${top}_power.v
 } else {
     set clock_tree_built 1
-    read_sdc constraints/views.sdc
+    read_sdc $views_sdc
     set_propagated_clock [all_clocks]
 
     # PARASITICS

@@ -3,7 +3,7 @@ source flow/eco_settings.tcl
 
 set corner $::env(VIEW)
 set sdc $::env(SDC)
-set mode [file rootname [file tail $sdc]]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : [file rootname [file tail $sdc]]}]
 set layout_def $::env(DEF)
 set parasitics $::env(PARASITICS)
 

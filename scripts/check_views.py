@@ -753,6 +753,7 @@ def check_figures(checker, corner, path, pins, tables, required):
 # both exist they must agree within 1 ps (0.35 ps at most on release 1.2's ECO views), or the timing is
 # not used.
 SIGNOFF_MODES = ("func", "shift")
+SIGNOFF_SUFFIX = [""]                     # set from --signoff-corner-suffix
 SIGNOFF_ROWS = {"call", "cell", "cell_arc", "clock", "end", "loaded", "macro_pin", "nearest", "port", "reference",
                 "register", "sdc", "sink", "slack", "width", "worst"}
 PORT_DRIVE_PS = 3.0
@@ -1020,7 +1021,7 @@ def sha256(path):
 # The file holds one part for each mode, each headed by its corner, constraints, DEF and SPEF with their
 # digests. It must be of this corner, of both modes, of the checked DEF and of the sign-off run's own SPEF.
 def read_arc_timing(path, corner, run, def_path):
-    spef = Path(run) / "parasitics" / f"{corner.upper()}.spef"
+    spef = Path(run) / "parasitics" / f"{corner.upper()}{SIGNOFF_SUFFIX[0]}.spef"
     wanted = {"def": sha256(def_path), "parasitics": sha256(spef)}
     modes = set()
     header = {}
@@ -1067,7 +1068,7 @@ def read_arc_timing(path, corner, run, def_path):
 
 
 def check_signoff(checker, corner, run, pins, tables, required, figures_path, arcs_path, def_path):
-    corner_dirs = [Path(run) / "timing" / mode / corner.upper() for mode in SIGNOFF_MODES]
+    corner_dirs = [Path(run) / "timing" / mode / f"{corner.upper()}{SIGNOFF_SUFFIX[0]}" for mode in SIGNOFF_MODES]
     try:
         signoff = [read_signoff_table(corner_dir / "sta.tsv") for corner_dir in corner_dirs]
         clocks, data = signoff_conditions(corner_dirs, signoff)
@@ -1235,9 +1236,11 @@ def main():
     parser.add_argument("--figures", action="append", default=[], help="CORNER=PATH of the block's own figures")
     parser.add_argument("--kit-lib", required=True, help="Liberty folder of the kit the models were timed on")
     parser.add_argument("--signoff", required=True, help="sign-off run of the same layout, for its timing")
+    parser.add_argument("--signoff-corner-suffix", default="", help="added to SS, TT and FF in the sign-off run's names")
     parser.add_argument("--signoff-arcs", action="append", default=[],
                         help="CORNER=PATH of scripts/arc_timing.tcl's timing on the sign-off run's SPEF")
     args = parser.parse_args()
+    SIGNOFF_SUFFIX[0] = args.signoff_corner_suffix
 
     checker = Checker()
     try:

@@ -166,13 +166,24 @@ def read_def(path, directions):
 
 # TIMING
 
+def corner_folder(run, mode, corner):
+    """A run's folder of the corner in this role: SS, or one name that starts SS_ such as SS_update."""
+    folder = os.path.join(run, "timing", mode)
+    if os.path.isdir(os.path.join(folder, corner)):
+        return os.path.join(folder, corner)
+    names = sorted(name for name in os.listdir(folder) if name.startswith(corner + "_")) if os.path.isdir(folder) else []
+    if len(names) != 1:
+        fail(f"{folder}: {len(names)} folders for corner {corner}, not one")
+    return os.path.join(folder, names[0])
+
+
 def read_hold(run):
     """Hold slack in ns of every endpoint, keyed by pin then by (mode, corner)."""
     slacks = defaultdict(dict)
     sinks = {}
     for mode in MODES:
         for corner in CORNERS:
-            path = os.path.join(run, "timing", mode, corner, "sta.tsv")
+            path = os.path.join(corner_folder(run, mode, corner), "sta.tsv")
             rows = 0
             arrivals = defaultdict(list)
             macro_arrival = False
