@@ -4,7 +4,7 @@
 source flow/eco_settings.tcl
 rename lib_files installed_lib_files
 proc lib_files {corner} {
-    lmap file [installed_lib_files $corner] { string cat $::kit_dir/lib/ [file tail $file] }
+    lmap file [installed_lib_files $corner] { file normalize $::kit_dir/lib/[file tail $file] }
 }
 set layer_rc_script $kit_dir/setRC.tcl
 set extraction_rules $kit_dir/rcx_patterns.rules

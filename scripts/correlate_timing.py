@@ -111,12 +111,23 @@ def parse_ns(text, where):
         raise Failure(f"{where}: slack {text!r} is no number") from None
 
 
+def corner_folder(folder, mode, corner):
+    """The run's folder of the corner in this role: SS, or the one name that starts SS_ such as SS_update."""
+    modes = Path(folder) / "timing" / mode
+    if (modes / corner).is_dir() or not modes.is_dir():
+        return modes / corner
+    names = sorted(path for path in modes.iterdir() if path.name.startswith(corner + "_"))
+    if len(names) != 1:
+        raise Failure(f"{modes}: {len(names)} folders for corner {corner}, not one")
+    return names[0]
+
+
 def read_signoff(folder):
     tables = {}
     slacks = {check: {} for check in CHECKS}
     for check, (corner, side) in SIGNOFF_SOURCES.items():
         for mode in SIGNOFF_MODES:
-            path = Path(folder) / "timing" / mode / corner / "sta.tsv"
+            path = corner_folder(folder, mode, corner) / "sta.tsv"
             if path not in tables:
                 tables[path] = read_signoff_table(path)
             for pin, slack in tables[path][side].items():
