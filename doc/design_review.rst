@@ -1,7 +1,7 @@
 Sylhet-BPU design review
 ========================
 
-The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells, and rows F9 to F13 from the review of the metal-only revision.
+The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells, rows F9 to F13 from the review of the metal-only revision, and rows F14 to F18 from the review of the 1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,28 @@ The plan was reviewed against the requirements and the specification's limits be
      - Minor
      - The revision's run leaves out only spare cells that are still unconnected. Sign-off's ``equiv`` (against the patched RTL's synthesis) and ``rtl`` are the proof of the patch.
      - ``make metal-equiv`` with its bad input, and sign-off's equiv and rtl on ``sylhet_bpu_metal``.
+   * - F14
+     - The grade's plan read 50 to 53% in the fixed outline, sized from a netlist with every xp cell barred, which drops the 46% utilization at the floorplan. Sizing the core from such a netlist instead gives 60 steps and a 12,149 um2 die, over the 11,500 um2 goal.
+     - Serious
+     - The grade keeps release 1.3's outline (58 steps) and holds 45% to 47% there, 2,326 to 2,429 um2 of cells after the scan swap. The kit-update ECO grew the routed cells by only 58 um2, so synthesis on the updated kit stays near the base. Speed is taken by Vt swaps before upsizing. A netlist over 47% is listed open, and the outline is not grown.
+     - Trial synthesis at 1.0 ns on the updated kit (2,376.4 um2, 45.98%), the floorplan check's utilization on the grade (``make fast-layout-checks``), and sign-off's die area goal (``runs/fast.rst``).
+   * - F15
+     - Port budgets scaled to the shorter cycle (450, 400 and 500 ps) were looser than the requirements' absolute figures, so a path signed off against them could arrive 50 to 90 ps late at the fetch unit.
+     - Medium
+     - The grade keeps the requirements' absolute port delays (request 530 ps, resolution and redirect 470 ps, response 590 ps, register port 2.0 ns). The block gives up all 176 ps of the shorter cycle inside.
+     - Sign-off's sdc, constrained and slack checks on ``sylhet_bpu_fast`` with ``constraints/fast_func.sdc``.
+   * - F16
+     - With no corner in the limits, a configuration without its own corners is timed on the installed Liberty and extraction rules, where xp33 cells and SLVT flops link, and would pass 50 ps too optimistic.
+     - Medium
+     - The grade's configuration gives each locked corner (``SS_update``, ``TT_update``, ``FF_update``) the updated kit's Liberty and extraction rules, and the flow synthesizes, places and routes on them from the start.
+     - Sign-off's corners and parasitics checks on ``sylhet_bpu_fast``, and the banned-cell check on the grade's routed layout, spare cells included (``make fast-banned``).
+   * - F17
+     - The budget counted a placement gain that release 1.2 had already taken, and put the index group (request register to the tables' address) with the port groups, though it is a register path that loses all 176 ps.
+     - Minor
+     - Placement is dropped from the levers. The plan budgets every group from the base's global route, and the index group with the register groups.
+     - The trial's global route with every group's worst slack, ten groups, against the base's (``runs/fast.rst``).
+   * - F18
+     - At 1.000 ns every ``cfg_clk`` edge of the testbench falls 0.731 ns after a ``clk`` edge, so every handshake, reset release and first access after a reset is simulated at one synchronizer latency where silicon sees two.
+     - Minor
+     - Some of the grade's bench runs use a 0.996 ns ``clk``, within sign-off's 1% of the period, which moves the offset by 20 ps each ``cfg_clk`` cycle. The locked testbench is unchanged.
+     - Sign-off's bench, coverage and gatesim checks on ``sylhet_bpu_fast`` (``fast/design.json``).
