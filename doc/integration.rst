@@ -167,6 +167,31 @@ Cluster        Spare cells used                         Left of 22
 
 224 spare cells are left for later metal-only fixes, every spare flop among them. The database of revision 2 is read back from its DEF, so the ``dont_touch`` flags of the spare cells and tie nets must be set again before any repair runs on it.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade (``sylhet_bpu_fast``, ``doc/fast.rst``) is a second implementation of revision 2's RTL for a 1.000 ns ``clk``, synthesized and laid out on the updated kit in the same outline with every pin where the 850 MHz block has it. It drops into the same place in the chip: the cell name, the ports, the abstract's pins and supplies, ``ID`` and the function are those above. Its timing models, its netlist and its layout are its own, so the chip must take the whole set of views of the grade it uses.
+
+============================== =============================================================================== ======================================================
+Item                           850 MHz block (revision 2)                                                      1 GHz grade
+============================== =============================================================================== ======================================================
+Function, ``ID``               revision 2, ``0x5342_020D``                                                     the same
+Outline, pins, west pin order  87.804 x 129.6 um, 180 signal pins                                              the same, every pin equal (``make fast-pins``)
+VDD and VSS                    8 M9 straps each at 10.8 um                                                     the same
+``clk`` period at SS           1,176 ps                                                                        1,000 ps
+Port delays (absolute)         request 530, resolution and redirect 470, response 590 ps, register port 2.0 ns the same
+Kit                            installed, then the update by ECO                                               updated kit from synthesis on
+Views                          ``build/views`` (``make views``)                                                ``build/views_fast`` (``make views VIEW_SOURCE=fast``)
+Mean ``clk`` arrival at SS, FF 192.9 ps, 125.4 ps                                                              188.2 ps, 120.3 ps
+Power of the bench's workload  126.99 mW                                                                       149.05 mW, 141.62 mW in the macros
+Static drop, worst rail        1.071%                                                                          1.300% (9.10 mV), macros at 1.77 and 1.18 mW
+Spare cells                    224 left                                                                        242, none used
+============================== =============================================================================== ======================================================
+
+Figures of the grade come from its sign-off run ``build/fast/signoff`` (``runs/fast.rst``) and those of revision 2 from ``build/signoff/metal``. The grade's sign-off is open on four rows of ``signoff/pending``: the testbench's replay of ``random`` seed 1 fails at every ``clk`` period near 1.0 ns, so its bench, gate-level, coverage and mutant checks do not pass. Timing, layout, equivalence and the other checks pass.
+
+The grade's internal hold margin at FF is +1.6 ps, and the chip's own flat timing reads hold inside a block a few ps worse than the block alone, so the chip should time the grade flat or with its own margin at the block's inputs.
+
 Timing models
 -------------
 

@@ -42,6 +42,11 @@ same, first scan links kept (release 1.2)   GDS            +153.1  0     +2.4   
 same, kit update by ECO (release 1.2)       ECO            +92.4   0     +3.2   none      0          0     2,719      ``eco.rst``
 revision 2 in metal, weak flags unbuffered  metal          -       -     -      -         -          -     2,719      ``metal.rst``
 same, weak flags buffered (release 1.3)     metal          +92.4   0     +3.2   -         0          0     2,719      ``metal.rst``
+1 GHz trial, base settings, release pins    global route   +16.1   0     +3.2   none      not run    -     2,724      ``fast.rst``
+1 GHz, south pins by the pin placer         GDS            +50.4   0     +3.1   none      0          0     2,693      ``fast.rst``
+1 GHz, pins, lead 20, 25 ps margin          GDS            +64.8   0     -6.7   none      0          -     not read   ``fast.rst``
+same, hold 15 ps early at the inputs        GDS            +36.3   0     +3.0   none      0          -     not read   ``fast.rst``
+same, lead 10, two levels (1 GHz grade)     GDS            +75.8   0     +1.6   none      0          0     2,709      ``fast.rst``
 =========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
 
 Rows from the fifth on that reached GDS or the ECO give sign-off's figures, and the others the
@@ -51,7 +56,8 @@ macros, taps included. The ECO rows are timed on the updated kit, whose M1 to M5
 more capacitance. The row with the chains ending on reset flops failed sign-off's slew check on
 four pins, which the next row cured. The first two rows ran with the grid of the sixth row, and
 the third and fourth with an earlier one. The clock tree runs between them are in
-``clock_tree.rst``.
+``clock_tree.rst``. The 1 GHz rows are timed at 1.000 ns on the updated kit, and the third of them gives
+the flow's setup on extracted wires with sign-off's hold.
 
 The rows of the 58-step core start with the first run of each six-column arrangement at global
 route, before the spare cells (``floorplan.rst`` gives two later runs of each). Their cell area is
