@@ -810,7 +810,7 @@ define run_view
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(VIEWS)/logs/times.txt
 endef
 
-VIEW_SETTINGS := flow/views.tcl flow/settings.tcl flow/eco_settings.tcl
+VIEW_SETTINGS := flow/views.tcl flow/settings.tcl flow/eco_settings.tcl flow/options.tcl $(LAYOUT_OPTIONS)
 $(eval $(call view_stamp,gds,,$(VIEW_DATABASE).gds,cp))
 $(eval $(call view_stamp,abstract,$(VIEW_SETTINGS),$(VIEW_DATABASE).odb,$(LAYOUT)))
 $(eval $(call view_stamp,extracted,flow/extract.tcl flow/settings.tcl,\

@@ -31,6 +31,10 @@ if {$view eq "abstract"} {
     read_sdc $views_sdc
     set_propagated_clock [all_clocks]
 
+    # TIMER SETTINGS
+    source flow/options.tcl
+    eval [tool_options signoff_timing]
+
     # PARASITICS
     # The layout is extracted once, outside this session (tools/README.rst says why), and every
     # corner reads that file, which make hands on as the corner's view.

@@ -23,6 +23,11 @@ report_parasitic_annotation
 set clock_tree_built 1
 read_sdc $sdc
 
+# TIMER SETTINGS
+# Settings of the router's own timer that bring it to sign-off's, from the tool folder.
+source flow/options.tcl
+eval [tool_options signoff_timing]
+
 # ARCS
 # Each endpoint that sets a setup or hold figure of the model's session, at either edge.
 set arcs {}
