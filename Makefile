@@ -903,8 +903,8 @@ views-bad: views $(VIEW_ARCS)
 	@ln -s $(abspath $(VIEW_SIGNOFF))/layout $(VIEWS_BAD_CORNER)/run/layout
 	@ln -s $(abspath $(VIEW_SIGNOFF))/parasitics $(VIEWS_BAD_CORNER)/run/parasitics
 	@while read mode corner taken; do mkdir -p $(VIEWS_BAD_CORNER)/run/timing/$$mode && \
-		ln -s $(abspath $(VIEW_SIGNOFF))/timing/$$mode/$$taken$(SIGNOFF_CORNER_SUFFIX) \
-			$(VIEWS_BAD_CORNER)/run/timing/$$mode/$$corner$(SIGNOFF_CORNER_SUFFIX) || exit 1; \
+		ln -s $(abspath $(VIEW_SIGNOFF))/timing/$$mode/$${taken}$(SIGNOFF_CORNER_SUFFIX) \
+			$(VIEWS_BAD_CORNER)/run/timing/$$mode/$${corner}$(SIGNOFF_CORNER_SUFFIX) || exit 1; \
 	done < $(CASES)/views_bad_corner/corners.txt
 	$(call expect_failure,views_bad_corner,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --signoff $(VIEWS_BAD_CORNER)/run,$(VIEWS_BAD_CORNER)/result.txt)
 	@for case in timed untimed; do mkdir -p $(VIEWS_BAD)_$$case && \
