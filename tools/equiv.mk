@@ -40,7 +40,7 @@ $(SCAN_DIR)/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE).odb flow/write_netlist.tcl
 	STAGE=$(SCAN_STAGE) NETLIST_OUT=$@ $(LAYOUT) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
 # EQUIVALENCE
-$(EQUIV_RUN)/job.yaml: $(RTL_FILES) flow/settings.tcl tools/equiv_ref.tcl tools/eqcheck_job.yaml
+$(EQUIV_RUN)/job.yaml: $(RTL_FILES) flow/settings.tcl $(GRADE_FILES) tools/equiv_ref.tcl tools/eqcheck_job.yaml
 	@mkdir -p $(@D)
 	EQUIV_RUN=$(EQUIV_RUN) $(REFERENCE) > $(EQUIV_RUN)/reference.log 2>&1
 
@@ -204,3 +204,62 @@ metal-four-state: $(SCAN_DIR)/models.f $(METAL_SRC)/applied
 	@{ cat $(SCAN_DIR)/models.f; echo $(METAL_LAYOUT).v; echo $(METAL_SRC)/tb/four_state_tb.sv; } \
 		> $(METAL_FOUR_STATE)/netlist.f
 	@$(FOUR_STATE) --out $(METAL_FOUR_STATE) --run rtl=$(METAL_FOUR_STATE)/rtl.f --run netlist=$(METAL_FOUR_STATE)/netlist.f
+
+# FAULTS OF REVISION 2'S BENCH CHECKS
+# The patched bench stops a run at 20 errors, which other checks, the model's above all, can use up
+# before the slot matrix and the mode 3 clear window of mode or the mode 0 against mode 3 replay of
+# random report. Each fault of eco/faults goes, on the RTL alone, into a copy of revision 2's sources
+# in build/metal/faults/NAME and must fail the runs of tests/cases/metal_fault_NAME/run.txt with the
+# line of its expect.txt. An unpatched copy must first pass the same runs, so a broken build cannot pass.
+METAL_FAULTS := slot1_not_taken_never_held mode3_lost_at_core_reset held_miss_not_counted
+METAL_FAULT_DIR = $(METAL)/faults
+METAL_FAULT_RUNS = $(foreach fault,$(METAL_FAULTS),$(CASES)/metal_fault_$(fault)/run.txt)
+METAL_CHECKS += metal-faults
+
+.PHONY: metal-faults metal-faults-unpatched $(addprefix metal-fault-,$(METAL_FAULTS))
+
+# The runs listed in $(2), one line of plusargs each and each a run of eco/design.json, on the source
+# copy $(1), with their logs in $(3). As in sign-off's bench check, a run starts from the project root
+# with the first clock's period added last, and passes on BENCH PASS with no error line. Each run
+# prints its error and verdict lines, and the command fails if any run does not pass.
+metal_bench_runs = ( \
+	set -- $$(python3 -c 'import json; d = json.load(open("eco/design.json")); \
+		print(d["clocks"][0]["period_ns"], d["bench"]["timescale"])') && period=$$1 && timescale=$$2 || exit 1; \
+	failed=0; \
+	while read -r args || [ -n "$$args" ]; do \
+		[ -n "$$args" ] || continue; \
+		python3 -c 'import json, sys; sys.exit(sys.argv[1] not in json.load(open("eco/design.json"))["bench"]["plusargs"])' \
+			"$$args" || { echo "FAIL $$args is no run of eco/design.json"; exit 1; }; \
+		log=$(3)/$$(echo "$$args" | tr -d + | tr ' ' ,).log; \
+		$(SIMULATE) --timescale $$timescale --top sylhet_bpu_tb $(patsubst $(METAL_SRC)/%,$(1)/%,$(METAL_RTL)) \
+			$(1)/tb/models/*.sv $(1)/model/bpu_model.sv $(1)/tb/sylhet_bpu_tb.sv $$args +period_ns=$$period \
+			> $$log 2>&1 || failed=1; \
+		echo "run $$args:"; grep -E '^(ERROR|BENCH )' $$log; \
+		grep -qx 'BENCH PASS' $$log && ! grep -qE '^(ERROR|BENCH FAIL)' $$log || failed=1; \
+	done < $(2); \
+	exit $$failed )
+
+define metal_fault_copy
+	@rm -rf $(1) && mkdir -p $(1)/src
+	@cp -r $(METAL_SRC)/rtl $(METAL_SRC)/model $(METAL_SRC)/tb $(1)/src/
+endef
+
+metal-faults: metal-faults-unpatched $(addprefix metal-fault-,$(METAL_FAULTS))
+
+metal-faults-unpatched: $(METAL_SRC)/applied $(METAL_FAULT_RUNS)
+	$(call metal_fault_copy,$(METAL_FAULT_DIR)/unpatched)
+	@sort -u $(METAL_FAULT_RUNS) > $(METAL_FAULT_DIR)/unpatched/run.txt
+	@$(call metal_bench_runs,$(METAL_FAULT_DIR)/unpatched/src,$(METAL_FAULT_DIR)/unpatched/run.txt,$(METAL_FAULT_DIR)/unpatched) \
+		> $(METAL_FAULT_DIR)/unpatched/result.txt 2>&1; status=$$?; cat $(METAL_FAULT_DIR)/unpatched/result.txt; \
+	if [ $$status -eq 0 ]; then echo "PASS metal_fault_unpatched: revision 2 passes the runs of the faults"; \
+	else echo "FAIL metal_fault_unpatched: revision 2 does not pass the runs of the faults"; exit 1; fi
+
+define metal_fault_rule
+metal-fault-$(1): metal-faults-unpatched eco/faults/$(1).patch $(CASES)/metal_fault_$(1)/expect.txt $(CASES)/metal_fault_$(1)/run.txt
+	$$(call metal_fault_copy,$(METAL_FAULT_DIR)/$(1))
+	@! grep '^+++ ' eco/faults/$(1).patch | grep -v '^+++ b/rtl/' || { echo "FAIL metal_fault_$(1): the fault is not on the RTL alone"; exit 1; }
+	@patch -s -p1 -d $(METAL_FAULT_DIR)/$(1)/src < eco/faults/$(1).patch || { echo "FAIL metal_fault_$(1): the fault does not apply"; exit 1; }
+	@! diff -rq $(METAL_SRC)/rtl $(METAL_FAULT_DIR)/$(1)/src/rtl > /dev/null || { echo "FAIL metal_fault_$(1): the fault changed nothing"; exit 1; }
+	$$(call expect_failure,metal_fault_$(1),$$(call metal_bench_runs,$(METAL_FAULT_DIR)/$(1)/src,$(CASES)/metal_fault_$(1)/run.txt,$(METAL_FAULT_DIR)/$(1)),$(METAL_FAULT_DIR)/$(1)/result.txt)
+endef
+$(foreach fault,$(METAL_FAULTS),$(eval $(call metal_fault_rule,$(fault))))
