@@ -116,10 +116,31 @@ Check                   Result                                                  
 
 The clock comparison allows 0.4 ps. No clock cell or wire changed, but the new wires couple to 71 of the 247 clock nets in extraction, by up to 0.36 fF on one leaf net, and single clock pins moved by up to 0.36 ps at SS (0.02 ps on the mean).
 
+Faults of the new bench checks
+------------------------------
+
+The patched bench against the released RTL failed in 7 runs, but each run stops at 20 errors. Run with poppy, ``mode`` printed 4 lines of its mode 3 clear window and stopped in the trainings of the slot states, before the slot matrix, and ``random`` seed 1 stopped on ``ID`` reads and the model's comparisons of responses, before the mode 0 against mode 3 replay. ``make metal-faults`` (``tools/equiv.mk``, part of ``make signoff-metal``, 5 s) therefore gives each of those checks a fault of its own on revision 2's RTL, with the bench unchanged. The fault patch of ``eco/faults`` goes on a copy of ``build/metal/src`` in ``build/metal/faults/NAME``, touching only ``rtl/``, and the run of ``tests/cases/metal_fault_NAME/run.txt`` must fail with the line of its ``expect.txt``. The copy without a fault must first pass the same runs. Each run is ``poppy sim --threads 8 -nospecify --timescale 1ns/1ps --top sylhet_bpu_tb``, given the copy's RTL, ``tb/models/*.sv``, model and bench, from the project root with the run's plusargs from ``eco/design.json`` and ``+period_ns=1.176`` last:
+
+============================== ================================================================================ ========================
+Fault (``eco/faults``)         Change on revision 2's RTL                                                       Run
+============================== ================================================================================ ========================
+``slot1_not_taken_never_held`` slot 1's hold also takes its direction, so a weak not-taken slot 1 is not held   ``+test=mode``
+``mode3_lost_at_core_reset``   the hold comes from a mode 3 flag beside the core copy of CTRL, which the core    ``+test=mode``
+                               reset clears as well, so after a core reset in mode 3 nothing is held
+``held_miss_not_counted``      a weak slot resolved in mode 3 is not counted in MISPREDICTS                     ``+test=random +seed=1``
+============================== ================================================================================ ========================
+
+- ``slot1_not_taken_never_held``: 16 errors, 8 from the model and then 8 from the slot matrix, the first ``CTRL 0000000f, slot states 0 and 2, cond 10 guess 10: answered taken 00 override 10 weak 1, expected taken 10 override 00 weak 1``.
+- ``mode3_lost_at_core_reset``: 9 errors, 4 from the model, 4 from the mode 3 clear window and 1 from the CTRL window that follows it (mode 3 to 0 with PREDICT 1 to 0). The first of the clear window is ``request A + 129 with cond 01 guess 00 in mode 3 answered taken 01 override 01 weak 1 on cleared tables, expected taken 00 override 00 weak 1``.
+- ``held_miss_not_counted``: 13 errors, 12 reads of MISPREDICTS against the model and then the replay's ``register 5 reads 59 after the traffic in mode 3, 146 after the same traffic in mode 0``.
+
+Over all 12 runs with poppy, the slot 1 fault leaves the clear window and the replay silent (1 to 3 model errors in each ``random`` run), and the MISPREDICTS fault fails only the three ``random`` runs, by reads against the model, with ``mode`` and ``reset`` passing. The mode 3 flag fault cannot miss the replay's run, which begins with a core reset in mode 3: ``random`` seed 1 fails in that clear window (7 lines) and stops at 20 errors before the replay's comparisons, and ``reset`` fails in its own clear window in mode 3 (2 lines). The unfaulted copy passes both runs, and the target fails when a fault patch is replaced by a comment-only or an empty one, when an expect line is another check's, when a fault edits the bench, and when the unfaulted copy is built without ``eco/rtl.patch``.
+
+Faults that came first to mind did not reach their check within the 20 errors. With slot 1 never held, ``mode`` stopped on model errors after 2 clear window lines and before the matrix. With slot 1 held by slot 0's weak flag, the matrix printed only errors 18 to 20. With the hold applied to the direction stored for training, ``random`` seed 1 stopped at 20 errors of MISPREDICTS and STATUS reads and of weak flags after ``theta`` moved, long before the replay. A fault for the replay must leave ``theta`` and the tables alone. Built with Verilator (``--binary --timing``) as sign-off builds the bench, ``random`` seed 1 runs other traffic than under poppy (127 and 13 slot 0 overrides against 338 and 229), and the three faults still fail their checks: the same 16 errors in ``mode``, 2 clear window lines from *A* + 131 among 5 errors, and register 5 reading 93 against 259 after 8 reads against the model. The expect lines of the clear window and the replay therefore keep only the part that both simulators print, and the slot matrix prints the same in both. Any other change of the traffic can still use up the 20 errors first: under poppy the check's first line is the 9th, 5th and 13th error of its run.
+
 Not covered
 -----------
 
-- The patched bench against the released RTL failed in 7 runs, but each run stops at 20 errors, so the slot matrix, the mode 3 clear window of ``mode`` and the mode 0 against mode 3 replay of ``random`` were not seen to fail there.
 - ``11_metal.odb`` is read back from the spliced DEF and no longer carries the ``dont_touch`` flags of the spare cells and tie nets. A later ECO must set them again before any repair.
 - Sign-off's deck reads 36 of the die's 117 windows, as on every layout of the block.
 - The two mutant survivors (28 and 98) are those of the base (``runs/mutants.rst``).
