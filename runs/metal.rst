@@ -112,6 +112,8 @@ Check                   Result                                                  
 ``metal-vt-mix``        19,057 cells, 6.7% SLVT, as released
 ``metal-clock-report``  187 figures within 0.10 ps, 4,056 clock pins within 0.36 ps      a macro lead 1 ps larger
 ``views-check``         141 items, every arc against sign-off's figures or extraction    five cases
+``metal-faults``        three faults of revision 2's RTL fail the slot matrix, the       a harmless fault, a wrong expect line
+                        mode 3 clear window and the replay; revision 2 passes           
 ======================= ================================================================ ========================================
 
 The clock comparison allows 0.4 ps. No clock cell or wire changed, but the new wires couple to 71 of the 247 clock nets in extraction, by up to 0.36 fF on one leaf net, and single clock pins moved by up to 0.36 ps at SS (0.02 ps on the mean).
@@ -119,7 +121,7 @@ The clock comparison allows 0.4 ps. No clock cell or wire changed, but the new w
 Faults of the new bench checks
 ------------------------------
 
-The patched bench against the released RTL failed in 7 runs, but each run stops at 20 errors. Run with poppy, ``mode`` printed 4 lines of its mode 3 clear window and stopped in the trainings of the slot states, before the slot matrix, and ``random`` seed 1 stopped on ``ID`` reads and the model's comparisons of responses, before the mode 0 against mode 3 replay. ``make metal-faults`` (``tools/equiv.mk``, part of ``make signoff-metal``, 5 s) therefore gives each of those checks a fault of its own on revision 2's RTL, with the bench unchanged. The fault patch of ``eco/faults`` goes on a copy of ``build/metal/src`` in ``build/metal/faults/NAME``, touching only ``rtl/``, and the run of ``tests/cases/metal_fault_NAME/run.txt`` must fail with the line of its ``expect.txt``. The copy without a fault must first pass the same runs. Each run is ``poppy sim --threads 8 -nospecify --timescale 1ns/1ps --top sylhet_bpu_tb``, given the copy's RTL, ``tb/models/*.sv``, model and bench, from the project root with the run's plusargs from ``eco/design.json`` and ``+period_ns=1.176`` last:
+The patched bench against the released RTL failed in 7 runs, but each run stops at 20 errors. In the project's simulator, ``mode`` printed 4 lines of its mode 3 clear window and stopped in the trainings of the slot states, before the slot matrix, and ``random`` seed 1 stopped on ``ID`` reads and the model's comparisons of responses, before the mode 0 against mode 3 replay. ``make metal-faults`` (``tools/equiv.mk``, part of ``make signoff-metal``, 5 s) therefore gives each of those checks a fault of its own on revision 2's RTL, with the bench unchanged. The fault patch of ``eco/faults`` goes on a copy of ``build/metal/src`` in ``build/metal/faults/NAME``, touching only ``rtl/``, and the run of ``tests/cases/metal_fault_NAME/run.txt`` must fail with the line of its ``expect.txt``. The copy without a fault must first pass the same runs. Each run is the simulator's command of ``tools/equiv.mk`` on the copy's RTL, the model and the bench, given the copy's RTL, ``tb/models/*.sv``, model and bench, from the project root with the run's plusargs from ``eco/design.json`` and ``+period_ns=1.176`` last:
 
 ============================== ================================================================================ ========================
 Fault (``eco/faults``)         Change on revision 2's RTL                                                       Run
@@ -134,9 +136,9 @@ Fault (``eco/faults``)         Change on revision 2's RTL                       
 - ``mode3_lost_at_core_reset``: 9 errors, 4 from the model, 4 from the mode 3 clear window and 1 from the CTRL window that follows it (mode 3 to 0 with PREDICT 1 to 0). The first of the clear window is ``request A + 129 with cond 01 guess 00 in mode 3 answered taken 01 override 01 weak 1 on cleared tables, expected taken 00 override 00 weak 1``.
 - ``held_miss_not_counted``: 13 errors, 12 reads of MISPREDICTS against the model and then the replay's ``register 5 reads 59 after the traffic in mode 3, 146 after the same traffic in mode 0``.
 
-Over all 12 runs with poppy, the slot 1 fault leaves the clear window and the replay silent (1 to 3 model errors in each ``random`` run), and the MISPREDICTS fault fails only the three ``random`` runs, by reads against the model, with ``mode`` and ``reset`` passing. The mode 3 flag fault cannot miss the replay's run, which begins with a core reset in mode 3: ``random`` seed 1 fails in that clear window (7 lines) and stops at 20 errors before the replay's comparisons, and ``reset`` fails in its own clear window in mode 3 (2 lines). The unfaulted copy passes both runs, and the target fails when a fault patch is replaced by a comment-only or an empty one, when an expect line is another check's, when a fault edits the bench, and when the unfaulted copy is built without ``eco/rtl.patch``.
+Over all 12 runs in the project's simulator, the slot 1 fault leaves the clear window and the replay silent (1 to 3 model errors in each ``random`` run), and the MISPREDICTS fault fails only the three ``random`` runs, by reads against the model, with ``mode`` and ``reset`` passing. The mode 3 flag fault cannot miss the replay's run, which begins with a core reset in mode 3: ``random`` seed 1 fails in that clear window (7 lines) and stops at 20 errors before the replay's comparisons, and ``reset`` fails in its own clear window in mode 3 (2 lines). The unfaulted copy passes both runs, and the target fails when a fault patch is replaced by a comment-only or an empty one, when an expect line is another check's, when a fault edits the bench, and when the unfaulted copy is built without ``eco/rtl.patch``.
 
-Faults that came first to mind did not reach their check within the 20 errors. With slot 1 never held, ``mode`` stopped on model errors after 2 clear window lines and before the matrix. With slot 1 held by slot 0's weak flag, the matrix printed only errors 18 to 20. With the hold applied to the direction stored for training, ``random`` seed 1 stopped at 20 errors of MISPREDICTS and STATUS reads and of weak flags after ``theta`` moved, long before the replay. A fault for the replay must leave ``theta`` and the tables alone. Built with Verilator (``--binary --timing``) as sign-off builds the bench, ``random`` seed 1 runs other traffic than under poppy (127 and 13 slot 0 overrides against 338 and 229), and the three faults still fail their checks: the same 16 errors in ``mode``, 2 clear window lines from *A* + 131 among 5 errors, and register 5 reading 93 against 259 after 8 reads against the model. The expect lines of the clear window and the replay therefore keep only the part that both simulators print, and the slot matrix prints the same in both. Any other change of the traffic can still use up the 20 errors first: under poppy the check's first line is the 9th, 5th and 13th error of its run.
+Faults that came first to mind did not reach their check within the 20 errors. With slot 1 never held, ``mode`` stopped on model errors after 2 clear window lines and before the matrix. With slot 1 held by slot 0's weak flag, the matrix printed only errors 18 to 20. With the hold applied to the direction stored for training, ``random`` seed 1 stopped at 20 errors of MISPREDICTS and STATUS reads and of weak flags after ``theta`` moved, long before the replay. A fault for the replay must leave ``theta`` and the tables alone. Built with Verilator (``--binary --timing``) as sign-off builds the bench, ``random`` seed 1 runs other traffic than in the project's simulator (127 and 13 slot 0 overrides against 338 and 229), and the three faults still fail their checks: the same 16 errors in ``mode``, 2 clear window lines from *A* + 131 among 5 errors, and register 5 reading 93 against 259 after 8 reads against the model. The expect lines of the clear window and the replay therefore keep only the part that both simulators print, and the slot matrix prints the same in both. Any other change of the traffic can still use up the 20 errors first: in the project's simulator the check's first line is the 9th, 5th and 13th error of its run.
 
 Not covered
 -----------
