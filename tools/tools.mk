@@ -13,6 +13,11 @@ export LAYOUT_OPTIONS := tools/layout.tcl
 # PICTURES, EXTRACTION OF THE VIEWS AND GDS
 VIEWER = openroad -no_splash -threads $(THREADS) -exit
 export EXTRACTOR = $(VIEWER)
+
+# PORT ARCS ON SIGN-OFF'S EXTRACTION
+# laypnr's delay calculator read 43.4 fF of effective load on a macro clock net where OpenROAD and
+# sign-off read 50.3 fF, 1.8 ps of hold at a port, so OpenROAD times these arcs (README.rst).
+ARC_TIMER = $(VIEWER)
 STREAM = klayout -zz -r
 
 # Every command that the flow, the checks and CI call.
