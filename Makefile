@@ -865,13 +865,13 @@ VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --def $(VIEW_DATABASE).
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_stamp,signoff_arcs_$(corner),scripts/arc_timing.tcl \
 	flow/settings.tcl flow/eco_settings.tcl $(SIGNOFF_SDC) $(VIEWS)/reports/figures_$(corner).txt,\
 	$(VIEW_DATABASE).def $(KIT)/manifest.txt $(VIEW_SIGNOFF)/parasitics/$(call view_upper,$(corner))$(SIGNOFF_CORNER_SUFFIX).spef,\
-	$(LAYOUT) $(VIEW_SIGNOFF))))
+	$(ARC_TIMER) $(VIEW_SIGNOFF))))
 
 define arc_timing
 	$(call run_view,signoff_arcs_$(1)_$(2),VIEW=$(1) MODE=$(2) SDC=constraints/$(if $(filter func,$(2)),$(VIEW_PREFIX))$(2).sdc \
 		DEF=$(VIEW_DATABASE).def PARASITICS=$(VIEW_SIGNOFF)/parasitics/$(call view_upper,$(1))$(SIGNOFF_CORNER_SUFFIX).spef \
 		FIGURES=$(VIEWS)/reports/figures_$(1).txt \
-		OUT=$(VIEWS)/reports/signoff_arcs_$(1)_$(2).tsv $(LAYOUT) scripts/arc_timing.tcl)
+		OUT=$(VIEWS)/reports/signoff_arcs_$(1)_$(2).tsv $(ARC_TIMER) scripts/arc_timing.tcl)
 endef
 
 $(VIEWS)/reports/signoff_arcs_%.tsv: $(VIEWS)/stamps/signoff_arcs_%

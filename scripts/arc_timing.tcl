@@ -18,15 +18,13 @@ read_def $layout_def
 # The port delays refer to the register that lies at the mean clock arrival when the constraints are
 # read, so the parasitics go first, as in sign-off's run.
 if {![file readable $parasitics]} { error "no SPEF file $parasitics" }
+# The SPEF's own hierarchy divider, as sign-off reads it.
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $parasitics] 1]
 read_spef $parasitics
+sta::set_path_divider /
 report_parasitic_annotation
 set clock_tree_built 1
 read_sdc $sdc
-
-# TIMER SETTINGS
-# Settings of the router's own timer that bring it to sign-off's, from the tool folder.
-source flow/options.tcl
-eval [tool_options signoff_timing]
 
 # ARCS
 # Each endpoint that sets a setup or hold figure of the model's session, at either edge.
@@ -44,9 +42,11 @@ set arcs [lsort -unique $arcs]
 if {![llength $arcs]} { error "$::env(FIGURES) names no setup or hold endpoint" }
 
 proc find_one {command name} {
-    set found [$command -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
-    if {[llength $found] != 1 || [get_full_name $found] ne $name} { error "$name is not one object of $command" }
-    return $found
+    foreach pattern [list $name [string map {[ \\[ ] \\] * \\* ? \\?} $name]] {
+        set found [$command -quiet $pattern]
+        if {[llength $found] == 1 && [get_property $found full_name] eq $name} { return $found }
+    }
+    error "$name is not one object of $command"
 }
 
 # FIGURES
