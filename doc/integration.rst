@@ -188,7 +188,9 @@ Static drop, worst rail        1.071%                                           
 Spare cells                    224 left                                                                        242, none used
 ============================== =============================================================================== ======================================================
 
-Figures of the grade come from its sign-off run ``build/fast/signoff`` (``runs/fast.rst``) and those of revision 2 from ``build/signoff/metal``. The grade's sign-off is open on four rows of ``signoff/pending``: the testbench's replay of ``random`` seed 1 fails at every ``clk`` period near 1.0 ns, so its bench, gate-level, coverage and mutant checks do not pass. Timing, layout, equivalence and the other checks pass.
+Figures of the grade come from its sign-off run ``build/fast/signoff`` (``runs/fast.rst``) and those of revision 2 from ``build/signoff/metal``. The grade's sign-off is open on four rows of ``signoff/pending``: the testbench's replay of ``random`` seed 1 fails at 1.000 and 0.996 ns, so its bench, gate-level, coverage and mutant checks do not pass. Timing, layout, equivalence and the other checks pass.
+
+``make views-check VIEW_SOURCE=fast`` passes every item of the grade's views but one: the model's setup of ``scan_in[4]`` at ss lies 3.01 ps from sign-off's figure, against a bound of 3 ps, because that port drives a hold buffer and the check allows every data port one median drive (``runs/fast.rst``).
 
 The grade's internal hold margin at FF is +1.6 ps, and the chip's own flat timing reads hold inside a block a few ps worse than the block alone, so the chip should time the grade flat or with its own margin at the block's inputs.
 

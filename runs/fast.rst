@@ -111,7 +111,7 @@ correlation                      flow less sign-off -0.0 ps median setup, worst 
 equivalence (``equiv``)          routed netlist equal to revision 2's RTL                               one XOR made an XNOR
 scan shift                       8 chains on the placed and routed netlists                             a broken chain, a stuck enable
 four-state                       no unknown output from cycle *A* on, RTL and netlist                   the base's unreset flop
-views (``views-check``)          FAIL, 8 items (below)                                                  four of five cases fail as expected
+views (``views-check``)          FAIL, ``scan_in[4]`` setup 3.01 ps against 3 ps (below)                five cases
 ================================ ====================================================================== ===============================================
 
 Testbench replay near 1 GHz
@@ -145,18 +145,22 @@ A scratch copy of the testbench that writes every queue entry with one untrained
 Views
 -----
 
-``make views VIEW_SOURCE=fast`` writes the grade's GDS, LEF, netlists, Liberty and SPEF at ss, tt and ff, and its SDC into ``build/views_fast``, from ``build/fast/9_final`` with the grade's constraints (``constraints/fast_views.sdc`` leaves out the flow's 15 ps hold margin at the inputs). ``make views-check VIEW_SOURCE=fast`` fails 8 of its items:
+``make views VIEW_SOURCE=fast`` writes the grade's GDS, LEF, netlists, Liberty and SPEF at ss, tt and ff, and its SDC into ``build/views_fast``, from ``build/fast/9_final`` with the grade's constraints (``constraints/fast_views.sdc`` leaves out the flow's 15 ps hold margin at the inputs). ``make views-check VIEW_SOURCE=fast`` fails one item, counted twice:
 
-- ``res_ftq_idx[1]`` hold at ss, tt and ff: timed on sign-off's own SPEF in the router, it reads 1.95, 1.73 and 1.62 ps below sign-off's report, outside the check's 1 ps. The data paths agree, and the difference is the clock of one table macro. Net ``macro_clock_18`` has 0.39 fF of wire to two 25 fF clock pins, and the router's delay calculator, the only one it takes, reads 43.4 fF of effective load where OpenROAD and sign-off read 50.3 fF, so the buffer's delay is 1.8 ps shorter. With that arc outside the bound, the check takes no arc from the extraction timing, and 12 to 20 required arcs per corner have no figure there (three more items).
-- ``scan_in[4]`` setup at ss: the model is 3.01 ps from sign-off's figure, against the 3 ps bound. Both sessions agree on the path. The port drives a hold buffer (``input1833``, HB3xp67), so its own drive is 4.4 ps at 14.3 ps of slew, where the check allows every data port the median drive of 2.3 ps (two items).
+- ``scan_in[4]`` setup at ss: the model is 3.01 ps from sign-off's figure, against the 3 ps bound. Both timers agree on the path (arrival 700.24 ps, required 1,101.66 to 1,101.69 ps). The port drives a hold buffer (``input1833``, HB3xp67), so its own drive is 4.4 ps at 14.3 ps of slew, where the check allows every data port the median drive of 2.3 ps.
 
-A first run failed 10 items. The router timed the inputs of a gate that carry one signal as switching together, which took 4.5 ps off the hold of ``rdr_ftq_idx[4]`` into ``u_queue.repair_valid``. The views' sessions now take a gate's inputs one by one, as sign-off does (``tools/layout.tcl``), which brought that arc within 0.24 ps and left revision 2's views passing every item. Of the bad inputs, the swapped pins, the 20 ps arc and the FF run with SS timing fail as expected. The two cases on the extraction timing cannot show their own line while the check already drops the extraction timing, and ``make views-bad VIEW_SOURCE=fast`` stops there.
+The first run failed 10 items, on two causes that lay in the router's timer, not in the layout:
+
+- The router timed the inputs of a gate that carry one signal as switching together, which took 4.5 ps off the hold of ``rdr_ftq_idx[4]`` into ``u_queue.repair_valid`` (arc ``_27263_``, OA331x1, 14.75 ps against sign-off's 19.21 ps). The views' sessions now take a gate's inputs one by one, as sign-off does (``tools/layout.tcl``).
+- On net ``macro_clock_18`` (0.39 fF of wire to two 25 fF macro clock pins) the router's delay calculator, the only one it takes, read 43.4 fF of effective load where OpenROAD and sign-off read 50.3 fF, so ``res_ftq_idx[1]`` read 1.6 to 1.95 ps of hold below sign-off at the three corners. The port arcs on sign-off's SPEF are now timed by OpenROAD (``ARC_TIMER``).
+
+Timed on sign-off's extraction, the grade's port arcs now agree with sign-off's report within 0.04 ps at every corner, and revision 2's within 0.04 ps as well, where the router had read up to 0.34 ps. Revision 2's views pass every item, and all five bad inputs fail as expected on both.
 
 Not covered
 -----------
 
 - The grade is not signed off: the bench, gate-level, coverage and mutant checks stand open on the locked testbench's replay.
-- ``make views-check VIEW_SOURCE=fast`` fails 8 items, above.
+- ``make views-check VIEW_SOURCE=fast`` fails on ``scan_in[4]`` setup by 0.01 ps over its 3 ps bound, above. The check's one drive for every data port does not fit a port that drives a hold buffer.
 - Hold at FF is +1.6 ps in sign-off, so the chip's flat timing, which reads a block's hold a few ps worse than the block alone, needs margin at the grade's inputs.
 - The flow picks its port reference for both corners at once, and sign-off for each corner alone, which the 15 ps input margin covers. The margin adds hold cells at the inputs (run 7 against run 6: 94 more).
 - The larger macro clock lead did not take the macro-input hold cells away: 455 remain.
