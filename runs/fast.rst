@@ -35,6 +35,8 @@ The regions between the columns hold 1,372.7 um2 in the west region (60.1% of it
    :width: 300
    :alt: The trial at global route, cells coloured by unit
 
+The picture (``runs/fast_trial.png``) was drawn by ``flow/picture.tcl`` from the trial's DEF at global route.
+
 Runs
 ----
 
