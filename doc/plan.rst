@@ -285,7 +285,7 @@ The base figures come from the base's global route with the grade's group report
 - Synthesis at the 1.0 ns clock on the updated Liberty, which maps the four register-to-register groups for delay.
 - SLVT on the logic of the worst groups. Flops and clock gates stay LVT, and Vt swaps come before upsizing because they keep the footprint. The budget is 32% of the cells, about 5,900 of the 18,500 placed cells, and the base used 3.2%.
 - The clock tree's skew on the history and checkpoint registers, whose launch and capture leaves differ by up to 40 ps in the trial.
-- A larger lead of the table macros' clocks. The lead of 10 ps over the fold and staging registers left about 500 hold cells on the macro inputs, on nets that the fold registers also drive into the history loop. At 20 ps, still inside the 30 ps window that keeps the macros' clocks near their feeders, most of them go and the loop is lighter.
+- A larger lead of the table macros' clocks. The lead of 10 ps over the fold and staging registers left about 500 hold cells on the macro inputs, on nets that the fold registers also drive into the history loop. A lead of 20 ps is tried, which must still keep every macro inside the 30 ps window of the clock report once routed.
 
 An RTL change for the grade alone comes only after these, as a further patch on revision 2's that keeps every port's cycle behaviour.
 
