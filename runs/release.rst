@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``15f3a1c``. It adds the 1 GHz grade ``sylhet_bpu_fast`` (``runs/fast.rst``) as a fourth level of ``make signoff``, beside release 1.3's base, ECO and revision 2.
+
+It was built by ``make signoff`` from a clean clone of that commit beside the project's locked files, with an empty build folder, on 8 threads for the layout. The run rebuilt the base to GDS, the updated kit, the ECO, revision 2's sources, synthesis and metal-only database, and the grade's synthesis and layout to GDS, the last beside the base's sign-off. It ran the base, the ECO and revision 2 as release runs, the grade's sign-off, and every own check, with the hand-off views of all three databases. It took 103 minutes 5 seconds and ended with exit 2, because one own check of the grade failed.
+
+::
+
+    SIGNOFF PASS sylhet_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN sylhet_bpu_fast (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The grade's four open checks are the rows of ``signoff/pending``: the locked testbench's replay of ``random`` seed 1 fails near 1 GHz (``runs/fast.rst``). Its record check compared the run with ``runs/signoff.csv`` and passed. Every own check passed, revision 2's faults (``make metal-faults``) among them, and all 36 bad inputs failed as expected, except ``make views-check VIEW_SOURCE=fast``::
+
+    FAIL ss sign-off setup scan_in[4]: sign-off -42.45 ps, model -45.46 ps, difference +3.01 ps outside -3.00 to +3.00 ps
+    FAILED: 2 view checks failed
+
+The base, the ECO and revision 2 came out byte for byte equal to release 1.3's, and the grade equal to its recorded run. A GDS streamed again from the same DEF differs in the time stamps of its library and structure records alone. Against the working builds, revision 2's GDS differed in 229 of 3,360,407 records and the grade's in 265 of 3,390,029, all of them BGNLIB and BGNSTR:
+
+==================== ==================================================================== ==================
+File                 SHA-256                                                              Equal to
+==================== ==================================================================== ==================
+``9_final.def``      ``393a43f62b4cc3ffb9ece7934527ac1b9f5e7694a9424a154d84c207bbb85b20`` release 1.3's
+``10_eco.def``       ``7417c3c65f2efeed967dfd078e172c41f6cb4867139cffc2d832462b62716b5e`` release 1.3's
+``11_metal.def``     ``b9851819153a2c7462521a525fc458cb8ec2316ea09a59b1465f4356774eab6a`` release 1.3's
+``11_metal.gds``     ``fc40fd18725a6717dd008f6899ff5398982385e7ecede064069c04a7e4529988`` time stamps only
+``fast/9_final.def`` ``123860a7728b17be0555fe2d1d35cdbf5aa172358576501915ff318f7b361290`` the recorded run's
+``fast/9_final.gds`` ``552f59db62a9c66715d45555d1f86e5b5e24752da4805b5d1fcdfa2986096c60`` time stamps only
+==================== ==================================================================== ==================
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``80c22b4``, whose continuous integration is that of the release, ran ``.ci/run`` with an empty ``HOME``: ``10 passed, 0 failed`` in 515 s, beside a sign-off run of the grade at 8 jobs (load about 10 on the 15 cores). The steps now run side by side at pinned thread counts, 14 in all: the base's function checks at 6 jobs in a make of their own, and the others two at a time at 4 threads once the kit, the patched sources, both syntheses and the base's placement are made. They include sign-off's early run of the ECO, revision 2 and the grade on their synthesized netlists. The same CI with its steps in series took 1,018 s on a clean clone of ``bde8cf5`` (load about 8) and 1,232 s on release 1.3 alone.
+
 Release 1.3
 -----------
 
