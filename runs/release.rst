@@ -36,7 +36,7 @@ File                 SHA-256                                                    
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A clean clone of commit ``80c22b4``, whose continuous integration is that of the release, ran ``.ci/run`` with an empty ``HOME``: ``10 passed, 0 failed`` in 515 s, beside a sign-off run of the grade at 8 jobs (load about 10 on the 15 cores). The steps now run side by side at pinned thread counts, 14 in all: the base's function checks at 6 jobs in a make of their own, and the others two at a time at 4 threads once the kit, the patched sources, both syntheses and the base's placement are made. They include sign-off's early run of the ECO, revision 2 and the grade on their synthesized netlists. The same CI with its steps in series took 1,018 s on a clean clone of ``bde8cf5`` (load about 8) and 1,232 s on release 1.3 alone.
+A clean clone of commit ``2012f8a``, the release record, ran ``.ci/run`` with an empty ``HOME`` and nothing else on the machine: ``10 passed, 0 failed``, ``CI took 578 s``. A clean clone of ``80c22b4``, with the same steps, had taken 515 s beside a sign-off run of the grade at 8 jobs (load about 10 on the 15 cores), so the time varies by about a minute between runs. Both lie within the 20-minute aim. The steps now run side by side at pinned thread counts, 14 in all: the base's function checks at 6 jobs in a make of their own, and the others two at a time at 4 threads once the kit, the patched sources, both syntheses and the base's placement are made. They include sign-off's early run of the ECO, revision 2 and the grade on their synthesized netlists. The same CI with its steps in series took 1,018 s on a clean clone of ``bde8cf5`` (load about 8) and 1,232 s on release 1.3 alone.
 
 Release 1.3
 -----------
