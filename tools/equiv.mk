@@ -213,7 +213,8 @@ metal-four-state: $(SCAN_DIR)/models.f $(METAL_SRC)/applied
 # line of its expect.txt. An unpatched copy must first pass the same runs, so a broken build cannot pass.
 METAL_FAULTS := slot1_not_taken_never_held mode3_lost_at_core_reset held_miss_not_counted
 METAL_FAULT_DIR = $(METAL)/faults
-METAL_FAULT_RUNS = $(foreach fault,$(METAL_FAULTS),$(CASES)/metal_fault_$(fault)/run.txt)
+METAL_FAULT_RUNS = $(foreach fault,$(METAL_FAULTS),$(CASES)/metal_fault_$(fault)/run.txt) \
+	$(foreach fault,$(METAL_BENCH_FAULTS),$(CASES)/metal_bench_$(fault)/run.txt)
 METAL_CHECKS += metal-faults
 
 .PHONY: metal-faults metal-faults-unpatched $(addprefix metal-fault-,$(METAL_FAULTS))
@@ -263,3 +264,23 @@ metal-fault-$(1): metal-faults-unpatched eco/faults/$(1).patch $(CASES)/metal_fa
 	$$(call expect_failure,metal_fault_$(1),$$(call metal_bench_runs,$(METAL_FAULT_DIR)/$(1)/src,$(CASES)/metal_fault_$(1)/run.txt,$(METAL_FAULT_DIR)/$(1)),$(METAL_FAULT_DIR)/$(1)/result.txt)
 endef
 $(foreach fault,$(METAL_FAULTS),$(eval $(call metal_fault_rule,$(fault))))
+
+# The replay's own premise: each fault of eco/faults named here goes, on the testbench alone, into a
+# copy of revision 2's sources in build/metal/faults/NAME and must fail the runs of
+# tests/cases/metal_bench_NAME/run.txt with the line of its expect.txt.
+METAL_BENCH_FAULTS := replay_shifted replay_old_start
+METAL_CHECKS += metal-bench-faults
+
+.PHONY: metal-bench-faults $(addprefix metal-bench-fault-,$(METAL_BENCH_FAULTS))
+
+metal-bench-faults: $(addprefix metal-bench-fault-,$(METAL_BENCH_FAULTS))
+
+define metal_bench_fault_rule
+metal-bench-fault-$(1): metal-faults-unpatched eco/faults/$(1).patch $(CASES)/metal_bench_$(1)/expect.txt $(CASES)/metal_bench_$(1)/run.txt
+	$$(call metal_fault_copy,$(METAL_FAULT_DIR)/$(1))
+	@! grep '^+++ ' eco/faults/$(1).patch | grep -v '^+++ b/tb/' || { echo "FAIL metal_bench_$(1): the fault is not on the testbench alone"; exit 1; }
+	@patch -s -p1 -d $(METAL_FAULT_DIR)/$(1)/src < eco/faults/$(1).patch || { echo "FAIL metal_bench_$(1): the fault does not apply"; exit 1; }
+	@! diff -rq $(METAL_SRC)/tb $(METAL_FAULT_DIR)/$(1)/src/tb > /dev/null || { echo "FAIL metal_bench_$(1): the fault changed nothing"; exit 1; }
+	$$(call expect_failure,metal_bench_$(1),$$(call metal_bench_runs,$(METAL_FAULT_DIR)/$(1)/src,$(CASES)/metal_bench_$(1)/run.txt,$(METAL_FAULT_DIR)/$(1)),$(METAL_FAULT_DIR)/$(1)/result.txt)
+endef
+$(foreach fault,$(METAL_BENCH_FAULTS),$(eval $(call metal_bench_fault_rule,$(fault))))

@@ -20,6 +20,10 @@ export EXTRACTOR = $(VIEWER)
 ARC_TIMER = $(VIEWER)
 STREAM = klayout -zz -r
 
+# The views' LEF and Liberty begin with a comment that names the writer, which the committed hand-off
+# copies must not carry, so it is dropped from the built views.
+DROP_WRITER_NOTE = sed -i -e '1{/^\/\* generated-by: .*\*\/$$/d;/^\# generated-by: /d}'
+
 # Every command that the flow, the checks and CI call.
 TOOL_COMMANDS := signoff verilator gatesyn laypnr eqcheck poppy openroad klayout
 tools-present:
