@@ -883,13 +883,15 @@ views-check: views $(VIEW_ARCS)
 	@$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --signoff $(VIEW_SIGNOFF)
 
 # Each must fail the check: the abstract with the two northmost west pins swapped, the ss model with the
-# setup arc of req_valid 20 ps short, the sign-off run with its SS timing in place of FF, and the ss
-# timing on sign-off's extraction with the setup of reg_wdata[0] 20 ps short or left out.
+# setup arc of req_valid 20 ps short, the sign-off run with its SS timing in place of FF, the ss timing on
+# sign-off's extraction with the setup of reg_wdata[0] 20 ps short or left out, and the block's ss figures
+# with no drive at any input port.
 VIEWS_BAD := build/bad_inputs/$(notdir $(VIEWS))_bad
 VIEWS_BAD_ARC := $(VIEWS_BAD)_arc
 VIEWS_BAD_CORNER := $(VIEWS_BAD)_corner
 VIEWS_BAD_TIMED := $(VIEWS_BAD)_timed
 VIEWS_BAD_UNTIMED := $(VIEWS_BAD)_untimed
+VIEWS_BAD_DRIVE := $(VIEWS_BAD)_drive
 views-bad: views $(VIEW_ARCS)
 	@mkdir -p $(VIEWS_BAD)
 	@sed -f $(CASES)/views_bad/edit.sed $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
@@ -915,3 +917,8 @@ views-bad: views $(VIEW_ARCS)
 		--signoff-arcs ss=$(VIEWS_BAD_TIMED)/signoff_arcs_ss.tsv --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD_TIMED)/result.txt)
 	$(call expect_failure,views_bad_untimed,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef \
 		--signoff-arcs ss=$(VIEWS_BAD_UNTIMED)/signoff_arcs_ss.tsv --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD_UNTIMED)/result.txt)
+	@mkdir -p $(VIEWS_BAD_DRIVE)
+	@perl -p $(CASES)/views_bad_drive/edit.pl $(VIEWS)/reports/figures_ss.txt > $(VIEWS_BAD_DRIVE)/figures_ss.txt
+	@! cmp -s $(VIEWS)/reports/figures_ss.txt $(VIEWS_BAD_DRIVE)/figures_ss.txt || { echo "FAIL views_bad_drive: the edit changed nothing"; exit 1; }
+	$(call expect_failure,views_bad_drive,$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef \
+		--figures ss=$(VIEWS_BAD_DRIVE)/figures_ss.txt --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD_DRIVE)/result.txt)

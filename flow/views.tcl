@@ -45,16 +45,17 @@ if {$view eq "abstract"} {
 
     # FIGURES
     # The block's own timing at each port, which scripts/check_views.py compares with the model. A setup
-    # figure is the data delay to the port's register less the clock latency there plus the setup time,
-    # and a hold figure the latency less the early data delay plus the hold time. The last column tells
-    # whether the path passes a macro, whose typical view stands in at every corner.
+    # figure is the data delay from the port to its register less the clock latency there plus the setup
+    # time, and a hold figure the latency less the early data delay plus the hold time. The drive is the
+    # driving cell's delay into the port's own load, which the figure and the model leave out. The last
+    # column tells whether the path passes a macro, whose typical view stands in at every corner.
     file mkdir $views_dir/reports
     set figures [open $views_dir/reports/figures_$view.txt w]
-    set columns "%-24s %-8s %-13s %-5s %13s %11s %9s %9s %10s %9s %10s %5s %s"
-    puts $figures [format $columns "# pin" clock kind edge clock_slew_ps pin_slew_ps load_ff data_ps latency_ps \
-        check_ps figure_ps macro endpoint]
-    proc write_figure {pin clock kind edge clock_slew pin_slew load data latency check figure macro {endpoint -}} {
-        set values [lmap value [list $clock_slew $pin_slew $load $data $latency $check $figure] {
+    set columns "%-24s %-8s %-13s %-5s %13s %11s %8s %9s %9s %10s %9s %10s %5s %s"
+    puts $figures [format $columns "# pin" clock kind edge clock_slew_ps pin_slew_ps drive_ps load_ff data_ps \
+        latency_ps check_ps figure_ps macro endpoint]
+    proc write_figure {pin clock kind edge clock_slew pin_slew drive load data latency check figure macro {endpoint -}} {
+        set values [lmap value [list $clock_slew $pin_slew $drive $load $data $latency $check $figure] {
             if {$value eq "-"} { string cat - } else { format %.3f $value }
         }]
         puts $::figures [format $::columns $pin $clock $kind $edge {*}$values $macro $endpoint]
@@ -103,6 +104,16 @@ if {$view eq "abstract"} {
         return $path
     }
 
+    # The JSON report has no line for the input delay, so the drive is read from the port's line of the
+    # text report of the same path.
+    proc port_drive {pin args} {
+        with_output_to_variable text [list report_checks {*}$args -digits 6]
+        foreach line [split $text \n] {
+            if {[lrange $line end-1 end] eq [list $pin (in)]} { return [lindex $line 0] }
+        }
+        error "the path report from $pin has no line of the port"
+    }
+
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -127,9 +138,10 @@ if {$view eq "abstract"} {
                         set check [expr {-[dict get $path margin]}]
                         set figure [expr {$latency - $data + $check}]
                     }
+                    set drive [port_drive $pin -${edge}_from $port -to $clock -path_delay $delay]
                     dict set clock_slews $clock_name [point $path target_clock_path 0 slew]
                     write_figure $pin $clock_name $kind $edge [dict get $clock_slews $clock_name] \
-                        [point $path source_path 0 slew] - $data $latency $check $figure [dict get $path macro] \
+                        [point $path source_path 0 slew] $drive - $data $latency $check $figure [dict get $path macro] \
                         [string map {\\ {}} [dict get $path endpoint]]
                 }
             }
@@ -142,7 +154,7 @@ if {$view eq "abstract"} {
         if {[regexp {^(\S+) period_min = (\S+)} $line -> clock_name period]} {
             set path [worst_path -from [get_clocks $clock_name] -to [get_clocks $clock_name] -path_delay max]
             set macro [expr {[dict size $path] ? [dict get $path macro] : "-"}]
-            write_figure $clock_name $clock_name min_period - - - - - - - $period $macro
+            write_figure $clock_name $clock_name min_period - - - - - - - - $period $macro
         }
     }
 
@@ -174,8 +186,8 @@ if {$view eq "abstract"} {
             set load [point $late source_path end-1 capacitance]
             set macro [expr {"yes" in [list [dict get $late macro] [dict get $early macro]] ? "yes" : "no"}]
             foreach edge {rise fall} {
-                write_figure $pin $clock_name output_max $edge $clock_slew - $load - - - [set ${edge}_late] $macro
-                write_figure $pin $clock_name output_min $edge $clock_slew - $load - - - [set ${edge}_early] $macro
+                write_figure $pin $clock_name output_max $edge $clock_slew - - $load - - - [set ${edge}_late] $macro
+                write_figure $pin $clock_name output_min $edge $clock_slew - - $load - - - [set ${edge}_early] $macro
             }
         }
     }
@@ -188,8 +200,8 @@ if {$view eq "abstract"} {
             regexp {^(rise|fall) -> } $line -> edge
             if {[regexp {^\s*([-.0-9]+)\s+([-.0-9]+)\s+latency$} $line -> early late]} {
                 set clock_slew [dict get $clock_slews $clock_name]
-                write_figure $clock_name $clock_name insertion_min $edge $clock_slew - - - - - $early -
-                write_figure $clock_name $clock_name insertion_max $edge $clock_slew - - - - - $late -
+                write_figure $clock_name $clock_name insertion_min $edge $clock_slew - - - - - - $early -
+                write_figure $clock_name $clock_name insertion_max $edge $clock_slew - - - - - - $late -
             }
         }
     }

@@ -32,7 +32,7 @@ set arcs {}
 set figures [open $::env(FIGURES)]
 foreach line [split [read $figures] \n] {
     set words [regexp -all -inline {\S+} $line]
-    if {[string match #* $line] || [llength $words] != 13} continue
+    if {[string match #* $line] || [llength $words] != 14} continue
     lassign $words pin - kind
     set endpoint [lindex $words end]
     if {$kind in {setup hold} && $endpoint ne "-"} { lappend arcs [list $pin $kind $endpoint] }

@@ -22,9 +22,9 @@ PORT_CLOCKS = [
     (re.compile(r"reg_.*|cfg_rst_n"), "cfg_clk"),
 ]
 SHOWN_PORTS = ["req_valid", "res_valid", "rdr_valid", "reg_req", "rsp_valid", "reg_ack"]
-FIGURE_COLUMNS = ["pin", "clock", "kind", "edge", "clock_slew", "pin_slew", "load", "data", "latency",
+FIGURE_COLUMNS = ["pin", "clock", "kind", "edge", "clock_slew", "pin_slew", "drive", "load", "data", "latency",
                   "check", "figure", "macro", "endpoint"]
-NUMBER_COLUMNS = FIGURE_COLUMNS[4:11]
+NUMBER_COLUMNS = FIGURE_COLUMNS[4:12]
 
 
 class Checker:
@@ -739,13 +739,15 @@ def check_figures(checker, corner, path, pins, tables, required):
 #   hold           E + input delay - hold uncertainty - slack
 #   output, late   period - setup uncertainty - output delay + L - slack
 #   output, early  slack + E - output delay + hold uncertainty
-# The path reports give L or E and the drive delay and slew at the clock and data ports. The model is read
-# at those slews with the drives added, and its clock-to-output arcs take sign-off's derates.
+# The path reports give L or E and the drive delay and slew at the clock ports. Each data port is read at
+# its own slew with its own drive added, both from the block's figures, whose session keeps sign-off's
+# driving cell on the data inputs. The clock-to-output arcs take sign-off's derates.
 #
-# The bound is 3 ps for the data ports' spread about their median drive and the reports' rounding (2.06 ps
-# at most on the 1.1 views). Both runs extract the same layout with the same rules and extractor, so the
-# wires get no allowance. Setup and hold are compared at the endpoint that sets the model's figure, so
-# every figure is bounded both ways.
+# The bound of 3 ps holds for every port alike and covers the reports' rounding and what the two timers
+# still read apart. On the views of release 1.2's ECO, revision 2 and the 1 GHz grade that came to 2.01 ps
+# at most (clock-to-output at ss on the grade) and to 1.53 ps on setup and hold. Both runs extract the
+# same layout with the same rules and extractor, so the wires get no allowance. Setup and hold are
+# compared at the endpoint that sets the model's figure, so every figure is bounded both ways.
 #
 # Sign-off keeps each endpoint's worst path alone, so a port whose path is not the worst at the model's
 # endpoint has no figure in its report. scripts/arc_timing.tcl times every port to each such endpoint on
@@ -892,7 +894,8 @@ def signoff_conditions(corner_dirs, tables):
         for report in ("setup.rpt", "hold.rpt"):
             for path in read_path_report(corner_dir / report):
                 for port, side, delay, slew in path["ports"]:
-                    drives.setdefault((port, side) if port in clocks else "data", []).append((delay, slew))
+                    if port in clocks:
+                        drives.setdefault((port, side), []).append((delay, slew))
                 if path["reference"]:
                     pin, side, time = path["reference"]
                     seen.setdefault((pin, side), set()).add(round(time, 1))
@@ -912,10 +915,7 @@ def signoff_conditions(corner_dirs, tables):
         condition["early"] = 2 * midway - condition["late"]
         if early and late and abs(min(early) - condition["early"]) > 0.2:
             raise ValueError(f"the early and late arrivals at {condition['pin']} do not lie about its midway latency")
-    values = drives.get("data")
-    if not values:
-        raise ValueError("the path reports hold no path from a data port")
-    return clocks, (statistics.median(delay for delay, _ in values), statistics.median(slew for _, slew in values))
+    return clocks
 
 
 def signoff_figures(table, clocks):
@@ -957,25 +957,29 @@ def signoff_figures(table, clocks):
 CLOCK_SIDE = {"setup": "early", "hold": "late", "output_max": "late", "output_min": "early"}
 
 
-def expected_value(pin, kind, clock, clocks, data, load, derates, tables):
+def expected_value(pin, kind, clock, clocks, drives, load, derates, tables):
     port = clocks[clock]
     side = CLOCK_SIDE[kind]
     if kind in ("setup", "hold"):
         found = arcs(pin, f"{kind}_rising", clock)
         names = ["rise_constraint", "fall_constraint"]
-        inputs = {"related_pin_transition": port[f"{side}_slew"], "constrained_pin_transition": data[1]}
+        if set(drives) != {"rise", "fall"}:
+            raise ValueError(f"the block's figures give its own drive for {', '.join(sorted(drives)) or 'no edge'}")
         sign = -1 if kind == "setup" else 1
-        offset = sign * (port[f"{side}_drive"] - data[0])
+        inputs = {f"{edge}_constraint": {"related_pin_transition": port[f"{side}_slew"],
+                                         "constrained_pin_transition": slew} for edge, (slew, _) in drives.items()}
+        offsets = {f"{edge}_constraint": sign * (port[f"{side}_drive"] - delay) for edge, (_, delay) in drives.items()}
         scale, choose = 1.0, max
     else:
         found = arcs(pin, "rising_edge", clock, kind == "output_min")
         names = ["cell_rise", "cell_fall"]
-        inputs = {"input_net_transition": port[f"{side}_slew"], "total_output_net_capacitance": load}
-        offset = port[f"{side}_drive"]
+        inputs = dict.fromkeys(names, {"input_net_transition": port[f"{side}_slew"],
+                                       "total_output_net_capacitance": load})
+        offsets = dict.fromkeys(names, port[f"{side}_drive"])
         scale, choose = derates[f"-{side}"], (max if side == "late" else min)
     if len(found) != 1 or not all(len(found[0].children(name)) == 1 for name in names):
         raise ValueError(f"{len(found)} {kind} arcs to {clock} in the model, or an arc without its tables")
-    return choose(tables.lookup(found[0].children(name)[0], inputs) for name in names) * scale + offset
+    return choose(tables.lookup(found[0].children(name)[0], inputs[name]) * scale + offsets[name] for name in names)
 
 
 # Timing of another layout would be compared as if it were this one's, so the run's DEF must be the same
@@ -1007,6 +1011,18 @@ def binding_endpoints(path):
             if key not in ends or row["figure"] > ends[key][0]:
                 ends[key] = (row["figure"], row["endpoint"])
     return {key: end for key, (_, end) in ends.items()}
+
+
+# The slew and the driving cell's delay at each input port, for each kind and edge, as the block's own
+# session timed the port.
+def port_drives(path):
+    drives = {}
+    for row in read_figures(path):
+        if row["kind"] in ("setup", "hold"):
+            if row["pin_slew"] is None or row["drive"] is None:
+                raise ValueError(f"{path} gives {row['pin']} {row['kind']} {row['edge']} no slew or drive")
+            drives.setdefault((row["pin"], row["kind"]), {})[row["edge"]] = (row["pin_slew"], row["drive"])
+    return drives
 
 
 def sha256(path):
@@ -1071,7 +1087,7 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path, ar
     corner_dirs = [Path(run) / "timing" / mode / f"{corner.upper()}{SIGNOFF_SUFFIX[0]}" for mode in SIGNOFF_MODES]
     try:
         signoff = [read_signoff_table(corner_dir / "sta.tsv") for corner_dir in corner_dirs]
-        clocks, data = signoff_conditions(corner_dirs, signoff)
+        clocks = signoff_conditions(corner_dirs, signoff)
         by_end = {}
         for table in signoff:
             for key, ends in signoff_figures(table, clocks).items():
@@ -1080,6 +1096,7 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path, ar
                     if end not in found or value > found[end][0]:
                         found[end] = (value, clock)
         binding = binding_endpoints(figures_path)
+        drives = port_drives(figures_path)
     except (OSError, ValueError, KeyError) as error:
         checker.check(f"{corner} sign-off timing", False, f"cannot be read: {error}")
         return
@@ -1129,13 +1146,16 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path, ar
                          else f", all within {ARC_AGREEMENT_PS:g} ps"))
         if apart:
             figures = {key: value for key, value in figures.items() if sources[key] == "report"}
+    own = [delay for edges in drives.values() for _, delay in edges.values()]
+    slews = [slew for edges in drives.values() for slew, _ in edges.values()]
     checker.check(f"{corner} sign-off timing", True,
                   f"{sum(source == 'report' for source in sources.values())} port figures from "
                   f"{', '.join(str(path) for path in corner_dirs)}; "
                   + "; ".join(f"{clock} reference pin at {found['early']:.1f} to {found['late']:.1f} ps, port drive "
                               f"{found['early_drive']:.1f} to {found['late_drive']:.1f} ps at {found['early_slew']:.1f} "
                               f"to {found['late_slew']:.1f} ps of slew" for clock, found in sorted(clocks.items()))
-                  + f"; data ports {data[0]:.1f} ps at {data[1]:.1f} ps of slew")
+                  + (f"; data ports {min(own):.1f} to {max(own):.1f} ps at {min(slews):.1f} to {max(slews):.1f} ps "
+                     f"of slew, each its own from {figures_path}" if own else f"; no data port drive in {figures_path}"))
 
     derates = signoff[0]["derates"]
     compared = {}
@@ -1150,7 +1170,7 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path, ar
             load = signoff[0]["loads"].get(port) if kind.startswith("output") else None
             if kind.startswith("output") and load is None:
                 raise ValueError("sign-off gives no load")
-            expected = expected_value(pin, kind, clock, clocks, data, load, derates, tables)
+            expected = expected_value(pin, kind, clock, clocks, drives.get((port, kind), {}), load, derates, tables)
         except (KeyError, IndexError, ValueError) as error:
             unread.append(f"{port} {kind}: {error}")
             continue
