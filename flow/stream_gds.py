@@ -63,7 +63,10 @@ def stream(def_path, gds_path, top):
         print(f"ERROR {failure}")
     if failures:
         return 1
-    final.write(gds_path)
+    # Zero time stamps make a rebuild of the same DEF give the same bytes.
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    final.write(gds_path, save)
     print(f"Stream: wrote {gds_path}")
     return 0
 
