@@ -454,6 +454,30 @@ metal-spares-bad:
 	$(call expect_failure,metal_spares_cluster,$(SPARE_RECORD) --reference $(METAL_RELEASED).def \
 		$(SPARES_BAD)/metal_spares_cluster.def,$(SPARES_BAD)/metal_spares_cluster.txt)
 
+# Every spare cell of the revision and its tie nets must carry dont_touch, in
+# as many clusters as the base flow placed.
+SPARE_REPORT := $(BUILD)/reports/spares.txt
+DONT_TOUCH_CHECK = SPARE_REPORT=$(SPARE_REPORT) $(LAYOUT) scripts/check_dont_touch.tcl
+DONT_TOUCH_BAD := build/bad_inputs/metal_dont_touch
+METAL_CHECKS += metal-dont-touch metal-dont-touch-bad
+
+metal-dont-touch:
+	$(call metal_require,$(METAL_LAYOUT).odb $(SPARE_REPORT))
+	@mkdir -p $(METAL_REPORTS)
+	@DATABASE=$(METAL_LAYOUT).odb $(DONT_TOUCH_CHECK) > $(METAL_REPORTS)/dont_touch.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|Error)' $(METAL_REPORTS)/dont_touch.log; exit $$status
+
+# The revision's database with the flag cleared on one used and one unused spare.
+metal-dont-touch-bad:
+	$(call metal_require,$(METAL_LAYOUT).odb $(SPARE_REPORT))
+	@rm -rf $(DONT_TOUCH_BAD) && mkdir -p $(DONT_TOUCH_BAD)
+	@SOURCE=$(METAL_LAYOUT).odb RESULT=$(DONT_TOUCH_BAD)/11_metal.odb $(LAYOUT) $(CASES)/metal_dont_touch_missing/clear.tcl \
+		> $(DONT_TOUCH_BAD)/clear.log 2>&1 || { tail -3 $(DONT_TOUCH_BAD)/clear.log; exit 1; }
+	$(call expect_failure,metal_dont_touch_missing,DATABASE=$(DONT_TOUCH_BAD)/11_metal.odb \
+		$(DONT_TOUCH_CHECK),$(DONT_TOUCH_BAD)/result.txt)
+
+.PHONY: metal-dont-touch metal-dont-touch-bad
+
 metal-banned:
 	$(call metal_require,$(METAL_LAYOUT).def)
 	$(BANNED_CHECK) --none $(METAL_LAYOUT).def
