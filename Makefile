@@ -63,7 +63,7 @@ $(eval $(call stamp,routing_picture,$(BUILD)/9_final.def flow/picture.tcl flow/s
 .PHONY: all synth floorplan grid scan gplace place cts groute route final gds picture routing-picture place-picture \
 	ci-layout ci-floorplan layout-checks check check-test vt-mix clock-report signoff signoff-early \
 	compare-arrangements clean-flow views kit eco signoff-eco banned-report banned-check eco-vt-mix eco-check banned-bad eco-timing \
-	views-check views-bad final-check layout-figures hold-cells-bad eco-figures correlation metal-src metal-synth signoff-metal ci-revision metal-figures FORCE
+	views-check views-bad handoff-views final-check layout-figures hold-cells-bad eco-figures correlation metal-src metal-synth signoff-metal ci-revision metal-figures FORCE
 
 all: gds picture routing-picture check vt-mix clock-report
 
@@ -610,11 +610,12 @@ fast-figures: fast
 	python3 scripts/signoff_figures.py --column "release 1.3 base" $(BUILD)/signoff --column "revision 2" $(METAL_SIGNOFF) \
 		--column "1 GHz" $(FAST_SIGNOFF) --out $(FAST)/reports/figures.rst
 
-# The grade's run is no release run: its pending rows leave it open (exit 0) until the testbench's replay
-# is mended. Its own checks compare it with the other levels, so they run once those are signed off.
+# The grade's own checks compare it with the other levels, so they run once those are signed off. Its
+# views are built first, for sign-off to compare with the committed ones.
 FAST_SIGNOFF_JOBS := 6
 signoff-fast-run: fast
-	signoff run -j $(FAST_SIGNOFF_JOBS) --out $(FAST_SIGNOFF) signoff/$(TOP)_fast.toml
+	@$(MAKE) --no-print-directory views VIEW_SOURCE=fast
+	signoff run -j $(FAST_SIGNOFF_JOBS) --release --out $(FAST_SIGNOFF) signoff/$(TOP)_fast.toml
 
 signoff-fast: signoff-fast-run
 	@$(MAKE) --no-print-directory fast-checks
@@ -633,7 +634,7 @@ SIGNOFF_CHECKS += vt-mix check final-check check-test clock-report layout-figure
 -include tools/equiv.mk
 bad-inputs: banned-bad
 
-# The three sign-off runs are release runs, which run every check and allow nothing open.
+# The four sign-off runs are release runs, which run every check and allow nothing open.
 # The grade's layout and sign-off run beside the base, its ECO and revision 2, on sources and a kit made
 # first, and its own checks follow all of them.
 signoff: gds picture routing-picture $(KIT)/manifest.txt $(METAL_SRC)/applied
@@ -656,6 +657,7 @@ metal-figures:
 		--out $(METAL)/reports/figures.rst
 METAL_SIGNOFF := build/signoff/metal
 signoff-metal: metal metal-synth
+	@$(MAKE) --no-print-directory views VIEW_SOURCE=metal
 	@status=0; \
 	signoff run -j $(THREADS) --release --out $(METAL_SIGNOFF) signoff/$(TOP)_metal.toml || status=1; \
 	$(MAKE) --no-print-directory -k $(METAL_CHECKS) || status=1; \
@@ -855,6 +857,7 @@ $(VIEWS)/west_pins.txt: flow/west_pins.txt
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_power.v &: $(VIEWS)/stamps/abstract
 	$(call run_view,abstract,VIEW=abstract VIEWS_DIR=$(VIEWS) LAYOUT_DB=$(VIEW_DATABASE).odb $(LAYOUT) flow/views.tcl)
+	$(DROP_WRITER_NOTE) $(VIEWS)/$(TOP).lef
 
 # One extraction of the layout serves every corner.
 $(VIEWS)/$(TOP)_extracted.spef: $(VIEWS)/stamps/extracted
@@ -865,7 +868,17 @@ $(VIEWS)/$(TOP)_extracted.spef: $(VIEWS)/stamps/extracted
 # against, and the extraction becomes the corner's SPEF.
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef $(VIEWS)/reports/figures_%.txt: $(VIEWS)/stamps/%
 	$(call run_view,$*,VIEW=$* VIEWS_DIR=$(VIEWS) LAYOUT_DB=$(VIEW_DATABASE).odb $(LAYOUT) flow/views.tcl)
+	$(DROP_WRITER_NOTE) $(VIEWS)/$(TOP)_$*.lib
 	cp $(VIEWS)/$(TOP)_extracted.spef $(VIEWS)/$(TOP)_$*.spef
+
+# HAND-OFF COPIES
+# The LEF and the Liberty models of revision 2 (views/metal) and of the 1 GHz grade (views/fast) are
+# committed, and the [[rebuilt]] entries of their sign-off configurations compare them with the views
+# just built. make handoff-views, with VIEW_SOURCE=fast for the grade, writes them.
+HANDOFF := views/$(VIEW_SOURCE)
+handoff-views: views
+	@mkdir -p $(HANDOFF)
+	cp $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(HANDOFF)/
 
 # The sign-off modes, copied as they are, so func.sdc and shift.sdc still find common.tcl beside them.
 $(VIEWS)/sdc/%: constraints/%

@@ -103,3 +103,13 @@ reason = "read data, captured before the acknowledge rises and held while it is 
 [[goal]]
 figure = "cell_area_um2"
 max = 2800
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal the ones that make views builds from this layout.
+[[rebuilt]]
+committed = "views/fast/sylhet_bpu.lef"
+built = "build/views_fast/sylhet_bpu.lef"
+
+[[rebuilt]]
+committed = "views/fast/sylhet_bpu_*.lib"
+built = "build/views_fast/sylhet_bpu_*.lib"

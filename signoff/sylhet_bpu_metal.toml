@@ -111,3 +111,13 @@ scheme = "qualified"
 from = ["u_regs.hold"]
 to = ["u_regs.reg_rdata"]
 reason = "read data, captured before the acknowledge rises and held while it is up"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal the ones that make views builds from this layout.
+[[rebuilt]]
+committed = "views/metal/sylhet_bpu.lef"
+built = "build/views/sylhet_bpu.lef"
+
+[[rebuilt]]
+committed = "views/metal/sylhet_bpu_*.lib"
+built = "build/views/sylhet_bpu_*.lib"
