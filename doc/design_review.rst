@@ -1,7 +1,7 @@
 Sylhet-BPU design review
 ========================
 
-The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells, rows F9 to F13 from the review of the metal-only revision, and rows F14 to F18 from the review of the 1 GHz grade.
+The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells, rows F9 to F13 from the review of the metal-only revision, rows F14 to F18 from the review of the 1 GHz grade, and row F19 from the review of its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,8 @@ The plan was reviewed against the requirements and the specification's limits be
      - Minor
      - Some of the grade's bench runs use a 0.996 ns ``clk``, within sign-off's 1% of the period, which moves the offset by 20 ps each ``cfg_clk`` cycle. The locked testbench is unchanged.
      - Sign-off's bench, coverage and gatesim checks on ``sylhet_bpu_fast`` (``fast/design.json``).
+   * - F19
+     - The mode 0 against mode 3 replay of ``random`` seed 1 restores its random state only after the core reset, the clear sweep and ``settle``. The sweep's requests differ between the passes, twelve stay in the queue as predicted blocks, and the replay's unusual resolutions train different stale blocks in each pass. The register transfers share the random stream and follow ``cfg_clk``, so the result follows the clock ratio: it failed at 11 of 21 periods from 0.990 to 1.010 ns and passed at 1.176 ns, where it compared two runs of different traffic as well.
+     - Serious
+     - Each pass restores the random state before its core reset, idles through the clear window and writes every queue entry with one untrained block, and the replay's register transfers draw from a stream of their own and run while the core idles for a fixed number of cycles. The bench records the core inputs of both passes and fails when they differ in any cycle. Every comparison of the replay stays.
+     - ``random`` seed 1 at every period from 0.990 to 1.010 ns in 1 ps steps and at 1.176 ns, the revision's three faults, and two faults of the bench that the premise check must catch (``runs/fast.rst``, ``runs/metal.rst``).

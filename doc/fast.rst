@@ -87,3 +87,5 @@ The testbench runs ``cfg_clk`` at 5.0 ns, exactly five periods of a 1.000 ns ``c
 The tests at 0.996 ns are ``reset``, ``regs``, ``mode``, ``powerup`` and the three ``random`` seeds, which write ``CTRL``, reset the core or the configuration side, and read the core's registers through the channel. ``workload``, ``meet``, ``flight``, ``saturate`` and ``reuse`` run at 1.000 ns. The ten tests, ``random`` with three seeds, fill the twelve runs that sign-off allows, so no test runs at both periods.
 
 Note that sign-off appends ``+period_ns`` with the stated period after a run's own arguments. The testbench reads the first ``+period_ns`` on the command line, so a run's own value takes precedence.
+
+The last task of ``random`` seed 1 replays one traffic in mode 0 and in mode 3 from a core reset and compares the counters, STATUS and the trained directions. Both passes start from the same block state and drive the same core inputs in every cycle at any clock ratio, and the testbench fails when their core inputs differ in any cycle (``runs/fast.rst``).

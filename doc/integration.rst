@@ -165,7 +165,7 @@ Cluster        Spare cells used                         Left of 22
 1, 4 to 10     none                                     22 each
 ============== ======================================== ==================
 
-224 spare cells are left for later metal-only fixes, every spare flop among them. The database of revision 2 is read back from its DEF, so the ``dont_touch`` flags of the spare cells and tie nets must be set again before any repair runs on it.
+224 spare cells are left for later metal-only fixes, every spare flop among them. The database of revision 2 is read back from its DEF, so its last stage sets ``dont_touch`` again on all 242 spare cells, the flops included, and on the 22 tie nets, and ``make metal-dont-touch`` checks every one (``runs/metal.rst``).
 
 1 GHz grade
 -----------
@@ -181,23 +181,21 @@ VDD and VSS                    8 M9 straps each at 10.8 um                      
 ``clk`` period at SS           1,176 ps                                                                        1,000 ps
 Port delays (absolute)         request 530, resolution and redirect 470, response 590 ps, register port 2.0 ns the same
 Kit                            installed, then the update by ECO                                               updated kit from synthesis on
-Views                          ``build/views`` (``make views``)                                                ``build/views_fast`` (``make views VIEW_SOURCE=fast``)
+Views                          ``views/metal``, built in ``build/views`` (``make views``)                      ``views/fast``, built in ``build/views_fast``
 Mean ``clk`` arrival at SS, FF 192.9 ps, 125.4 ps                                                              188.2 ps, 120.3 ps
 Power of the bench's workload  126.99 mW                                                                       149.05 mW, 141.62 mW in the macros
 Static drop, worst rail        1.071%                                                                          1.300% (9.10 mV), macros at 1.77 and 1.18 mW
 Spare cells                    224 left                                                                        242, none used
 ============================== =============================================================================== ======================================================
 
-Figures of the grade come from its sign-off run ``build/fast/signoff`` (``runs/fast.rst``) and those of revision 2 from ``build/signoff/metal``. The grade's sign-off is open on four rows of ``signoff/pending``: the testbench's replay of ``random`` seed 1 fails at 1.000 and 0.996 ns, so its bench, gate-level, coverage and mutant checks do not pass. Timing, layout, equivalence and the other checks pass.
-
-``make views-check VIEW_SOURCE=fast`` passes every item of the grade's views but one: the model's setup of ``scan_in[4]`` at ss lies 3.01 ps from sign-off's figure, against a bound of 3 ps, because that port drives a hold buffer and the check allows every data port one median drive (``runs/fast.rst``).
+Figures of the grade come from its sign-off run ``build/signoff/fast`` (``runs/fast.rst``) and those of revision 2 from ``build/signoff/metal``. Both are signed off in release 1.5 (``runs/release.rst``), and ``make views-check`` passes every item of both sets of views.
 
 The grade's internal hold margin at FF is +1.6 ps, and the chip's own flat timing reads hold inside a block a few ps worse than the block alone, so the chip should time the grade flat or with its own margin at the block's inputs.
 
 Timing models
 -------------
 
-The models are written from ``constraints/views.sdc``. It reads the layout flow's constraints, which leave ``scan_en`` free, so the arcs cover both modes. It leaves out the driving cell that the block's constraints put on every input, so that each arc starts at the pin. Each model holds the block's clock insertion as clock tree paths, so the chip should be timed with propagated clocks.
+The models are written from ``constraints/views.sdc`` (``constraints/fast_views.sdc`` for the grade). It reads the layout flow's constraints, which leave ``scan_en`` free, so the arcs cover both modes. The data inputs keep the driving cell of the block's constraints and the clock ports get none. The model writer leaves every driver out, so each arc starts at the pin and is a table of that pin's own slew, and the chip's timer adds its own driver from the pin capacitance. Each model holds the block's clock insertion as clock tree paths, so the chip should be timed with propagated clocks.
 
 The register port uses ``reg_wdata[3:0]`` only. ``reg_wdata[31:4]`` reach no cell inside the block, so the models give them a pin capacitance and no arc.
 
@@ -229,24 +227,32 @@ Check of the views
 - Both netlists against the DEF. They declare the DEF's port bits with the same directions (VDD and VSS only in the power netlist), and they hold as many instances of each cell type as the DEF, less the taps and fill of ``flow/settings.tcl``.
 - Each model (ss, tt and ff). Its voltage and temperature are those of the kit's Liberty of the same corner. Its pins, their directions and the bus widths agree with the DEF. Every input, except the clocks, the scan ports and the 28 inputs that reach no cell, has setup and hold arcs to its clock, and every output has an early and a late clock-to-output arc.
 - Each model against the block's own timing. The session that writes a model also writes ``build/views/reports/figures_<corner>.txt`` from the same constraints and parasitics. It holds, for every port and its own clock, the data delay from the port to its first register less the clock latency there plus the setup or hold time, the arrival at each output, and each clock's insertion and minimum period. The check interpolates each arc's table at the slew and load of the figure, as the timer does, and passes it within 5 ps. The setup and hold figures carry the constraints' derates, and the clock-to-output and insertion figures none, because that is how the models hold them.
-- Each model against the database's sign-off run, ``build/signoff/metal`` (``build/signoff/eco`` for release 1.2's views) unless ``VIEW_SIGNOFF`` names another. The run's ``layout/final.def`` must be the database's DEF from its die area on, or the item fails and no timing is compared. For each corner the check reads ``sta.tsv`` of the functional and the shift mode, which hold the worst slack at every endpoint with its start point and the constraints that sign-off applied. A port's figure follows from the slack of each path that starts at the input or ends at the output, with the period, the uncertainty, the port delay and the early or late latency of the reference pin that the port delays refer to. Paths into a register of the other clock are crossings and are not used. A setup or hold figure is taken at the endpoint of the model's figure (below), and an output's figure is the largest over both modes. ``setup.rpt`` and ``hold.rpt`` give the reference pin's latency and the delay and slew of the driving cell at the clock and data ports. The model is read at those slews, the drives are added (the median drive for the data ports), and the clock-to-output arcs take sign-off's derates.
+- Each model against the database's sign-off run, ``build/signoff/metal`` (``build/signoff/eco`` for release 1.2's views) unless ``VIEW_SIGNOFF`` names another. The run's ``layout/final.def`` must be the database's DEF from its die area on, or the item fails and no timing is compared. For each corner the check reads ``sta.tsv`` of the functional and the shift mode, which hold the worst slack at every endpoint with its start point and the constraints that sign-off applied. A port's figure follows from the slack of each path that starts at the input or ends at the output, with the period, the uncertainty, the port delay and the early or late latency of the reference pin that the port delays refer to. Paths into a register of the other clock are crossings and are not used. A setup or hold figure is taken at the endpoint of the model's figure (below), and an output's figure is the largest over both modes. ``setup.rpt`` and ``hold.rpt`` give the reference pin's latency and the delay and slew of the driving cell at the clock ports. Each data port's arcs are read at that port's own slew and get its own drive added, both as the session that wrote the model timed them with the driving cell into the port's own load (the ``pin_slew_ps`` and ``drive_ps`` columns of the figures). The clock-to-output arcs take sign-off's derates.
 
-A sign-off figure passes within 3 ps of the model both ways. The 3 ps cover the spread of the data ports' drive about the median that is added and the rounding of the reports. Both runs extract the same layout with OpenROAD and the same rules, so the wires get no allowance. At least half of each clock's ports must also lie within the bound.
+A sign-off figure passes within 3 ps of the model both ways, for every port alike. The 3 ps cover the rounding of the reports and what the two timers still read apart. Both runs extract the same layout with OpenROAD and the same rules, so the wires get no allowance. At least half of each clock's ports must also lie within the bound.
 
 The block's own figures also name the endpoint of the path that sets each setup and hold figure, and sign-off's figure of that arc is taken at that endpoint alone. Sign-off keeps only the worst path to each endpoint, so where another start point is the worst there, its report has no figure for the port. Such arcs are timed by ``scripts/arc_timing.tcl`` from the port to that endpoint on the sign-off run's own ``parasitics/<CORNER>.spef``, with the router's timer, the kit's Liberty of that corner alone and sign-off's ``func.sdc`` and ``shift.sdc``, in one session for each corner and mode (``reports/signoff_arcs_<corner>.tsv``). The file names the DEF and SPEF that it read with their SHA-256, and both must be those of the check. The same sessions time the arcs that the report holds, and each must agree with it within 1 ps, or the timing is not used. Every required arc must have a figure from the report or from this timing, and an arc with neither fails the check. On revision 2's views the timing agreed with the report within -0.10 to +0.33 ps (ss), -0.21 to +0.34 ps (tt) and -0.12 to +0.14 ps (ff) on 175 to 177 arcs per corner, and it supplied 13, 12 and 11 setup arcs and 4 hold arcs per corner. Seven of them are the register port's address and control bits, and the others setup of ``reg_wdata[3:0]`` and of some ``res_ftq_idx`` and ``rdr_ftq_idx`` bits and hold of ``res_ftq_idx[5]``.
 
-In the last run on the views of revision 2 all 141 items passed (``make signoff-metal``). Against the block's own timing the 610 arcs of each model agreed within 1.51 ps (ss), 0.96 ps (tt) and 0.77 ps (ff), the largest on the rise setup arc of ``reg_addr[1]`` in every corner. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways.
+``make views-check`` and ``make views-check VIEW_SOURCE=fast`` against the recorded sign-off runs of release 1.5's layouts (``signoff run --record``, ``build/signoff/metal`` and ``build/signoff/fast``) passed all 141 items of each. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways, for revision 2 and then for the grade.
 
 ======================== ============================ ============================ ============================
 Figure (ports)           ss                           tt                           ff
 ======================== ============================ ============================ ============================
-setup (96)               -1.03 to +2.99 (+0.09), 96   -0.63 to +1.95 (+0.02), 96   -0.01 to +1.45 (+0.26), 96
-hold (96)                -1.43 to +0.48 (+0.13), 96   -0.92 to +0.15 (-0.07), 96   -0.89 to +0.02 (-0.11), 96
+Revision 2
+setup (96)               -1.05 to +0.52 (+0.31), 96   -0.52 to +0.49 (+0.29), 96   +0.03 to +0.53 (+0.38), 96
+hold (96)                -0.67 to -0.30 (-0.47), 96   -0.79 to -0.40 (-0.51), 96   -0.65 to -0.37 (-0.46), 96
 output, late (53)        +0.46 to +1.41 (+0.74), 53   +0.09 to +0.76 (+0.26), 53   -0.11 to +0.32 (-0.01), 53
 output, early (53)       +0.41 to +1.45 (+0.63), 53   +0.23 to +0.96 (+0.39), 53   +0.14 to +0.73 (+0.30), 53
+1 GHz grade
+setup (96)               -0.00 to +0.38 (+0.16), 96   +0.12 to +0.34 (+0.22), 96   +0.23 to +0.38 (+0.34), 96
+hold (96)                -0.54 to +1.53 (-0.40), 96   -0.56 to +1.27 (-0.51), 96   -0.58 to +1.21 (-0.44), 96
+output, late (53)        +0.80 to +2.01 (+1.35), 53   +0.36 to +1.08 (+0.66), 53   +0.16 to +0.60 (+0.28), 53
+output, early (53)       +0.96 to +1.88 (+1.21), 53   +0.54 to +1.17 (+0.68), 53   +0.23 to +0.62 (+0.33), 53
 ======================== ============================ ============================ ============================
 
-``make views-bad`` runs five bad inputs through the check, each of which passes only if the check fails with the line of its ``expect.txt``. They are the LEF with the two northmost west pins swapped (``tests/cases/views_bad``), the ss model with the setup arc of ``req_valid`` 20 ps short (``tests/cases/views_bad_arc``), the sign-off run with its SS timing in place of FF (``tests/cases/views_bad_corner``), and the ss timing on sign-off's extraction with the setup of ``reg_wdata[0]`` 20 ps short (``tests/cases/views_bad_timed``) or left out (``tests/cases/views_bad_untimed``). All five fail the check as they must. The last two need a sign-off run of the same layout.
+With the median drive of release 1.4 the worst setup figures were +2.99 ps (revision 2, ``scan_in[2]``) and +3.01 ps (the grade, ``scan_in[4]``, which drives a hold buffer). The grade's hold of ``res_ftq_idx[1]`` (+1.53 ps at ss) is the router's lighter load on ``macro_clock_18`` (``tools/README.rst``).
+
+``make views-bad`` runs six bad inputs through the check, each of which passes only if the check fails with the line of its ``expect.txt``. They are the LEF with the two northmost west pins swapped (``tests/cases/views_bad``), the ss model with the setup arc of ``req_valid`` 20 ps short (``tests/cases/views_bad_arc``), the sign-off run with its SS timing in place of FF (``tests/cases/views_bad_corner``), and the ss timing on sign-off's extraction with the setup of ``reg_wdata[0]`` 20 ps short (``tests/cases/views_bad_timed``) or left out (``tests/cases/views_bad_untimed``), and the ss figures with no drive at any input (``tests/cases/views_bad_drive``, which fails on the setup of ``scan_in[4]``). All six fail the check as they must. The last three need a sign-off run of the same layout.
 
 The check leaves out the following:
 

@@ -304,6 +304,8 @@ Crossings in the testbench
 
 At 1.000 ns a ``cfg_clk`` edge falls at the same point of every fifth ``clk`` cycle, so the testbench would meet the register channel's synchronizers at one phase only. Some of the grade's runs therefore use 0.996 ns, within sign-off's 1% of the period, which moves the offset by 20 ps every ``cfg_clk`` cycle and meets every phase in 50 cycles.
 
+The replay of ``random`` seed 1 compares mode 0 with mode 3 on one traffic, so its two passes must start from the same block state and drive the same core inputs in every cycle at any clock ratio. Each pass restores the random state before its core reset and writes every queue entry the same way, the replay's register transfers take a random stream of their own and never hold up the core, and the bench compares the core inputs of the two passes cycle by cycle.
+
 Power grid
 ----------
 

@@ -66,7 +66,7 @@ Run                                                   Settings           Global 
 Sign-off
 --------
 
-``signoff run --record`` on the kept layout (run 9) gives every figure below, with release 1.3's base and revision 2 from their recorded runs. Its timing, layout, power, IR, DRC, LVS, equivalence, crossing and structure checks pass. The bench, gate-level, coverage and mutant checks fail on ``random`` seed 1 alone and are open in ``signoff/pending`` (next section). Path groups are the flow's at global route, where the base's ran at 1.176 ns on the installed kit.
+``signoff run --record`` on the kept layout (run 9) gives every figure below, with release 1.3's base and revision 2 from their recorded runs. In release 1.4 its bench, gate-level, coverage and mutant checks failed on ``random`` seed 1 alone and stood open in ``signoff/pending`` (next section). With the mended testbench of release 1.5, ``signoff run --record`` on the same layout (``build/signoff/fast``) gave SIGNOFF PASS with 29 checks passed, the bench's 16 items, 24 gate-level items, coverage and mutants among them, and left every recorded figure as it was. ``signoff/pending`` is empty. Path groups are the flow's at global route, where the base's ran at 1.176 ns on the installed kit.
 
 ======================================= ========================== ===================== ==========================
 Figure                                  Release 1.3 base           Revision 2            1 GHz grade
@@ -113,7 +113,7 @@ correlation                      flow less sign-off -0.0 ps median setup, worst 
 equivalence (``equiv``)          routed netlist equal to revision 2's RTL                               one XOR made an XNOR
 scan shift                       8 chains on the placed and routed netlists                             a broken chain, a stuck enable
 four-state                       no unknown output from cycle *A* on, RTL and netlist                   the base's unreset flop
-views (``views-check``)          FAIL, ``scan_in[4]`` setup 3.01 ps against 3 ps (below)                five cases
+views (``views-check``)          141 items, each input at its own drive and slew (below)                six cases
 ================================ ====================================================================== ===============================================
 
 Testbench replay near 1 GHz
@@ -121,13 +121,16 @@ Testbench replay near 1 GHz
 
 The grade's bench runs the crossing tests (``random``, ``reset``, ``regs``, ``mode`` and ``powerup``) at 0.996 ns, which moves each ``cfg_clk`` edge by 4 ps against ``clk`` and meets 249 offsets in the cycle, where 1.000 ns meets one (``doc/plan.rst``). The register channel's request then took 19 or 20 ``clk`` cycles to its acknowledge, against 19 always at 1.000 ns, and a CTRL write reached the core 6 or 7 cycles after ``reg_req`` rose. Sign-off appends ``+period_ns=1.0`` after a run's own plusargs, and the run's first value wins (its log reads ``SIGNOFF clock clk 0.996000``).
 
-``random`` seed 1 fails there, and also at 1.000 ns, on the RTL and on both netlists::
+Release 1.4
+~~~~~~~~~~~
+
+In release 1.4, ``random`` seed 1 failed there, and also at 1.000 ns, on the RTL and on both netlists::
 
     ERROR at 9938.686 ns, core cycle 9979: STATUS reads 001b0d00 after the traffic in mode 3, 001a0d00 in mode 0
 
-Its last task replays the same traffic from a core reset in mode 0 and in mode 3 and expects equal counters, STATUS and trained directions. The testbench restores its random state only after the clear sweep and ``settle``, so the 141 requests of the sweep differ between the passes, and twelve of them (cycles *A* + 129 to *A* + 140) are predicted blocks that stay in the queue. The replay's unusual resolutions (``knob_odd`` = 12) name such entries, and the block then trains the stale block, as the interface allows. At 1.000 ns three resolutions of the replay (traffic cycles 14, 45 and 55) trained different stale blocks in the two passes, and the monitor counted one alias more in mode 3. The core inputs of the replay were equal cycle for cycle, ``ac`` was final 360 cycles before STATUS was read, and the same failure came with both passes in mode 0, so the hold takes no part. The model follows the block through both passes with no error.
+Its last task replayed the same traffic from a core reset in mode 0 and in mode 3 and expected equal counters, STATUS and trained directions. The testbench restored its random state only after the clear sweep and ``settle``, so the 141 requests of the sweep differed between the passes, and twelve of them (cycles *A* + 129 to *A* + 140) were predicted blocks that stayed in the queue. The replay's unusual resolutions (``knob_odd`` = 12) named such entries, and the block then trained the stale block, as the interface allows. At 1.000 ns three resolutions of the replay (traffic cycles 14, 45 and 55) trained different stale blocks in the two passes, and the monitor counted one alias more in mode 3. The core inputs of the replay were equal cycle for cycle, ``ac`` was final 360 cycles before STATUS was read, and the same failure came with both passes in mode 0, so the hold takes no part. The model followed the block through both passes with no error.
 
-The random stream is also shared with the register transfers, which follow ``cfg_clk``, so the outcome depends on the clock ratio:
+The random stream was also shared with the register transfers, which follow ``cfg_clk``, so the outcome depended on the clock ratio (release 1.4's bench, sign-off's simulator):
 
 =================================================== ========= ==============================================
 ``clk`` period (ns)                                 Result    Failing check
@@ -142,28 +145,278 @@ The random stream is also shared with the register transfers, which follow ``cfg
 0.9, 1.1, 1.176                                     pass
 =================================================== ========= ==============================================
 
-A scratch copy of the testbench that writes every queue entry with one untrained block before each pass passed at every period above. The released testbench is locked (``eco/tb.patch``), so the run stays in the grade's design file at 0.996 ns as a failing run, and the bench, gate-level runs, coverage and mutants of ``sylhet_bpu_fast`` are listed in ``signoff/pending``. Without seed 1, coverage read 99.46% of lines and 97.16% of branches and the mutant check caught 28 of 30 and 19 of 20 (survivors 16, 28 and 98); that run is no sign-off of the grade. The other eleven runs pass on the RTL and on the synthesized and routed netlists.
+Release 1.4 listed the bench, gate-level runs, coverage and mutants of ``sylhet_bpu_fast`` in ``signoff/pending`` on this run. A scratch copy of the testbench that wrote every queue entry with one untrained block before each pass passed at every period of the table.
+
+Mended replay
+~~~~~~~~~~~~~
+
+The check compared two passes that never drove the same traffic, so its pass at 1.176 ns proved nothing either. Release 1.5 changes the replay of ``eco/tb.patch`` alone:
+
+- Each pass sets its mode, restores the random state and then resets the core, idles through the clear window and writes each of the 64 queue entries once with an untrained block. Both passes therefore start from the same tables, history, ``theta``, monitor, counters and queue contents.
+- The register transfers of the replay draw from a stream of their own, seeded again for each pass, and the counters and STATUS are read while the core idles for a fixed 600 cycles. No transfer moves a core cycle at any clock ratio. Outside the replay the transfers draw from the main stream as before, so every other run drives what it drove in release 1.3.
+- The bench records ``rst_n`` and every field of the request, resolution and redirect ports at each ``clk`` edge of both passes, from the core reset to the last probe. It fails with ``the replay's core inputs differ N cycles after the core reset`` at the first cycle that differs, or when the passes differ in length.
+- The comparisons of registers 3 to 6, STATUS, the 48 program blocks and the slot 0 overrides are those of release 1.3, with their messages. The replay no longer runs the clear sweep, whose checks every run makes at its start.
+
+``runs/metal.rst`` shows the premise check failing on a pass shifted by one cycle and on release 1.3's start state, and the revision's three faults still failing their checks. The patched testbench of release 1.5 against that of release 1.3 (``eco/tb.patch`` applied to ``tb/`` in each)::
+
+    --- a/tb/sylhet_bpu_tb.sv (release 1.3)
+    +++ b/tb/sylhet_bpu_tb.sv (release 1.5)
+    @@ -185,6 +185,20 @@
+         return below(100) < percent;
+       endfunction
+
+    +  // The register transfers of the mode replay draw from a stream of their own, because they follow
+    +  // cfg_clk and would otherwise shift the core's draws with the clock ratio.
+    +  bit          port_stream_own = 1'b0;
+    +  logic [31:0] port_rng_state  = 32'h6d2b_79f5;
+    +
+    +  function automatic logic [31:0] port_rand32();
+    +    if (!port_stream_own)
+    +      return rand32();
+    +    port_rng_state ^= port_rng_state << 13;
+    +    port_rng_state ^= port_rng_state >> 17;
+    +    port_rng_state ^= port_rng_state << 5;
+    +    return port_rng_state;
+    +  endfunction
+    +
+       // CORE CYCLE AND RESET STATE
+
+       bit          core_in_reset    = 1'b0;
+    @@ -516,13 +530,13 @@
+         end
+
+         // RELEASE
+    -    repeat (below(3)) @(posedge cfg_clk);
+    +    repeat (int'(port_rand32() % 3)) @(posedge cfg_clk);
+         @(posedge cfg_clk);
+         #(CFG_DRIVE_NS);
+         reg_req   = 1'b0;
+         reg_write = 1'b0;
+    -    reg_addr  = 3'(rand32());
+    -    reg_wdata = rand32();
+    +    reg_addr  = 3'(port_rand32());
+    +    reg_wdata = port_rand32();
+         waited = 0;
+         do begin
+           @(negedge cfg_clk);
+    @@ -1698,10 +1712,72 @@
+           hold_against_mode_0();
+       endtask
+
+    -  // The same random traffic runs from a core reset, once in mode 0 and once in mode 3. The hold
+    -  // never reaches the tables, theta, the monitor or the counters, so the counters, STATUS and the
+    -  // directions that the program's blocks read afterwards must come out the same, while mode 3
+    -  // overrides less.
+    +  // MODE REPLAY
+    +
+    +  // Core inputs of each replay pass, one word for every clk edge from the pass's core reset on
+    +  localparam int REPLAY_PORT_CYCLES = 600;   // core cycles left idle for the register transfers after the traffic
+    +
+    +  typedef logic [77:0] core_inputs_t;
+    +
+    +  bit           replay_recording = 1'b0;
+    +  int           replay_pass      = 0;
+    +  core_inputs_t replay_trace [2][$];
+    +
+    +  always @(posedge clk)
+    +    if (replay_recording)
+    +      replay_trace[replay_pass].push_back({rst_n, req_valid, req_pc, req_ftq_idx, req_cond, req_taken, req_target_hash,
+    +                                           res_valid, res_ftq_idx, res_cond, res_taken, rdr_valid, rdr_ftq_idx,
+    +                                           rdr_end_taken, rdr_target_hash});
+    +
+    +  // Core reset and clear window, then every queue entry written once by an untrained block, so each
+    +  // pass starts from the same tables, history, theta, monitor, counters and queue contents.
+    +  task automatic replay_start();
+    +    next_cycle();
+    +    rst_n = 1'b0;
+    +    replay_recording = 1'b1;
+    +    idle_cycles(4);
+    +    rst_n = 1'b1;
+    +    queue_reset();
+    +    tracking_reset();
+    +    open_reserved();
+    +    next_cycle();
+    +    while (cycle <= accept_cycle + 128)
+    +      next_cycle();
+    +    for (int k = 0; k < ENTRIES; k++) begin
+    +      next_cycle();
+    +      quiet_request(43'({rand32(), rand32()}), 2'(rand32()), 2'(rand32()));
+    +      retire_quiet();
+    +    end
+    +    quiet_drain();
+    +  endtask
+    +
+    +  // The core idles for a fixed number of cycles while the register port reads the counters and
+    +  // STATUS and sets mode 0 again, so the transfers never move the core's cycles.
+    +  task automatic replay_readout(input int pass, output logic [31:0] predictions, output logic [31:0] trainings,
+    +                                output logic [31:0] mispredicts, output logic [31:0] redirects,
+    +                                output logic [31:0] status);
+    +    bit core_done = 1'b0;
+    +    fork
+    +      begin
+    +        idle_cycles(REPLAY_PORT_CYCLES);
+    +        core_done = 1'b1;
+    +      end
+    +      begin
+    +        read_counters(predictions, trainings, mispredicts, redirects);
+    +        reg_read(3'd2, status);
+    +        reg_write_word(3'd1, 32'h3);
+    +        if (core_done)
+    +          fail($sformatf("the register transfers of replay pass %0d outlasted their %0d core cycles", pass,
+    +                         REPLAY_PORT_CYCLES));
+    +      end
+    +    join
+    +  endtask
+    +
+    +  // The same random traffic runs from a core reset, once in mode 0 and once in mode 3. Both passes
+    +  // start from the same block state and drive the same core inputs in every cycle, which the bench
+    +  // checks. The hold never reaches the tables, theta, the monitor or the counters, so the counters,
+    +  // STATUS and the directions that the program's blocks read afterwards must come out the same,
+    +  // while mode 3 overrides less.
+       task automatic hold_against_mode_0();
+         logic [31:0] start_state;
+         logic [31:0] counts    [2][4];
+    @@ -1709,23 +1785,18 @@
+         response_t   trained   [2][BLOCKS];
+         int unsigned overrides [2];
+         int unsigned probe_cycle [BLOCKS];
+    +    int          first_difference;
+
+    +    start_state     = rng_state;
+    +    port_stream_own = 1'b1;
+         for (int pass = 0; pass < 2; pass++) begin
+    +      port_rng_state = 32'h6d2b_79f5;
+           reg_write_word(3'd1, pass == 0 ? 32'h3 : 32'hf);
+    -      next_cycle();
+    -      rst_n = 1'b0;
+    -      idle_cycles(4);
+    -      rst_n = 1'b1;
+    -      queue_reset();
+    -      tracking_reset();
+    -      clear_sweep(-1, 1'b0);
+    -      settle();
+    -      open_reserved();
+    +      rng_state   = start_state;
+    +      replay_pass = pass;
+    +      replay_start();
+
+           // REPLAYED TRAFFIC
+    -      if (pass == 0)
+    -        start_state = rng_state;
+    -      rng_state       = start_state;
+           outcome_history = '0;
+           burst_left      = 0;
+           last_redirect   = cycle;
+    @@ -1734,11 +1805,9 @@
+           run_traffic(1500);
+           drain();
+           overrides[pass] = overrides_seen - overrides[pass];
+    -      read_counters(counts[pass][0], counts[pass][1], counts[pass][2], counts[pass][3]);
+    -      reg_read(3'd2, status[pass]);
+    +      replay_readout(pass, counts[pass][0], counts[pass][1], counts[pass][2], counts[pass][3], status[pass]);
+
+           // TRAINED DIRECTIONS
+    -      reg_write_word(3'd1, 32'h3);
+           for (int b = 0; b < BLOCKS; b++) begin
+             next_cycle();
+             quiet_request(prog_pc[b], 2'b11, 2'b00);
+    @@ -1749,7 +1818,23 @@
+           for (int b = 0; b < BLOCKS; b++)
+             trained[pass][b] = response_for(probe_cycle[b]);
+           quiet_drain();
+    +      replay_recording = 1'b0;
+         end
+    +    port_stream_own = 1'b0;
+    +
+    +    // SAME TRAFFIC
+    +    first_difference = -1;
+    +    for (int k = 0; k < replay_trace[0].size() && k < replay_trace[1].size() && first_difference < 0; k++)
+    +      if (replay_trace[1][k] !== replay_trace[0][k])
+    +        first_difference = k;
+    +    if (first_difference >= 0)
+    +      fail($sformatf("the replay's core inputs differ %0d cycles after the core reset: %h in mode 3, %h in mode 0",
+    +                     first_difference, replay_trace[1][first_difference], replay_trace[0][first_difference]));
+    +    else if (replay_trace[1].size() != replay_trace[0].size())
+    +      fail($sformatf("the replay drove %0d core cycles in mode 3 and %0d in mode 0", replay_trace[1].size(),
+    +                     replay_trace[0].size()));
+    +    else
+    +      $display("the replay drove the same core inputs in both passes for %0d cycles", replay_trace[0].size());
+
+         for (int k = 0; k < 4; k++)
+           if (counts[1][k] !== counts[0][k])
+
+Runs
+~~~~
+
+``random`` seed 1 on revision 2's RTL, through sign-off's own bench check on a scratch configuration that is the grade's with these 22 runs as its design file's runs (``build/scratch/replay``, 4 jobs). The bench toggles ``clk`` every half period at the 1 ps precision of its time scale, so a period that ends in an odd picosecond runs at the next even one, and the table gives both. Every run passed:
+
+=================== ============ ====== =============== ================= ================= ========= ===========
+Requested (ns)      Applied (ns) Result Cycles compared Overrides, mode 0 Overrides, mode 3 Trainings Mispredicts
+=================== ============ ====== =============== ================= ================= ========= ===========
+0.990               0.990        pass   2386            151               20                1312      203
+0.991, 0.992        0.992        pass   2388            296               52                1341      385
+0.993, 0.994        0.994        pass   2389            181               36                1357      247
+0.995, 0.996        0.996        pass   2385            58                5                 1234      123
+0.997, 0.998        0.998        pass   2399            129               17                1339      230
+0.999, 1.000, 1.001 1.000        pass   2389            181               85                1268      215
+1.002, 1.003        1.002        pass   2386            234               31                1350      312
+1.004, 1.005        1.004        pass   2381            195               37                1255      284
+1.006, 1.007        1.006        pass   2387            152               29                1383      258
+1.008, 1.009        1.008        pass   2402            194               24                1338      296
+1.010               1.010        pass   2399            205               41                1381      309
+1.176               1.176        pass   2381            167               20                1348      274
+=================== ============ ====== =============== ================= ================= ========= ===========
+
+Runs at periods that apply the same clock gave the same traffic and the same figures, as they must. The traffic before the replay still follows the clock ratio, so each period replays other traffic, and mode 3 held back from 75% to 95% of the slot 0 overrides. The grade's design file keeps its runs, ``random`` seed 1 among them at 0.996 ns. The bench, gate-level, coverage and mutant checks of ``sylhet_bpu_fast`` left ``signoff/pending`` once they passed on the mended testbench (Sign-off, above).
 
 Views
 -----
 
-``make views VIEW_SOURCE=fast`` writes the grade's GDS, LEF, netlists, Liberty and SPEF at ss, tt and ff, and its SDC into ``build/views_fast``, from ``build/fast/9_final`` with the grade's constraints (``constraints/fast_views.sdc`` leaves out the flow's 15 ps hold margin at the inputs). ``make views-check VIEW_SOURCE=fast`` fails one item, counted twice:
+``make views VIEW_SOURCE=fast`` writes the grade's GDS, LEF, netlists, Liberty and SPEF at ss, tt and ff, and its SDC into ``build/views_fast``, from ``build/fast/9_final`` with the grade's constraints (``constraints/fast_views.sdc`` leaves out the flow's 15 ps hold margin at the inputs). ``make views-check VIEW_SOURCE=fast`` passes all 141 items, and the six bad inputs of ``make views-bad VIEW_SOURCE=fast`` fail as expected. ``make handoff-views VIEW_SOURCE=fast`` copies the LEF and the three models into ``views/fast``, which sign-off's ``[[rebuilt]]`` check compares with the views just built (4 items, passed in the recorded run).
 
-- ``scan_in[4]`` setup at ss: the model is 3.01 ps from sign-off's figure, against the 3 ps bound. Both timers agree on the path (arrival 700.24 ps, required 1,101.66 to 1,101.69 ps). The port drives a hold buffer (``input1833``, HB3xp67), so its own drive is 4.4 ps at 14.3 ps of slew, where the check allows every data port the median drive of 2.3 ps.
+The views' sessions keep sign-off's driving cell (BUFx2_ASAP7_75t_R) on the data inputs and give the clock ports none, in ``constraints/fast_views.sdc`` as in ``constraints/views.sdc`` for revision 2 and the ECO. Each input's setup and hold rows in ``reports/figures_<corner>.txt`` then hold the port's own slew and, in the column ``drive_ps``, the driving cell's delay into the port's own load. The check reads each port's arcs at its own slew and adds its own drive. The clock ports take their drive and slew from sign-off's path reports, as before, and the bound stays 3 ps for every port.
+
+The router's model writer leaves any driving cell out of the Liberty, on the clock ports too, so the arcs still start at the pin and the chip's timer adds its own driver. The Liberty files of all three sources came out byte for byte as before, and only the figures and the check changed. The build now drops the writer's comment from the first line of the LEF and the Liberty.
+
+Before this change the check failed one item, counted twice::
+
+    FAIL ss sign-off setup scan_in[4]: sign-off -42.45 ps, model -45.46 ps, difference +3.01 ps outside -3.00 to +3.00 ps
+
+Both timers agree on the path (arrival 700.24 ps, required 1,101.66 to 1,101.69 ps). The port drives a hold buffer (``input1833``, HB3xp67), so its own drive is 4.4 ps at 14.3 ps of slew. The check read every data port's arcs at the median of the data ports in sign-off's path reports, 2.3 ps of drive at 10.9 ps of slew, and those reports hold 10 to 15 paths each. The session now gives ``scan_in[4]`` 4.23 ps at 14.29 ps (setup, rising), and the check reads::
+
+    PASS ss sign-off setup: 96 ports (85 from sign-off's report, 11 timed on its extraction), sign-off less model from -0.00 to +0.38 ps (median +0.16), 96 within 3 ps both ways
+
+We ran ``make views views-check views-bad THREADS=4`` with ``VIEW_SOURCE`` unset (revision 2), ``fast`` and ``eco``. Every check passed and every bad input failed as expected. The largest setup or hold difference, sign-off less model, came out as follows (ps):
+
+=========== ====== ====================================== ======================================
+Views       Corner Before                                 After
+=========== ====== ====================================== ======================================
+1 GHz grade ss     +3.01 (``scan_in[4]`` setup)           +1.53 (``res_ftq_idx[1]`` hold)
+1 GHz grade tt     +2.09 (``res_ftq_idx[1]`` hold)        +1.27 (``res_ftq_idx[1]`` hold)
+1 GHz grade ff     +1.58 (``res_ftq_idx[1]`` hold)        +1.21 (``res_ftq_idx[1]`` hold)
+revision 2  ss     +2.99 (``scan_in[2]`` setup)           -1.05 (``reg_addr[1]`` setup)
+revision 2  tt     +1.95 (``scan_in[2]`` setup)           -0.79 (``rdr_ftq_idx[0]`` hold)
+revision 2  ff     +1.45 (``scan_in[7]`` setup)           -0.65 (``res_ftq_idx[0]`` hold)
+ECO         ss     +2.95 (``scan_in[2]`` setup)           -1.01 (``reg_addr[1]`` setup)
+ECO         tt     +1.93 (``scan_in[2]`` setup)           -0.78 (``rdr_ftq_idx[0]`` hold)
+ECO         ff     +1.44 (``scan_in[7]`` setup)           -0.71 (``res_ftq_idx[0]`` hold)
+=========== ====== ====================================== ======================================
+
+The clock-to-output arcs did not move. Their largest difference is +2.01 ps (``reg_rdata[20]`` at ss on the grade), which is now the largest of any arc. The grade's largest setup or hold difference, on ``res_ftq_idx[1]``, is the router's light load on ``macro_clock_18`` that the first run found (below). With every drive of the ss figures set to 0 the check fails 9 items, ``scan_in[4]`` setup among them at +4.44 ps, which ``make views-bad`` now runs as ``tests/cases/views_bad_drive``.
 
 The first run failed 10 items, on two causes that lay in the router's timer, not in the layout:
 
 - The router timed the inputs of a gate that carry one signal as switching together, which took 4.5 ps off the hold of ``rdr_ftq_idx[4]`` into ``u_queue.repair_valid`` (arc ``_27263_``, OA331x1, 14.75 ps against sign-off's 19.21 ps). The views' sessions now take a gate's inputs one by one, as sign-off does (``tools/layout.tcl``).
 - On net ``macro_clock_18`` (0.39 fF of wire to two 25 fF macro clock pins) the router's delay calculator, the only one it takes, read 43.4 fF of effective load where OpenROAD and sign-off read 50.3 fF, so ``res_ftq_idx[1]`` read 1.6 to 1.95 ps of hold below sign-off at the three corners. The port arcs on sign-off's SPEF are now timed by OpenROAD (``ARC_TIMER``).
 
-Timed on sign-off's extraction, the grade's port arcs now agree with sign-off's report within 0.04 ps at every corner, and revision 2's within 0.04 ps as well, where the router had read up to 0.34 ps. Revision 2's views pass every item, and all five bad inputs fail as expected on both.
+Timed on sign-off's extraction, the grade's port arcs now agree with sign-off's report within 0.04 ps at every corner, and revision 2's within 0.04 ps as well, where the router had read up to 0.34 ps.
 
 Not covered
 -----------
 
-- The grade is not signed off: the bench, gate-level, coverage and mutant checks stand open on the locked testbench's replay.
-- ``make views-check VIEW_SOURCE=fast`` fails on ``scan_in[4]`` setup by 0.01 ps over its 3 ps bound, above. The check's one drive for every data port does not fit a port that drives a hold buffer.
+- The views' check takes each port's drive from the session that writes the model, not from the model's pin capacitance, so a wrong pin capacitance in the Liberty would not show there.
+- ``random`` seed 1's traffic before the replay still follows the clock ratio, so each period replays other traffic. The 22 periods of the table are 12 distinct clocks at the bench's 1 ps precision.
 - Hold at FF is +1.6 ps in sign-off, so the chip's flat timing, which reads a block's hold a few ps worse than the block alone, needs margin at the grade's inputs.
 - The flow picks its port reference for both corners at once, and sign-off for each corner alone, which the 15 ps input margin covers. The margin adds hold cells at the inputs (run 7 against run 6: 94 more).
 - The larger macro clock lead did not take the macro-input hold cells away: 455 remain.
-- The cell count, 18,604 placed, stays far below the 50,000 of the estimate, and no ``[[rebuilt]]`` view is listed.
+- The cell count, 18,604 placed, stays far below the 50,000 of the estimate.

@@ -29,6 +29,24 @@ Spare cell         Cluster              Function
 
 The patch uses 18 of the 242 spare cells and leaves 224 (``make metal-spares``: clusters 0, 2 and 3 keep 18, 20 and 10, the other eight all 22). It changes 36 nets: 17 new ones, 14 existing signal nets that gain or lose a pin (``_02761_``, ``_02762_``, ``_02763_``, ``_02764_``, ``_06647_``, ``_06653_``, ``_06654_``, ``_06655_``, ``_06659_``, ``_06721_``, ``_06749_``, ``_08661_``, ``_08678_``, ``net2818``) and the five tie nets of the used spares. Every one of them was wired on M1 to M5 in the released DEF, which ``flow/metal.tcl`` checks before it removes their wires. The sign bits and the weak flags' buffered nets reach M6 and M7, so the patch taps and cuts one gate later, as the plan gives.
 
+The final stage reads the spliced DEF, which carries no ``dont_touch``, so ``flow/metal_final.tcl`` sets the flags again before it writes the database, on every spare cell of the 11 clusters, used or not, and on the 22 tie nets. The base flow (``flow/spares.tcl``) leaves the 11 spare flops free only because the tree builder stops on a clock sink under ``dont_touch``. This database is past its clock tree, so its flops carry the flag as well, and no other cell or net does.
+
+``make metal-dont-touch`` (``scripts/check_dont_touch.tcl``, run by the router) finds the spares by the prefix and cluster names of ``flow/settings.tcl`` and expects the 11 clusters of 22 cells that ``build/flow/reports/spares.txt`` gives. It fails on a spare cell or tie net without the flag and on a missing or extra spare, and it counts a spare as used by the rule of ``make metal-spares``. ``make metal-dont-touch-bad`` clears the flag on ``spare_3_nand2_0`` (used) and ``spare_10_inv_0`` (left) in a copy of the revision's database (``tests/cases/metal_dont_touch_missing``). The check on the databases that we ran it on:
+
+================================ ============================================================
+Database                         Check
+================================ ============================================================
+``build/metal/11_metal.odb``     ``PASS 242 spare cells in 11 clusters, 18 used and 224
+                                 unused, all 242 and 22 tie nets under dont_touch``
+release 1.4's stage, no flags    ``FAIL 242 spare cells without dont_touch (18 used, 224
+                                 unused)`` with every name, and ``FAIL 22 tie nets missing or
+                                 without dont_touch``
+bad input                        ``FAIL 2 spare cells without dont_touch (1 used, 1 unused):
+                                 spare_3_nand2_0 spare_10_inv_0``
+================================ ============================================================
+
+The stage with the flags writes ``11_metal.def`` and ``11_metal.v`` byte for byte as release 1.3 (sha256 beginning ``b9851819`` and ``908d0ecf``), and only the database differs.
+
 Routing
 -------
 
@@ -71,7 +89,7 @@ The worst touched path runs from ``u_sum.sum_high[0][7]`` through the magnitude 
 Sign-off
 --------
 
-``signoff run --release`` on ``signoff/sylhet_bpu_metal.toml`` (``build/signoff/metal``, on the DEF that release 1.3 later rebuilt byte for byte) passed 29 checks and failed only ``record``, because the revision had no row in ``runs/signoff.csv`` yet. ``signoff run --record`` on the same database then wrote its 21 figures there and ended with SIGNOFF PASS (29 passed). ``make metal-figures`` prints every figure beside the release 1.2 ECO's. The figures that changed:
+``signoff run --release`` on ``signoff/sylhet_bpu_metal.toml`` (``build/signoff/metal``, on the DEF that release 1.3 later rebuilt byte for byte) passed 29 checks and failed only ``record``, because the revision had no row in ``runs/signoff.csv`` yet. ``signoff run --record`` on the same database then wrote its 21 figures there and ended with SIGNOFF PASS (29 passed). With release 1.5's testbench, dont_touch stage and committed views, ``signoff run --record`` on the same DEF (``build/signoff/metal``) gave SIGNOFF PASS with 30 checks passed, ``rebuilt`` among them (the LEF and three models of ``views/metal`` equal to the views just built), and left every recorded figure as it was. ``make metal-figures`` prints every figure beside the release 1.2 ECO's. The figures that changed:
 
 ================================= ================= ==============
 Figure                            Release 1.2 ECO   Revision 2
@@ -111,9 +129,13 @@ Check                   Result                                                  
 ``metal-banned``        0 banned cells
 ``metal-vt-mix``        19,057 cells, 6.7% SLVT, as released
 ``metal-clock-report``  187 figures within 0.10 ps, 4,056 clock pins within 0.36 ps      a macro lead 1 ps larger
-``views-check``         141 items, every arc against sign-off's figures or extraction    five cases
+``metal-dont-touch``    242 spare cells and 22 tie nets under ``dont_touch``             flag cleared on a used and a left spare
+``views-check``         141 items, every arc against sign-off's figures or extraction,   six cases
+                        each input at its own drive and slew
 ``metal-faults``        three faults of revision 2's RTL fail the slot matrix, the       a harmless fault, a wrong expect line
-                        mode 3 clear window and the replay; revision 2 passes           
+                        mode 3 clear window and the replay; revision 2 passes
+``metal-bench-faults``  the replay's check of its own premise fails on the second pass   -
+                        shifted by one cycle and on release 1.3's start state
 ======================= ================================================================ ========================================
 
 The clock comparison allows 0.4 ps. No clock cell or wire changed, but the new wires couple to 71 of the 247 clock nets in extraction, by up to 0.36 fF on one leaf net, and single clock pins moved by up to 0.36 ps at SS (0.02 ps on the mean).
@@ -134,16 +156,31 @@ Fault (``eco/faults``)         Change on revision 2's RTL                       
 
 - ``slot1_not_taken_never_held``: 16 errors, 8 from the model and then 8 from the slot matrix, the first ``CTRL 0000000f, slot states 0 and 2, cond 10 guess 10: answered taken 00 override 10 weak 1, expected taken 10 override 00 weak 1``.
 - ``mode3_lost_at_core_reset``: 9 errors, 4 from the model, 4 from the mode 3 clear window and 1 from the CTRL window that follows it (mode 3 to 0 with PREDICT 1 to 0). The first of the clear window is ``request A + 129 with cond 01 guess 00 in mode 3 answered taken 01 override 01 weak 1 on cleared tables, expected taken 00 override 00 weak 1``.
-- ``held_miss_not_counted``: 13 errors, 12 reads of MISPREDICTS against the model and then the replay's ``register 5 reads 59 after the traffic in mode 3, 146 after the same traffic in mode 0``.
+- ``held_miss_not_counted``: 13 errors, 12 reads of MISPREDICTS against the model and then the replay's ``register 5 reads 49 after the traffic in mode 3, 124 after the same traffic in mode 0`` (59 against 146 on release 1.3's bench, whose replay ran other traffic).
 
 Over all 12 runs in the project's simulator, the slot 1 fault leaves the clear window and the replay silent (1 to 3 model errors in each ``random`` run), and the MISPREDICTS fault fails only the three ``random`` runs, by reads against the model, with ``mode`` and ``reset`` passing. The mode 3 flag fault cannot miss the replay's run, which begins with a core reset in mode 3: ``random`` seed 1 fails in that clear window (7 lines) and stops at 20 errors before the replay's comparisons, and ``reset`` fails in its own clear window in mode 3 (2 lines). The unfaulted copy passes both runs, and the target fails when a fault patch is replaced by a comment-only or an empty one, when an expect line is another check's, when a fault edits the bench, and when the unfaulted copy is built without ``eco/rtl.patch``.
 
-Faults that came first to mind did not reach their check within the 20 errors. With slot 1 never held, ``mode`` stopped on model errors after 2 clear window lines and before the matrix. With slot 1 held by slot 0's weak flag, the matrix printed only errors 18 to 20. With the hold applied to the direction stored for training, ``random`` seed 1 stopped at 20 errors of MISPREDICTS and STATUS reads and of weak flags after ``theta`` moved, long before the replay. A fault for the replay must leave ``theta`` and the tables alone. Built with Verilator (``--binary --timing``) as sign-off builds the bench, ``random`` seed 1 runs other traffic than in the project's simulator (127 and 13 slot 0 overrides against 338 and 229), and the three faults still fail their checks: the same 16 errors in ``mode``, 2 clear window lines from *A* + 131 among 5 errors, and register 5 reading 93 against 259 after 8 reads against the model. The expect lines of the clear window and the replay therefore keep only the part that both simulators print, and the slot matrix prints the same in both. Any other change of the traffic can still use up the 20 errors first: in the project's simulator the check's first line is the 9th, 5th and 13th error of its run.
+Faults that came first to mind did not reach their check within the 20 errors. With slot 1 never held, ``mode`` stopped on model errors after 2 clear window lines and before the matrix. With slot 1 held by slot 0's weak flag, the matrix printed only errors 18 to 20. With the hold applied to the direction stored for training, ``random`` seed 1 stopped at 20 errors of MISPREDICTS and STATUS reads and of weak flags after ``theta`` moved, long before the replay. A fault for the replay must leave ``theta`` and the tables alone. Built with Verilator (``--binary --timing``) as sign-off builds the bench, release 1.3's ``random`` seed 1 ran other traffic than in the project's simulator (127 and 13 slot 0 overrides against 338 and 229), and the three faults still fail their checks: the same 16 errors in ``mode``, 2 clear window lines from *A* + 131 among 5 errors, and register 5 reading 93 against 259 after 8 reads against the model. The expect lines of the clear window and the replay therefore keep only the part that both simulators print, and the slot matrix prints the same in both. Any other change of the traffic can still use up the 20 errors first: in the project's simulator the check's first line is the 9th, 5th and 13th error of its run.
+
+Premise of the replay
+---------------------
+
+Release 1.5 mends the replay of ``eco/tb.patch`` (``runs/fast.rst`` gives the cause and the diff). The bench now records the core inputs of both passes at every ``clk`` edge from the core reset on and fails when they differ in any cycle. ``make metal-bench-faults`` (``tools/equiv.mk``) shows that check failing on two faults of the bench alone, each a patch of ``eco/faults`` that may touch only ``tb/`` and must fail ``random`` seed 1 with the line of ``tests/cases/metal_bench_NAME/expect.txt``:
+
+======================= ================================================================= =========================================
+Fault (``eco/faults``)  Change on revision 2's bench                                      Error lines
+======================= ================================================================= =========================================
+``replay_shifted``      the second pass waits one ``clk`` edge before its traffic,        1, ``the replay's core inputs differ 209
+                        driving nothing new                                               cycles after the core reset``
+``replay_old_start``    the random state is restored after the pass's start, as release   1, ``the replay's core inputs differ 0
+                        1.3 restored it after the clear sweep                             cycles after the core reset``
+======================= ================================================================= =========================================
+
+In both runs the premise check gives the only error line. An idle cycle changes no state, and in this run the other start's quiet blocks happened to leave the counters, STATUS and the program blocks equal, so without the premise check both faults would pass. On the mended bench ``make metal-faults`` still fails the slot matrix, the mode 3 clear window and the replay with their own lines, with the error counts above, and the copy without a fault passes (the replay drove the same inputs in both passes for 2,382 cycles, with 52 and 2 slot 0 overrides in mode 0 and mode 3).
 
 Not covered
 -----------
 
-- ``11_metal.odb`` is read back from the spliced DEF and no longer carries the ``dont_touch`` flags of the spare cells and tie nets. A later ECO must set them again before any repair.
 - Sign-off's deck reads 36 of the die's 117 windows, as on every layout of the block.
 - The two mutant survivors (28 and 98) are those of the base (``runs/mutants.rst``).
 
