@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``a1661c2``. It signs off the 1 GHz grade ``sylhet_bpu_fast`` on the mended testbench replay (``runs/fast.rst``), beside release 1.3's base, ECO and revision 2, and adds the per-port drive of the views' check, the ``dont_touch`` flags of revision 2's spare cells, GDS files with fixed time stamps and the committed hand-off views (``views/``).
+
+It was built by ``make signoff`` from a clean clone of that commit beside the project's locked files, with an empty build folder, on 8 threads for the layout. The run rebuilt the base to GDS, the updated kit, the ECO, revision 2's sources, synthesis and metal-only database, and the grade's synthesis and layout to GDS, and the hand-off views of revision 2 and of the grade before their sign-off runs. It ran all four sign-offs as release runs and every own check. It took 5,318 s (88 minutes 38 seconds) and ended with exit 0::
+
+    SIGNOFF PASS sylhet_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_metal: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS sylhet_bpu_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Revision 2 passes one check more than in release 1.4, and the grade five more, its four open checks of release 1.4 (bench, gatesim, coverage and mutants) among them. The new one is ``rebuilt``, which compared the LEF and the three Liberty models of ``views/metal`` and ``views/fast`` with the views that the run had just built. Every own check passed, ``make views-check`` of both sources and ``make metal-dont-touch`` (``PASS 242 spare cells in 11 clusters, 18 used and 224 unused, all 242 and 22 tie nets under dont_touch``) among them, and all 42 bad inputs failed as expected, the two faults of the replay's premise and the spare flags' case among them. ``signoff/pending`` is empty.
+
+The DEFs of the base, the ECO and revision 2 came out byte for byte equal to release 1.3's, and the grade's equal to its recorded run. Each GDS equals the one that we had streamed from the same DEF in the working build before the release, so a clean rebuild repeats its SHA-256:
+
+==================== ==================================================================== ==================================================================== ==========================
+Database             DEF SHA-256                                                          GDS SHA-256                                                          DEF equal to
+==================== ==================================================================== ==================================================================== ==========================
+``9_final``          ``393a43f62b4cc3ffb9ece7934527ac1b9f5e7694a9424a154d84c207bbb85b20`` ``200efac46f4a26739e492f49890dbda7bdd72acb6426a289f53105dcfc91bd26`` release 1.3's
+``10_eco``           ``7417c3c65f2efeed967dfd078e172c41f6cb4867139cffc2d832462b62716b5e`` ``a125166a2ffd9f69083bc4f994617b2a067aeb111c495ca77a06c85e555b7a55`` release 1.3's
+``11_metal``         ``b9851819153a2c7462521a525fc458cb8ec2316ea09a59b1465f4356774eab6a`` ``239bbf6a6f14e22687d60ac5aae44b45d404a2ef3ed5044e145b3102f9abf84f`` release 1.3's
+``fast/9_final``     ``123860a7728b17be0555fe2d1d35cdbf5aa172358576501915ff318f7b361290`` ``129eded43ce7349f50425b60414ada2de087105c91982cfbc009ecc4fff11a46`` the recorded run's
+==================== ==================================================================== ==================================================================== ==========================
+
+The committed LEF and Liberty of ``views/metal`` and ``views/fast`` were byte for byte those that the run built. The other hand-off views are given by their SHA-256. Their GDS is the database's (above). The SPEF of each corner is one extraction, copied, and it names the date of its extraction in its header, so its hash changes with every build:
+
+============= ====================== ==================================================================
+Views         File                   SHA-256
+============= ====================== ==================================================================
+Revision 2    ``sylhet_bpu.v``       ``908d0ecf5e5fee86c3876391172a1d04531464900da85b6a930e6756dffcdfbc``
+              ``sylhet_bpu_power.v`` ``9018a081b3c6ae29929d2ad6b6d0768590089ae714ba5b4c6ec9d6a1a878a959``
+              SPEF (ss, tt, ff)      ``bd5aa886920906f9a11d86985dc8c2b8b93d007ba0c185c9ac3b4b5a1cc2d670``
+1 GHz grade   ``sylhet_bpu.v``       ``53188831a50e6e990d171835542cb51c05476a7c84736cc72389b2e6c32100e1``
+              ``sylhet_bpu_power.v`` ``d72cd87e61a97cdeb2e44376bcfa8277361007f3258bd0450c92e55c12eaa169``
+              SPEF (ss, tt, ff)      ``723810f9089c2e7b4644afb0d03fd3eee9e3386805107129ae7c3c4756d1c97b``
+============= ====================== ==================================================================
+
+The recorded figures of ``runs/signoff.csv`` did not move: ``signoff run --record`` of revision 2 and of the grade on the same layouts, before the release, rewrote the file with the same 85 lines, and every release run's record check passed.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``a1661c2`` ran ``.ci/run`` with an empty ``HOME``, after the release run had ended and with nothing else on the machine: ``10 passed, 0 failed``, ``CI took 413 s``. The early runs do not run ``rebuilt``, and the revision's step runs the mended replay in its bench check.
+
 Release 1.4
 -----------
 
