@@ -79,10 +79,15 @@ proc report_groups {stage} {
         response [list -to [get_ports rsp_*]] \
         register_in [list -from [get_ports reg_*]] \
         register_out [list -to [get_ports reg_*]]]
+    set worst [open $::report_dir/${stage}_group_paths.txt w]
     dict for {group selection} $groups {
         if {![llength [lindex $selection 1]]} { error "no pins for the $group paths" }
         set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack {*}$selection]
-        puts $timing [format "%s_wns_ss_ps %.1f" $group [get_property [lindex $ends 0] slack]]
+        set path [lindex $ends 0]
+        puts $timing [format "%s_wns_ss_ps %.1f" $group [get_property $path slack]]
+        puts $worst [format "%-12s %8.1f  %s -> %s" $group [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
     close $timing
+    close $worst
 }

@@ -57,13 +57,15 @@ proc span_has_straps {x0 x1} {
 # COLUMNS
 # An arrangement lists, west to east, the gaps and the columns. A gap gives the width between two
 # macro faces or from the core edge to the first face; columns with no gap between them stand back
-# to back. What is left east of the last column is the east gap. Each column is flush with the north
-# edge, its macros top down. An item south_pins puts the south edge's pins under the columns that
-# it numbers from the west, beneath the band of rows under the short columns. The plan is a list of {macros x orientation} in core coordinates, and
-# the placement stops with the reason if the arrangement does not fit.
+# to back. What is left east of the last column is the east gap. Each column stands on the edge of
+# column_edge, its macros listed from that edge inward. An item south_pins puts the south edge's pins
+# under the columns that it numbers from the west, beneath the band of rows under the short columns,
+# and a gap marked south_pins puts them under that gap. The plan is a list of {macros x orientation}
+# in core coordinates, and the placement stops with the reason if the arrangement does not fit.
 proc plan_macros {arrangement width height} {
     set plan {}
     set ::south_pin_columns {}
+    set ::south_pin_gap {}
     set x 0.0
     set gaps {}
     set left 0.0
@@ -71,6 +73,7 @@ proc plan_macros {arrangement width height} {
         lassign $item kind value orientation
         switch $kind {
             gap {
+                if {$orientation eq "south_pins"} { set ::south_pin_gap [list $x [expr {$x + $value}]] }
                 set x [expr {$x + $value}]
             }
             column {
@@ -113,15 +116,16 @@ proc plan_macros {arrangement width height} {
     return $plan
 }
 
-# Macros of a planned column from the north edge down. Every origin lies on the macro grid, which
-# the north edge lies on too.
+# Macros of a planned column from its edge inward. Every origin lies on the macro grid, which that
+# edge lies on too.
 proc place_column {macros x orientation} {
-    set y $::core_y1
+    set y [expr {$::column_edge eq "north" ? $::core_y1 : $::core_y0}]
     foreach inst $macros {
-        set y [expr {$y - [macro_pitch $inst]}]
+        if {$::column_edge eq "north"} { set y [expr {$y - [macro_pitch $inst]}] }
         place_macro -macro_name [$inst getName] -location [list [expr {$::core_x0 + $x}] $y] \
             -orientation $orientation -exact
         $inst setPlacementStatus FIRM
+        if {$::column_edge eq "south"} { set y [expr {$y + [macro_pitch $inst]}] }
     }
 }
 

@@ -63,9 +63,11 @@ gui::show {
     set keys {}
     foreach {title group color pattern} $units { lappend keys $color $title }
     foreach {pattern prefix group color title} $macro_kinds { lappend keys $color "$prefix $title" }
+    set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+    set key_scale [expr {max(1.0, $die_width / 87.804)}]    ;# columns spread on a wider die
     set index 0
     foreach {color title} $keys {
-        set x [lindex {1 23 55} [expr {$index / 3}]]
+        set x [expr {$key_scale * [lindex {1 23 55} [expr {$index / 3}]]}]
         set y [expr {-9 - 5 * ($index % 3)}]
         add_label -position [list $x $y] -anchor "left center" -color $color -size $label_size \u25a0
         add_label -position [list [expr {$x + 4}] $y] -anchor "left center" -color white \

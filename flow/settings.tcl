@@ -53,10 +53,12 @@ lappend dont_use DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF*_ASAP7_75t_* DF
 set num_tables 13
 
 # FLOORPLAN
-set core_aspect 1.5                          ;# height over width, long side west
+set core_aspect 1.5                          ;# long side over short side
+set core_long_side west
 set target_utilization 0.46                  ;# cell area over core area less macros
 set utilization_window {0.45 0.47}
-set core_height_steps {}                     ;# of 2.16 um; empty takes the step nearest the target
+set core_outline {}                          ;# fixed core width and height in um; empty sizes the core
+set core_height_steps {}                     ;# empty takes the step nearest the target
 if {[info exists ::env(CORE_HEIGHT_STEPS)]} { set core_height_steps $::env(CORE_HEIGHT_STEPS) }
 set core_margin 2.16                         ;# die edge to core edge, room for pins
 set row_height 0.270
@@ -72,6 +74,7 @@ set macro_stack_gap 0.072                    ;# M4 wide-metal spacing between st
 set macro_pin_strip {-0.01 0.11}             ;# M5 keep-out over the pin edge, um inward from the edge
 set macro_orientations {R0 MY}
 set foot_block_height 2.7                    ;# rows under a column's foot below this are blocked
+set column_edge north                        ;# core edge that the columns stand on
 
 # Arrangements west to east: gaps between macro faces in um, and columns of tables (T), checkpoints
 # (C) and training-field macros (F) from the north edge down. Budgets and strap positions are derived
@@ -116,10 +119,12 @@ set macro_arrangement six_north
 if {[info exists ::env(MACRO_ARRANGEMENT)]} { set macro_arrangement $::env(MACRO_ARRANGEMENT) }
 
 # PINS
+set core_side_edge west                      ;# edge of the req_, rsp_, res_ and rdr_ pins
 set west_pin_file flow/west_pins.txt
 set west_pin_layer M4
 set south_pin_layer M5
 set south_pin_file {}                         ;# empty leaves the south pins to the pin placer
+set south_pin_span_min 0                     ;# um, for a span under a gap
 set pin_depth 0.24
 
 # TAPS
