@@ -626,6 +626,146 @@ fast-checks:
 .PHONY: fast-synth fast-groute fast fast-pin-file fast-layout-checks fast-equiv-checks fast-banned fast-pins fast-pins-bad \
 	fast-figures signoff-fast signoff-fast-run fast-checks
 
+# NORTH-EDGE DERIVATIVE
+# Revision 2's RTL from synthesis on, on the updated kit, at 1.176 ns in an outline with the long side and
+# the core-side pins north. It runs the base's stages in its own build folder with flow/north_settings.tcl.
+NORTH := build/north
+NORTH_THREADS := $(THREADS)
+NORTH_BUILD ?= $(NORTH)
+NORTH_MAKE = $(MAKE) --no-print-directory BUILD=$(NORTH_BUILD) GRADE=north FLOW_SDC=constraints/north_flow.sdc \
+	NETLIST=$(NORTH)/synth/$(TOP).v RTL_FILES="$(METAL_RTL)" THREADS=$(NORTH_THREADS)
+
+north-synth: $(METAL_SRC)/applied $(KIT)/manifest.txt
+	@$(NORTH_MAKE) synth
+
+north-groute: north-synth
+	@$(NORTH_MAKE) groute
+
+north: north-synth
+	@$(NORTH_MAKE) gds picture routing-picture
+
+# One stage of the derivative and those before it, for a trial: make north-stage STAGE=floorplan, with
+# NORTH_BUILD for another folder.
+north-stage: north-synth
+	@$(NORTH_MAKE) $(STAGE)
+
+# ARRANGEMENTS OF THE DERIVATIVE
+# Each runs to global route on the derivative's netlist in a folder of its own, with its picture and
+# the cell area of each region, and the figures of all of them are gathered in one file.
+NORTH_ARRANGEMENTS := even split checkpoints_up fields_centre by_unit fields_centre_up fields_east_channel
+north-arrangement-%: north-synth
+	@$(MAKE) --no-print-directory north-stage STAGE=groute NORTH_BUILD=$(NORTH)/arrangement_$* MACRO_ARRANGEMENT=$*
+	@run=$(NORTH)/arrangement_$*; \
+	QT_QPA_PLATFORM=offscreen DEF=$$run/7_groute.def IMAGE=$$run/7_groute.png $(VIEWER) flow/picture.tcl \
+		> $$run/logs/picture.log 2>&1 || exit 1; \
+	python3 scripts/region_area.py $$run/7_groute.def > $$run/reports/regions.txt
+
+north-arrangements: $(addprefix north-arrangement-,$(NORTH_ARRANGEMENTS))
+	@for arrangement in $(NORTH_ARRANGEMENTS); do \
+		run=$(NORTH)/arrangement_$$arrangement; \
+		echo "$$arrangement" $$(grep -E '^(core_um|utilization_pct)' $$run/floorplan.txt) \
+			$$(cat $$run/reports/groute_timing.txt) \
+			$$(grep -m1 -o 'Total wirelength: .*' $$run/logs/7_groute.log) \
+			$$(grep '^Total ' $$run/logs/7_groute.log | tail -1 | awk '{print "final_overflow", $$NF}'); \
+	done > $(NORTH)/arrangement_figures.txt
+	cat $(NORTH)/arrangement_figures.txt
+
+.PHONY: north-synth north-groute north north-stage north-arrangements
+
+# NORTH CHECKS
+# The base's own checks run in the derivative's folder on its layout, and its equivalence and scan runs on
+# its routed netlist. With the derivative's settings the floorplan check judges the north pins and the
+# fixed outline. The derivative is also checked for banned cells, for its pin order and for a netlist
+# outside its outline, and its figures are put beside revision 2's and the grade's.
+NORTH_SIGNOFF := $(NORTH)/signoff
+NORTH_CHECK_DIRS = EQUIV_DIR=$(CHECK_BUILD)/north/equiv SCAN_DIR=$(CHECK_BUILD)/north/scan EQUIV_STAGE=9_final
+NORTH_LAYOUT_CHECKS := vt-mix check final-check clock-report layout-figures hold-cells-bad correlation
+NORTH_EQUIV_CHECKS := equiv equiv-bad scan-shift final-scan-shift scan-shift-bad four-state
+NORTH_CHECKS := north-layout-checks north-equiv-checks north-banned north-pins north-pins-bad north-floorplan-bad \
+	north-outline-bad north-figures views-check views-bad
+MAX_NORTH_HOLD_CELLS := 1000
+
+north-layout-checks: north
+	@$(NORTH_MAKE) -k $(NORTH_LAYOUT_CHECKS) MAX_HOLD_CELLS=$(MAX_NORTH_HOLD_CELLS) FIGURE_LABEL=north
+
+north-equiv-checks: north
+	@$(NORTH_MAKE) -k $(NORTH_CHECK_DIRS) $(NORTH_EQUIV_CHECKS)
+
+north-banned: north
+	$(BANNED_CHECK) --none $(NORTH)/9_final.def
+
+# PIN ORDER
+# The core-side pins on the north edge, west to east in the order of the pin file, on M5 and clear of the
+# straps. Edits of the routed layout must fail this check and the floorplan check: req_pc[46] and
+# req_pc[47] swapped, req_valid on M3, and req_pc[46] moved east onto a VSS strap, still between its
+# neighbours.
+NORTH_PIN_CHECK = python3 scripts/compare_pins.py order --edge north --layer M5 --pins flow/west_pins.txt
+north_floorplan_check = GRADE=north python3 scripts/check_floorplan.py --def $(1) --floorplan $(NORTH)/3_scan.def \
+	--settings $(2) --pins flow/west_pins.txt
+NORTH_BAD := build/bad_inputs
+NORTH_PIN_CASES := north_pin_swapped north_pin_layer north_pin_on_strap
+
+north-pins: north
+	$(NORTH_PIN_CHECK) $(NORTH)/9_final.def
+
+north-bad-layouts: north
+	@for case in $(NORTH_PIN_CASES); do \
+		mkdir -p $(NORTH_BAD)/$$case; \
+		sed -f $(CASES)/$$case/edit.sed $(NORTH)/9_final.def > $(NORTH_BAD)/$$case/9_final.def || exit 1; \
+		! cmp -s $(NORTH)/9_final.def $(NORTH_BAD)/$$case/9_final.def || { echo "FAIL $$case: the edit changed nothing"; exit 1; }; \
+	done
+
+north-pins-bad: north-bad-layouts
+	$(call expect_failure,north_pin_swapped,$(NORTH_PIN_CHECK) $(NORTH_BAD)/north_pin_swapped/9_final.def,$(NORTH_BAD)/north_pin_swapped/pins.txt)
+	$(call expect_failure,north_pin_layer,$(NORTH_PIN_CHECK) $(NORTH_BAD)/north_pin_layer/9_final.def,$(NORTH_BAD)/north_pin_layer/pins.txt)
+	$(call expect_failure,north_pin_on_strap,$(NORTH_PIN_CHECK) $(NORTH_BAD)/north_pin_on_strap/9_final.def,$(NORTH_BAD)/north_pin_on_strap/pins.txt)
+
+# The same layouts in the floorplan check, and the settings with the outline one row taller.
+NORTH_OUTLINE_BAD := $(NORTH_BAD)/north_outline
+north-floorplan-bad: north-bad-layouts
+	$(call expect_failure,north_pin_swapped,$(call north_floorplan_check,$(NORTH_BAD)/north_pin_swapped/9_final.def,flow/settings.tcl),$(NORTH_BAD)/north_pin_swapped/floorplan.txt)
+	$(call expect_failure,north_pin_layer,$(call north_floorplan_check,$(NORTH_BAD)/north_pin_layer/9_final.def,flow/settings.tcl),$(NORTH_BAD)/north_pin_layer/floorplan.txt)
+	$(call expect_failure,north_pin_on_strap,$(call north_floorplan_check,$(NORTH_BAD)/north_pin_on_strap/9_final.def,flow/settings.tcl),$(NORTH_BAD)/north_pin_on_strap/floorplan.txt)
+	@mkdir -p $(NORTH_OUTLINE_BAD)
+	@{ echo 'source flow/settings.tcl'; cat $(CASES)/north_outline/edit.tcl; } > $(NORTH_OUTLINE_BAD)/settings.tcl
+	@good=$$(echo 'source flow/settings.tcl; puts $$core_outline' | GRADE=north tclsh 2>&1); \
+	bad=$$(echo 'source $(NORTH_OUTLINE_BAD)/settings.tcl; puts $$core_outline' | GRADE=north tclsh 2>&1); \
+	[ -n "$$good" ] && [ "$$good" != "$$bad" ] || { echo "FAIL north_outline: core_outline is unset or the edit changed nothing"; exit 1; }
+	$(call expect_failure,north_outline,$(call north_floorplan_check,$(NORTH)/9_final.def,$(NORTH_OUTLINE_BAD)/settings.tcl),$(NORTH_OUTLINE_BAD)/result.txt)
+
+# The floorplan must stop on a netlist whose cells fall outside 45% to 47% of the fixed outline: the
+# derivative's netlist with 200 unconnected x24 buffers added.
+NORTH_NETLIST_BAD := $(NORTH_BAD)/north_netlist_outside
+north-outline-bad: north-synth
+	@mkdir -p $(NORTH_NETLIST_BAD)/logs
+	@python3 $(CASES)/north_netlist_outside/grow.py $(NORTH)/synth/$(TOP).v $(NORTH_NETLIST_BAD)/$(TOP).v
+	$(call expect_failure,north_netlist_outside,env GRADE=north BUILD_DIR=$(NORTH_NETLIST_BAD) \
+		NETLIST=$(NORTH_NETLIST_BAD)/$(TOP).v $(LAYOUT) flow/floorplan.tcl,$(NORTH_NETLIST_BAD)/result.txt)
+
+# Hold cells by class, the clock tree, power and area of the derivative beside revision 2 and the grade.
+north-figures: north
+	$(call metal_require,$(METAL)/11_metal.def $(FAST)/9_final.def $(METAL_SIGNOFF)/report.json \
+		$(FAST_SIGNOFF)/report.json $(NORTH_SIGNOFF)/report.json)
+	$(LAYOUT_FIGURES) --case "revision 2" $(METAL)/11_metal.def $(METAL_SIGNOFF) --case "1 GHz" $(FAST)/9_final.def \
+		$(FAST_SIGNOFF) --case north $(NORTH)/9_final.def $(NORTH_SIGNOFF) --out $(NORTH)/reports/layout_figures.rst
+	python3 scripts/signoff_figures.py --column "revision 2" $(METAL_SIGNOFF) --column "1 GHz" $(FAST_SIGNOFF) \
+		--column north $(NORTH_SIGNOFF) --out $(NORTH)/reports/figures.rst
+
+# Its views are built first, for sign-off to compare with the committed ones.
+NORTH_SIGNOFF_JOBS := 6
+signoff-north-run: north
+	@$(MAKE) --no-print-directory views VIEW_SOURCE=north
+	signoff run -j $(NORTH_SIGNOFF_JOBS) --release --out $(NORTH_SIGNOFF) signoff/$(TOP)_north.toml
+
+signoff-north: signoff-north-run
+	@$(MAKE) --no-print-directory north-checks
+
+north-checks:
+	@$(MAKE) --no-print-directory -k $(NORTH_CHECKS) VIEW_SOURCE=north
+
+.PHONY: north-layout-checks north-equiv-checks north-banned north-pins north-bad-layouts north-pins-bad \
+	north-floorplan-bad north-outline-bad north-figures signoff-north-run signoff-north north-checks
+
 # SIGN-OFF
 # The project's own checks run after the sign-off command, each to the end whatever the others gave.
 # Equivalence and simulation checks join through SIGNOFF_CHECKS from their own make include. The ECO
@@ -634,18 +774,21 @@ SIGNOFF_CHECKS += vt-mix check final-check check-test clock-report layout-figure
 -include tools/equiv.mk
 bad-inputs: banned-bad
 
-# The four sign-off runs are release runs, which run every check and allow nothing open.
+# The five sign-off runs are release runs, which run every check and allow nothing open.
 # The grade's layout and sign-off run beside the base, its ECO and revision 2, on sources and a kit made
-# first, and its own checks follow all of them.
+# first, and the derivative's after the grade's. The own checks of both follow all of them.
 signoff: gds picture routing-picture $(KIT)/manifest.txt $(METAL_SRC)/applied
-	@status=0; mkdir -p $(FAST); rm -f $(FAST)/signoff_run.failed; \
-	{ $(MAKE) --no-print-directory signoff-fast-run > $(FAST)/signoff_run.log 2>&1 || touch $(FAST)/signoff_run.failed; } & \
+	@status=0; mkdir -p $(FAST) $(NORTH); rm -f $(FAST)/signoff_run.failed $(NORTH)/signoff_run.failed; \
+	{ $(MAKE) --no-print-directory signoff-fast-run > $(FAST)/signoff_run.log 2>&1 || touch $(FAST)/signoff_run.failed; \
+	  $(MAKE) --no-print-directory signoff-north-run > $(NORTH)/signoff_run.log 2>&1 || touch $(NORTH)/signoff_run.failed; } & \
 	signoff run -j $(THREADS) --release --out $(BUILD)/signoff signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-metal || status=1; \
-	wait; cat $(FAST)/signoff_run.log; test ! -f $(FAST)/signoff_run.failed || status=1; \
+	wait; cat $(FAST)/signoff_run.log $(NORTH)/signoff_run.log; \
+	test ! -f $(FAST)/signoff_run.failed || status=1; test ! -f $(NORTH)/signoff_run.failed || status=1; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
+	$(MAKE) --no-print-directory north-checks || status=1; \
 	exit $$status
 
 # Revision 2 with its own checks, the hand-off views of its database and its sign-off figures beside
@@ -668,10 +811,10 @@ signoff-metal: metal metal-synth
 # on the synthesized netlist that its configuration names as [files] synth, which needs the updated kit
 # of its corners. A run fails CI when sign-off exits other than 0. Each level NAME has
 # signoff/$(TOP)_NAME.toml and its netlist from make NAME-synth (EARLY_SYNTH_NAME names another target),
-# and joins CI by its name in EARLY_LEVELS alone, as the 1 GHz grade did as fast. EARLY_CONFIG_NAME (base
+# and joins CI by its name in EARLY_LEVELS alone, as the 1 GHz grade did as fast and the derivative as north. EARLY_CONFIG_NAME (base
 # for the placed layout) runs a level on another configuration, for a trial.
 EARLY_JOBS := 4
-EARLY_LEVELS := eco metal fast
+EARLY_LEVELS := eco metal fast north
 EARLY_SYNTH_eco := synth
 early_config = $(or $(EARLY_CONFIG_$(1)),signoff/$(TOP)_$(1).toml)
 early_netlist = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["synth"])' $(1))
@@ -790,9 +933,10 @@ ci:
 # Hand-off views on the updated kit, for chip integration. By default they are revision 2's, from the
 # metal-only database build/metal/11_metal, in build/views, checked against build/signoff/metal.
 # VIEW_SOURCE=eco makes release 1.2's from the ECO's database build/eco/10_eco in build/views_eco,
-# checked against build/signoff/eco. The database, GDS and kit are hashed into the stamps but are no
-# prerequisites, because a THREADS other than the layout's changes every stage's stamp and would redo
-# the layout. Make the database first.
+# checked against build/signoff/eco. VIEW_SOURCE=fast and north make the 1 GHz grade's and the
+# north-edge derivative's from their final databases. The database, GDS and kit are hashed into the
+# stamps but are no prerequisites, because a THREADS other than the layout's changes every stage's stamp
+# and would redo the layout. Make the database first.
 VIEW_SOURCE ?= metal
 ifeq ($(VIEW_SOURCE),metal)
 VIEW_DATABASE := build/metal/11_metal
@@ -807,17 +951,25 @@ VIEW_DATABASE := $(FAST)/9_final
 VIEWS := build/views_fast
 VIEW_SIGNOFF ?= $(FAST_SIGNOFF)
 VIEW_GRADE := fast
+VIEW_PREFIX := fast_
+else ifeq ($(VIEW_SOURCE),north)
+VIEW_DATABASE := $(NORTH)/9_final
+VIEWS := build/views_north
+VIEW_SIGNOFF ?= $(NORTH_SIGNOFF)
+VIEW_GRADE := north
+VIEW_PIN_EDGE := north
 else
-$(error VIEW_SOURCE is metal, eco or fast, not $(VIEW_SOURCE))
+$(error VIEW_SOURCE is metal, eco, fast or north, not $(VIEW_SOURCE))
 endif
-# A grade's views read its settings, constraints and sign-off corners.
+# A grade's views read its settings and sign-off corners. The derivative is signed off in revision 2's
+# modes, so its models take the base's views.sdc and no constraints of its own.
 ifneq ($(VIEW_GRADE),)
 GRADE := $(VIEW_GRADE)
-VIEW_PREFIX := $(VIEW_GRADE)_
 SIGNOFF_CORNER_SUFFIX := _update
 endif
+VIEW_PIN_EDGE ?= west
 VIEW_CORNERS := ss tt ff
-VIEW_SDC := constraints/$(VIEW_PREFIX)views.sdc $(if $(VIEW_GRADE),,constraints/flow.sdc) constraints/common.tcl \
+VIEW_SDC := constraints/$(VIEW_PREFIX)views.sdc $(if $(VIEW_PREFIX),,constraints/flow.sdc) constraints/common.tcl \
 	$(if $(VIEW_GRADE),flow/$(VIEW_GRADE)_settings.tcl)
 SIGNOFF_SDC := constraints/$(VIEW_PREFIX)func.sdc constraints/shift.sdc constraints/common.tcl
 
@@ -886,11 +1038,12 @@ $(VIEWS)/sdc/%: constraints/%
 	cp $< $@
 
 # VIEW CHECK
-# Each view against its DEF, the west pin order, the block's own timing in each corner and the timing of
-# the sign-off run VIEW_SIGNOFF of the same layout.
+# Each view against its DEF, the core-side pin order on the west edge (north edge for VIEW_SOURCE=north),
+# the block's own timing in each corner and the timing of the sign-off run VIEW_SIGNOFF of the same layout.
 view_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 VIEW_ARCS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reports/signoff_arcs_$(corner).tsv)
 VIEW_CHECK = python3 scripts/check_views.py --top $(TOP) --def $(VIEW_DATABASE).def --west-pins flow/west_pins.txt \
+	--pin-edge $(VIEW_PIN_EDGE) \
 	--netlist $(VIEWS)/$(TOP).v --power-netlist $(VIEWS)/$(TOP)_power.v --settings flow/settings.tcl \
 	--kit-lib $(KIT)/lib $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(TOP)_$(corner).lib \
 	--figures $(corner)=$(VIEWS)/reports/figures_$(corner).txt \
@@ -919,11 +1072,12 @@ $(VIEWS)/reports/signoff_arcs_%.tsv: $(VIEWS)/stamps/signoff_arcs_%
 views-check: views $(VIEW_ARCS)
 	@$(VIEW_CHECK) --lef $(VIEWS)/$(TOP).lef --signoff $(VIEW_SIGNOFF)
 
-# Each must fail the check: the abstract with the two northmost west pins swapped, the ss model with the
-# setup arc of req_valid 20 ps short, the sign-off run with its SS timing in place of FF, the ss timing on
-# sign-off's extraction with the setup of reg_wdata[0] 20 ps short or left out, and the block's ss figures
-# with no drive at any input port.
+# Each must fail the check: the abstract with the two northmost west pins swapped (the two westmost north
+# pins for VIEW_SOURCE=north), the ss model with the setup arc of req_valid 20 ps short, the sign-off run
+# with its SS timing in place of FF, the ss timing on sign-off's extraction with the setup of reg_wdata[0]
+# 20 ps short or left out, and the block's ss figures with no drive at any input port.
 VIEWS_BAD := build/bad_inputs/$(notdir $(VIEWS))_bad
+VIEWS_BAD_CASE := $(if $(filter north,$(VIEW_PIN_EDGE)),views_north_bad,views_bad)
 VIEWS_BAD_ARC := $(VIEWS_BAD)_arc
 VIEWS_BAD_CORNER := $(VIEWS_BAD)_corner
 VIEWS_BAD_TIMED := $(VIEWS_BAD)_timed
@@ -931,9 +1085,9 @@ VIEWS_BAD_UNTIMED := $(VIEWS_BAD)_untimed
 VIEWS_BAD_DRIVE := $(VIEWS_BAD)_drive
 views-bad: views $(VIEW_ARCS)
 	@mkdir -p $(VIEWS_BAD)
-	@sed -f $(CASES)/views_bad/edit.sed $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
-	@! cmp -s $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/$(TOP).lef || { echo "FAIL views_bad: the edit changed nothing"; exit 1; }
-	$(call expect_failure,views_bad,$(VIEW_CHECK) --lef $(VIEWS_BAD)/$(TOP).lef --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD)/result.txt)
+	@sed -f $(CASES)/$(VIEWS_BAD_CASE)/edit.sed $(VIEWS)/$(TOP).lef > $(VIEWS_BAD)/$(TOP).lef
+	@! cmp -s $(VIEWS)/$(TOP).lef $(VIEWS_BAD)/$(TOP).lef || { echo "FAIL $(VIEWS_BAD_CASE): the edit changed nothing"; exit 1; }
+	$(call expect_failure,$(VIEWS_BAD_CASE),$(VIEW_CHECK) --lef $(VIEWS_BAD)/$(TOP).lef --signoff $(VIEW_SIGNOFF),$(VIEWS_BAD)/result.txt)
 	@mkdir -p $(VIEWS_BAD_ARC)
 	@perl -p $(CASES)/views_bad_arc/edit.pl $(VIEWS)/$(TOP)_ss.lib > $(VIEWS_BAD_ARC)/$(TOP)_ss.lib
 	@! cmp -s $(VIEWS)/$(TOP)_ss.lib $(VIEWS_BAD_ARC)/$(TOP)_ss.lib || { echo "FAIL views_bad_arc: the edit changed nothing"; exit 1; }

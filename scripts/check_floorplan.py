@@ -18,19 +18,28 @@ TOP_SIGNAL_LAYER = 7
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE SPACER", "ENDCAP PRE", "ENDCAP POST", "CORE ENDCAP"}
 SETTINGS = ["cell_lefs", "macro_lefs", "target_utilization", "core_margin", "macro_halo",
             "macro_orientations", "signal_layers", "clock_layers", "scan_chains", "sync_pattern"]
+# Settings that older files lack, with the base's values
+OPTIONAL_SETTINGS = {"core_side_edge": "west", "column_edge": "north", "north_pin_layer": "M5",
+                     "north_pin_clearance": "0", "core_outline": ""}
+CORE_SIDE_PORTS = re.compile(r"(req|rsp|res|rdr)_")
+EXACT_UM = 0.001                      # outlines and edges agree to 1 nm
 
 
 def read_settings(path):
     """Evaluate the settings file in tclsh, as the flow does, and return the named variables."""
-    script = (f"source {{{path}}}\n"
+    # tclsh reading stdin goes on after an error, so the source is caught to stop there.
+    script = (f"if {{[catch {{source {{{path}}}}} message]}} {{ puts \"error $message\"; exit 1 }}\n"
               "foreach name {" + " ".join(SETTINGS) + "} {\n"
               "    if {![info exists $name]} { puts \"missing $name\"; exit 1 }\n"
               "    puts \"$name\\t[set $name]\"\n"
+              "}\n"
+              "foreach name {" + " ".join(OPTIONAL_SETTINGS) + "} {\n"
+              "    if {[info exists $name]} { puts \"$name\\t[set $name]\" }\n"
               "}\n")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"FAIL settings: {path} could not be read: {result.stdout}{result.stderr}")
-    values = {}
+    values = dict(OPTIONAL_SETTINGS)
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
         values[name] = value
@@ -119,9 +128,10 @@ def special_shapes(section, scale):
             elif word == "MASK":
                 index += 2
             elif word == "(":
-                if ")" not in words[index:]:
-                    raise ValueError(f"{net}: unclosed point")
-                end = words.index(")", index)
+                try:
+                    end = words.index(")", index)
+                except ValueError:
+                    raise ValueError(f"{net}: unclosed point") from None
                 previous = wire["points"][-1] if wire["points"] else None
                 current = point(words[index + 1:end], previous)
                 if previous:
@@ -134,6 +144,42 @@ def special_shapes(section, scale):
             else:
                 raise ValueError(f"{net}: {word} before the first point of a wire")
     return shapes
+
+
+# Corner of a shape under each DEF orientation
+ORIENTATIONS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+                "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+                "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+
+
+def pin_box(rect, location, orient):
+    """A pin shape placed at its location, as (x0, y0, x1, y1) in the units of its numbers."""
+    if orient not in ORIENTATIONS:
+        raise ValueError(f"orientation {orient}")
+    corners = [ORIENTATIONS[orient](rect[0], rect[1]), ORIENTATIONS[orient](rect[2], rect[3])]
+    xs = [location[0] + corner[0] for corner in corners]
+    ys = [location[1] + corner[1] for corner in corners]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def pin_shape(words):
+    """Layer, rectangle, location and orientation of a pin statement's first port, or ValueError."""
+    layer = rect = location = orient = None
+    for index, word in enumerate(words):
+        if word == "LAYER" and layer is None:
+            layer = words[index + 1]
+            start = words.index("(", index)
+            rect = tuple(int(words[start + offset]) for offset in (1, 2, 5, 6))
+            if words[start + 3] != ")" or words[start + 4] != "(" or words[start + 7] != ")":
+                raise ValueError(f"shape {' '.join(words[start:start + 8])}")
+        elif word in ("PLACED", "FIXED", "COVER") and location is None:
+            if words[index + 1] != "(" or words[index + 4] != ")":
+                raise ValueError(f"location {' '.join(words[index:index + 6])}")
+            location = (int(words[index + 2]), int(words[index + 3]))
+            orient = words[index + 5]
+    if layer is None or location is None:
+        raise ValueError("no shape or no location")
+    return layer, pin_box(rect, location, orient)
 
 
 def read_def(path):
@@ -172,7 +218,7 @@ def read_def(path):
     for words in statements(section("PINS")):
         if words[0] != "-":
             continue
-        pin = {"net": None, "use": "SIGNAL", "layer": None, "x": None, "y": None}
+        pin = {"net": None, "use": "SIGNAL", "layer": None, "x": None, "y": None, "box": None, "error": None}
         for index, word in enumerate(words):
             if word == "NET":
                 pin["net"] = words[index + 1]
@@ -183,6 +229,11 @@ def read_def(path):
             elif word in ("PLACED", "FIXED", "COVER"):
                 pin["x"] = int(words[index + 2]) / scale
                 pin["y"] = int(words[index + 3]) / scale
+        try:
+            _, box = pin_shape(" ".join(words).replace("(", " ( ").replace(")", " ) ").split())
+            pin["box"] = tuple(value / scale for value in box)
+        except (ValueError, IndexError) as error:
+            pin["error"] = str(error)
         design["pins"][words[1]] = pin
 
     for words in statements(section("NETS")):
@@ -430,29 +481,177 @@ def check_straps(design, masters, checker):
                   else f"{len(misses)} of {count} row segments: " + "; ".join(misses[:4]))
 
 
-def check_pins(design, pin_file, checker):
+def read_pin_list(pin_file):
     with open(pin_file) as handle:
-        west = [line.strip() for line in handle if line.strip()]
+        return [line.strip() for line in handle if line.strip()]
+
+
+def signal_pins(design):
+    return {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+
+
+def check_pin_list(edge, listed, signals, checker):
+    fetch = [name for name in signals if CORE_SIDE_PORTS.match(name)]
+    missing = sorted(set(fetch) - set(listed))
+    unknown = [name for name in listed if name not in signals]
+    checker.check(f"{edge} pin list", not missing and not unknown,
+                  f"{len(listed)} bits" if not missing and not unknown else f"missing {missing[:4]}, unknown {unknown[:4]}")
+
+
+def check_other_pins(signals, listed, die, checker):
+    south = [name for name in signals if name not in listed]
+    off_south = [name for name in south if signals[name]["y"] is None or signals[name]["y"] > die[1] + 1.0]
+    checker.check("other pins on the south edge", not off_south and south, f"{len(south)} pins, {len(off_south)} elsewhere {off_south[:4]}")
+
+    high = [name for name, pin in signals.items() if (layer_number(pin["layer"]) or 99) > TOP_SIGNAL_LAYER]
+    checker.check("pin layers", not high, f"all signal pins on M1 to M{TOP_SIGNAL_LAYER}" if not high else f"{high[:4]}")
+
+
+def check_pins(design, pin_file, checker):
+    west = read_pin_list(pin_file)
     die_x0, die_y0, die_x1, die_y1 = design["die"]
-    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
-    fetch = [name for name in signals if re.match(r"(req|rsp|res|rdr)_", name)]
-    missing = sorted(set(fetch) - set(west))
-    unknown = [name for name in west if name not in signals]
-    checker.check("west pin list", not missing and not unknown,
-                  f"{len(west)} bits" if not missing and not unknown else f"missing {missing[:4]}, unknown {unknown[:4]}")
+    signals = signal_pins(design)
+    check_pin_list("west", west, signals, checker)
 
     off_west = [name for name in west if name in signals and (signals[name]["x"] is None or signals[name]["x"] > die_x0 + 1.0)]
     checker.check("west pins on the west edge", not off_west, f"{len(off_west)} elsewhere {off_west[:4]}")
     heights = [signals[name]["y"] for name in west if name in signals and signals[name]["y"] is not None]
     ordered = all(upper > lower for upper, lower in zip(heights, heights[1:]))
     checker.check("west pin order", ordered and len(heights) == len(west), "north to south as listed")
+    check_other_pins(signals, west, design["die"], checker)
 
-    south = [name for name in signals if name not in west]
-    off_south = [name for name in south if signals[name]["y"] is None or signals[name]["y"] > die_y0 + 1.0]
-    checker.check("other pins on the south edge", not off_south and south, f"{len(south)} pins, {len(off_south)} elsewhere {off_south[:4]}")
 
-    high = [name for name, pin in signals.items() if (layer_number(pin["layer"]) or 99) > TOP_SIGNAL_LAYER]
-    checker.check("pin layers", not high, f"all signal pins on M1 to M{TOP_SIGNAL_LAYER}" if not high else f"{high[:4]}")
+def strap_pairs(shapes, layer, band):
+    """x ranges of the VDD and VSS stripes on a layer that run north to south and reach into the band
+    (y0, y1). Stripes nearer to each other than a stripe's width are taken as one pair."""
+    stripes = sorted((box[0], box[2]) for net, shape_layer, shape, box in shapes
+                     if net in POWER_NETS and shape_layer == layer and shape in ("STRIPE", None)
+                     and box[3] - box[1] > box[2] - box[0] and box[1] < band[1] and box[3] > band[0])
+    pairs = []
+    for x0, x1 in stripes:
+        if pairs and x0 - pairs[-1][1] < x1 - x0:
+            pairs[-1] = (pairs[-1][0], max(pairs[-1][1], x1))
+        else:
+            pairs.append((x0, x1))
+    return pairs
+
+
+def strap_clearance(box, pairs):
+    """Distance from a pin's centre line to the nearest strap-pair edge (negative inside a pair), that pair,
+    and whether the pin's shape overlaps a pair."""
+    centre = (box[0] + box[2]) / 2
+    nearest = None
+    for x0, x1 in pairs:
+        distance = x0 - centre if centre < x0 else centre - x1 if centre > x1 else -min(centre - x0, x1 - centre)
+        if nearest is None or distance < nearest[0]:
+            nearest = (distance, (x0, x1))
+    overlap = any(box[0] < x1 and box[2] > x0 for x0, x1 in pairs)
+    return nearest[0], nearest[1], overlap
+
+
+def check_north_pins(design, pin_file, settings, checker):
+    north = read_pin_list(pin_file)
+    die_y1 = design["die"][3]
+    signals = signal_pins(design)
+    check_pin_list("north", north, signals, checker)
+
+    found = [name for name in north if name in signals]
+    unplaced = [f"{name} ({signals[name]['error']})" for name in found if signals[name]["box"] is None]
+    placed = [name for name in found if signals[name]["box"] is not None]
+    off = [f"{name} top {signals[name]['box'][3]:.3f}" for name in placed
+           if abs(signals[name]["box"][3] - die_y1) > EXACT_UM]
+    absent = len(north) - len(found)
+    checker.check("north pins on the north edge", placed and not unplaced and not off and not absent,
+                  f"{len(placed)} pins touching the die's top at {die_y1:.3f} um" if not unplaced and not off and not absent
+                  else f"{absent} missing, {len(unplaced)} without a shape {unplaced[:2]}, {len(off)} elsewhere {off[:4]}")
+
+    layer = settings["north_pin_layer"]
+    other = [f"{name} {signals[name]['layer']}" for name in found if signals[name]["layer"] != layer]
+    checker.check("north pin layer", found and not other,
+                  f"all {len(found)} on {layer}" if not other else f"{len(other)} not on {layer}: {other[:4]}")
+
+    centres = [(name, (signals[name]["box"][0] + signals[name]["box"][2]) / 2) for name in placed]
+    back = [f"{name} at {x:.3f} um after {previous} at {previous_x:.3f} um"
+            for (previous, previous_x), (name, x) in zip(centres, centres[1:]) if x <= previous_x]
+    ordered = not back and centres and len(centres) == len(north)
+    checker.check("north pin order", ordered,
+                  f"west to east as listed, {centres[0][0]} at {centres[0][1]:.3f} um to {centres[-1][0]} at "
+                  f"{centres[-1][1]:.3f} um" if ordered
+                  else f"{len(back)} out of order: {'; '.join(back[:3])}" if back
+                  else f"{len(centres)} of {len(north)} listed pins placed")
+
+    # The pins lie above the core, but their tracks run south into it, past the strap pairs that
+    # reach the top row.
+    item = "north pins clear of the straps"
+    clearance = float(settings["north_pin_clearance"])
+    if design["special"] is None:
+        checker.check(item, False, design["special_error"])
+    elif not design["rows"]:
+        checker.check(item, False, "the layout has no rows")
+    elif not placed or unplaced or absent:
+        checker.check(item, False, f"{len(placed)} of {len(north)} listed pins have a shape")
+    else:
+        top_row = max(row["y"] for row in design["rows"])
+        pairs = strap_pairs(design["special"], STRAP_LAYER, (top_row, die_y1))
+        if not pairs:
+            checker.check(item, False, f"no {STRAP_LAYER} stripe of VDD or VSS reaches the top row at {top_row:.3f} um")
+        else:
+            close = []
+            least = None
+            for name in placed:
+                distance, pair, overlap = strap_clearance(signals[name]["box"], pairs)
+                least = distance if least is None else min(least, distance)
+                if overlap or distance < clearance - 1e-6:
+                    close.append(f"{name} at {(signals[name]['box'][0] + signals[name]['box'][2]) / 2:.3f} um, "
+                                 f"{distance:.3f} um from the pair at {pair[0]:.3f} to {pair[1]:.3f} um")
+            checker.check(item, not close,
+                          f"{len(placed)} pins, the nearest {least:.3f} um from one of {len(pairs)} {STRAP_LAYER} "
+                          f"strap pairs, clearance {clearance:.3f} um" if not close
+                          else f"{len(close)} of {len(placed)} pins: " + "; ".join(close[:3]))
+
+    check_other_pins(signals, north, design["die"], checker)
+
+
+def check_outline(design, floorplan, masters, settings, checker):
+    text = settings["core_outline"].strip()
+    if not text:
+        return
+    item = "core outline"
+    try:
+        width, height = (float(value) for value in tcl_list(text))
+    except ValueError:
+        checker.check(item, False, f"core_outline {{{text}}} is not a width and a height in um")
+        return
+    core = core_box(design, settings)
+    height_of_row = row_height(design, masters)
+    if core is None or not height_of_row:
+        checker.check(item, False, "the layout has no rows of a known site")
+        return
+
+    # Rows reach every core edge but the columns' own, where a flush column may cut them short.
+    x0, y0, x1, y1 = core
+    rows = (min(row["x"] for row in design["rows"]), min(row["y"] for row in design["rows"]),
+            max(row["x"] + row["count"] * row["step"] for row in design["rows"]),
+            max(row["y"] for row in design["rows"]) + height_of_row)
+    problems = []
+    if abs(x1 - x0 - width) > EXACT_UM or abs(y1 - y0 - height) > EXACT_UM:
+        problems.append(f"core {x1 - x0:.3f} x {y1 - y0:.3f} um")
+    for edge, row_edge, core_edge, outward in (("west", rows[0], x0, -1), ("south", rows[1], y0, -1),
+                                               ("east", rows[2], x1, 1), ("north", rows[3], y1, 1)):
+        beyond = outward * (row_edge - core_edge)
+        if beyond > EXACT_UM or (edge != settings["column_edge"] and beyond < -EXACT_UM):
+            problems.append(f"rows end at {row_edge:.3f} um on the {edge}, the core at {core_edge:.3f} um")
+    checker.check(item, not problems,
+                  f"core {x1 - x0:.3f} x {y1 - y0:.3f} um as set, rows to its edges" if not problems
+                  else "; ".join(problems) + f", settings {width:.3f} x {height:.3f} um")
+
+    area, _, _ = areas(floorplan, masters)
+    free = width * height - area["macro"]
+    utilization = area["cell"] / free if free > 0 else float("inf")
+    checker.check("outline utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"{100 * utilization:.2f}% of the {width:.3f} x {height:.3f} um outline less macros "
+                  f"(cells {area['cell']:.1f} um2, macros {area['macro']:.1f} um2), "
+                  f"target {100 * TARGET_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
 
 
 def check_layers(settings, checker):
@@ -604,7 +803,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
     parser.add_argument("--floorplan", required=True, help="floorplan with scan flops, for the utilization")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
-    parser.add_argument("--pins", required=True, help="west pin order, one port bit a line")
+    parser.add_argument("--pins", required=True, help="core-side pin order, one port bit a line")
     parser.add_argument("--pending", help="open items; a row keyed by an item's key reports it as OPEN")
     args = parser.parse_args()
 
@@ -615,10 +814,18 @@ def main():
     design = read_def(args.def_file)
 
     checker = Checker(read_pending(args.pending))
-    check_utilization(read_def(args.floorplan), design, masters, settings, checker)
+    floorplan = read_def(args.floorplan)
+    check_utilization(floorplan, design, masters, settings, checker)
+    check_outline(design, floorplan, masters, settings, checker)
     check_macros(design, masters, settings, checker)
     check_straps(design, masters, checker)
-    check_pins(design, args.pins, checker)
+    edge = settings["core_side_edge"]
+    if edge == "north":
+        check_north_pins(design, args.pins, settings, checker)
+    elif edge == "west":
+        check_pins(design, args.pins, checker)
+    else:
+        checker.check("core-side pins", False, f"core_side_edge {edge} has no check, only west and north")
     check_layers(settings, checker)
     check_scan(design, settings, checker)
     if checker.failures:

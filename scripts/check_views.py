@@ -13,6 +13,7 @@ from pathlib import Path
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYER = "M9"
 TOLERANCE_PS = 5.0
+REPORT_STEP_PS = 0.1                  # resolution of the sign-off path reports
 CLOCK_PORTS = {"clk", "cfg_clk"}
 SCAN_PORT = re.compile(r"scan_")
 # Clock of each port, first match wins, as constraints/common.tcl times them.
@@ -243,7 +244,7 @@ def layer_number(name):
     return int(found.group(1)) if found else None
 
 
-def check_lef(checker, design, lef_path, west_path, top):
+def check_lef(checker, design, lef_path, core_path, pin_edge, top):
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
     macro = read_lef(lef_path, top, units)
@@ -275,19 +276,26 @@ def check_lef(checker, design, lef_path, west_path, top):
         return [name for name, pin in lef_signals.items()
                 if pin["shapes"] and all(test(box) for _, box in pin["shapes"])]
 
-    west = [line.strip() for line in Path(west_path).read_text().splitlines() if line.strip()]
-    on_west = edge_pins(lambda box: box[0] == 0)
-    by_height = sorted(on_west, key=lambda name: -max(box[3] for _, box in lef_signals[name]["shapes"]))
-    first_wrong = next((index for index, (seen, listed) in enumerate(zip(by_height, west)) if seen != listed), None)
-    checker.check("lef west edge", by_height == west,
-                  f"{len(on_west)} pins north to south as the {len(west)} of {west_path}"
-                  if by_height == west else
-                  f"{len(on_west)} pins on the edge, {len(west)} listed"
-                  + (f", position {first_wrong + 1} holds {by_height[first_wrong]} where the list has "
-                     f"{west[first_wrong]}" if first_wrong is not None else ""))
+    # Core-side pins run north to south on a west edge and west to east on a north edge.
+    listed = [line.strip() for line in Path(core_path).read_text().splitlines() if line.strip()]
+    if pin_edge == "west":
+        on_edge = edge_pins(lambda box: box[0] == 0)
+        ordered = sorted(on_edge, key=lambda name: -max(box[3] for _, box in lef_signals[name]["shapes"]))
+        direction = "north to south"
+    else:
+        on_edge = edge_pins(lambda box: box[3] == die_size[1])
+        ordered = sorted(on_edge, key=lambda name: min(box[0] for _, box in lef_signals[name]["shapes"]))
+        direction = "west to east"
+    first_wrong = next((index for index, (seen, wanted) in enumerate(zip(ordered, listed)) if seen != wanted), None)
+    checker.check(f"lef {pin_edge} edge", ordered == listed,
+                  f"{len(on_edge)} pins {direction} as the {len(listed)} of {core_path}"
+                  if ordered == listed else
+                  f"{len(on_edge)} pins on the edge, {len(listed)} listed"
+                  + (f", position {first_wrong + 1} holds {ordered[first_wrong]} where the list has "
+                     f"{listed[first_wrong]}" if first_wrong is not None else ""))
 
     on_south = set(edge_pins(lambda box: box[1] == 0))
-    others = set(lef_signals) - set(west)
+    others = set(lef_signals) - set(listed)
     astray = others - on_south
     checker.check("lef south edge", not astray and others,
                   f"{len(others)} other pins, all on the south edge" if not astray else
@@ -901,10 +909,13 @@ def signoff_conditions(corner_dirs, tables):
                     seen.setdefault((pin, side), set()).add(round(time, 1))
     for clock, condition in clocks.items():
         for side in ("early", "late"):
+            # The reports print 0.1 ps, so one drive can read one step apart in two of them.
             values = drives.get((clock, side), [])
-            if not values or len(set(values)) != 1:
+            if not values or any(max(value[index] for value in values) - min(value[index] for value in values)
+                                 > REPORT_STEP_PS + 1e-6 for index in (0, 1)):
                 raise ValueError(f"the path reports give {len(set(values))} {side} drives at port {clock}")
-            condition[f"{side}_drive"], condition[f"{side}_slew"] = values[0]
+            condition[f"{side}_drive"] = statistics.mean(value[0] for value in values)
+            condition[f"{side}_slew"] = statistics.mean(value[1] for value in values)
         early = seen.get((condition["pin"], "early"), set())
         late = seen.get((condition["pin"], "late"), set())
         if len(early) > 1 or len(late) > 1 or not early | late:
@@ -1167,7 +1178,10 @@ def check_signoff(checker, corner, run, pins, tables, required, figures_path, ar
                 raise ValueError("no such pin in the model")
             if clock != clock_of(port):
                 raise ValueError(f"sign-off times it on {clock}, the model on {clock_of(port)}")
+            # A chip's timer adds the output pin's own capacitance, the block's wire to the port, to the load.
             load = signoff[0]["loads"].get(port) if kind.startswith("output") else None
+            if load is not None:
+                load += float(pin.first("capacitance", 0))
             if kind.startswith("output") and load is None:
                 raise ValueError("sign-off gives no load")
             expected = expected_value(pin, kind, clock, clocks, drives.get((port, kind), {}), load, derates, tables)
@@ -1248,7 +1262,9 @@ def main():
     parser.add_argument("--top", default="sylhet_bpu")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout of the views")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--west-pins", required=True, help="west pin order, north to south")
+    parser.add_argument("--west-pins", required=True,
+                        help="core-side pin order, north to south on the west edge or west to east on the north")
+    parser.add_argument("--pin-edge", choices=("west", "north"), default="west", help="edge of the core-side pins")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--power-netlist", required=True)
     parser.add_argument("--settings", required=True, help="flow settings, for the taps and fill left out")
@@ -1271,7 +1287,7 @@ def main():
         return 1
 
     steps = [
-        ("lef", lambda: check_lef(checker, design, args.lef, args.west_pins, args.top)),
+        ("lef", lambda: check_lef(checker, design, args.lef, args.west_pins, args.pin_edge, args.top)),
         ("netlists", lambda: check_netlists(checker, design, [("netlist", args.netlist, False),
                                                               ("power netlist", args.power_netlist, True)],
                                             args.settings, args.top)),

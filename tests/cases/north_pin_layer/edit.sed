@@ -1,0 +1,1 @@
+/^    - req_valid + NET /,/;$/s/+ LAYER M5 /+ LAYER M3 /
