@@ -157,3 +157,10 @@ set north_pin_layer M5
 set north_pin_pitch 0.72
 set north_pin_clearance 0.072                ;# track centre to strap edge
 set south_pin_span_min 10.0                  ;# 91 pins on every second M5 track take 8.7 um
+
+# CLOCK TREE
+# The tables' buffers hung at the grandparent of their leaves stood 18 to 28 ps ahead on the tree's
+# estimates against the 10 ps aim even as x8, the weakest offered, and two tables read 31.8 and
+# 32.3 ps ahead once routed, outside the 30 ps window. Weaker buffers are offered first.
+set macro_clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
