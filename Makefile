@@ -666,7 +666,8 @@ north-arrangements: $(addprefix north-arrangement-,$(NORTH_ARRANGEMENTS))
 		echo "$$arrangement" $$(grep -E '^(core_um|utilization_pct)' $$run/floorplan.txt) \
 			$$(cat $$run/reports/groute_timing.txt) \
 			$$(grep -m1 -o 'Total wirelength: .*' $$run/logs/7_groute.log) \
-			$$(grep '^Total ' $$run/logs/7_groute.log | tail -1 | awk '{print "final_overflow", $$NF}'); \
+			$$(grep 'GRT-9010' $$run/logs/7_groute.log | tail -1 | awk '{print "overflow_edges", $$3}' | grep . \
+				|| echo "overflow_edges unreported"); \
 	done > $(NORTH)/arrangement_figures.txt
 	cat $(NORTH)/arrangement_figures.txt
 
