@@ -1,7 +1,7 @@
 Sylhet-BPU design review
 ========================
 
-The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells, rows F9 to F13 from the review of the metal-only revision, rows F14 to F18 from the review of the 1 GHz grade, and row F19 from the review of its sign-off.
+The plan was reviewed against the requirements and the specification's limits before design work started, by readers who had no part in it. Each row gives the failing case that was shown, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. Rows S1 to S6 come from changes made while the specification was written, rows P1 and P2 from a second reading of the plan against the requirements, rows F1 to F5 from the review of the revised floorplan and of the late kit update, rows F6 to F8 from the review of the six-column floorplan sized from the placed netlist and of the spare cells, rows F9 to F13 from the review of the metal-only revision, rows F14 to F18 from the review of the 1 GHz grade, row F19 from the review of its sign-off, and rows F20 and F21 from the review of the north-edge derivative.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,13 @@ The plan was reviewed against the requirements and the specification's limits be
      - Serious
      - Each pass restores the random state before its core reset, idles through the clear window and writes every queue entry with one untrained block, and the replay's register transfers draw from a stream of their own and run while the core idles for a fixed number of cycles. The bench records the core inputs of both passes and fails when they differ in any cycle. Every comparison of the replay stays.
      - ``random`` seed 1 at every period from 0.990 to 1.010 ns in 1 ps steps and at 1.176 ns, the revision's three faults, and two faults of the bench that the premise check must catch (``runs/fast.rst``, ``runs/metal.rst``).
+   * - F20
+     - The outline moved with the netlist. The floorplan script sized the core from the cell area of the netlist that it was given, in rows of 0.27 um at 1.5:1, and inside the expected 2,350 to 2,380 um2 its choice flips from 308 to 309 rows at about 2,353 um2 (a 129.06 x 87.48 um die against 129.438 x 87.75 um). A new synthesis a few um2 larger or smaller would have moved the outline that the chip's floorplan was given.
+     - Medium
+     - The outline is sized once from the trial netlist and fixed in the derivative's settings and its specification: a 125.118 x 83.430 um core in a 129.438 x 87.750 um die (309 rows, 46.15% for the trial's 2,376.1 um2). The floorplan script takes it as given and stops when a netlist fills less than 45% or more than 47% of it.
+     - The floorplan check of the derivative (``make north-layout-checks``: core outline and utilization on it), the settings with the outline a row taller (``north_outline``, ``make north-floorplan-bad``) and the derivative's netlist with 200 buffers added, which stops the floorplan at 47.85% (``north_netlist_outside``, ``make north-outline-bad``).
+   * - F21
+     - The fallback left no floorplan that could route. If ten columns did not route at 46%, the largest 1.5:1 core under the 11,500 um2 die goal (about 125.9 x 84.0 um) still read about 44.5% to 45% with the same ten columns, since three queue macros side by side need 84.16 um. The plan then had no routed database to sign off or hand over.
+     - Medium
+     - If no arrangement routes at 46% with setup nearly met, the 1.5:1 outline with the lowest utilization that routes is taken, and utilization and the die-area goal are listed open with their figures. No limit changes.
+     - The arrangement runs to global route in ``runs/north.rst`` (``make north-arrangements``). The kept arrangement routed at 46.15% with no detailed-routing violation, so the fallback was not needed and ``signoff/pending`` is empty.

@@ -192,6 +192,32 @@ Figures of the grade come from its sign-off run ``build/signoff/fast`` (``runs/f
 
 The grade's internal hold margin at FF is +1.6 ps, and the chip's own flat timing reads hold inside a block a few ps worse than the block alone, so the chip should time the grade flat or with its own margin at the block's inputs.
 
+North-edge derivative
+---------------------
+
+The north-edge derivative (``sylhet_bpu_north``, ``doc/north.rst``) is a third implementation of revision 2's RTL, for a slot whose fetch unit lies north of the block. It is synthesized and laid out on the updated kit at 1.176 ns in an outline of its own, with the long side and the core-side pins on the north edge, so it does not fit the slot of the other two. Function, ``ID``, clocks and port timing are those above.
+
+============================== ================================================= =========================================================
+Item                           850 MHz block (revision 2)                        North-edge derivative
+============================== ================================================= =========================================================
+Function, ``ID``               revision 2, ``0x5342_020D``                       the same
+``clk``, ``cfg_clk``           1,176 ps, 5.0 ns asynchronous                     the same
+Port delays (absolute)         request 530, resolution and redirect 470,         the same
+                               response 590 ps, register port 2.0 ns
+Modes, scan                    ``func`` and ``shift``, eight chains              the same
+Die                            87.804 x 129.6 um, long side west                 129.438 x 87.750 um (11,358.2 um2), long side north
+Core-side pins                 west edge, M4, north to south                     north edge, M5, west to east
+South-edge pins                register port, clocks, resets and scan, M5        the same, in a span under the central channel
+Macros                         six columns flush with the north edge             ten columns standing on the south edge
+Kit                            installed, then the update by ECO                 updated kit from synthesis on
+Views                          ``views/metal``                                   ``views/north``, its own abstract and timing models
+Power and IR drop              126.99 mW, 1.071% on VSS                          its own, from its sign-off run (``runs/north.rst``)
+============================== ================================================= =========================================================
+
+Both blocks take their core-side pins in the order of ``flow/west_pins.txt``, with ``req_valid`` first. On the derivative the order runs from west to east, so ``req_valid`` is the westmost pin of the north edge. Note that this is not the base turned by a quarter turn clockwise, which would put ``req_valid`` at the east end, so the chip's bus from the fetch unit must be ordered for the derivative.
+
+``ID`` reads the same on all three implementations, so software cannot tell them apart, and the chip must tell them apart by their views. The derivative's abstract, netlists and timing models are its own, written from its own database into ``views/north``, and the chip must take the whole set of the implementation that it places. Its supply straps follow its own outline and are given by its abstract. Its power and static drop come from its own sign-off run, with revision 2's macro powers (1.5 and 1.0 mW) for the drop.
+
 Timing models
 -------------
 

@@ -306,6 +306,79 @@ At 1.000 ns a ``cfg_clk`` edge falls at the same point of every fifth ``clk`` cy
 
 The replay of ``random`` seed 1 compares mode 0 with mode 3 on one traffic, so its two passes must start from the same block state and drive the same core inputs in every cycle at any clock ratio. Each pass restores the random state before its core reset and writes every queue entry the same way, the replay's register transfers take a random stream of their own and never hold up the core, and the bench compares the core inputs of the two passes cycle by cycle.
 
+North-edge derivative
+---------------------
+
+The derivative (``sylhet_bpu_north``, specified in ``north.rst``) is revision 2's RTL at 1.176 ns, taken through synthesis and layout on the updated kit in an outline whose long side and core-side pins face north, for a core that places the block south of its fetch unit. A hard block cannot be turned by 90 degrees, because the rows, the tracks and the macros' M4 pins keep their direction, so the floorplan is derived again. The flow runs the base's stage scripts in ``build/north`` with ``flow/north_settings.tcl`` read after ``flow/settings.tcl``.
+
+Outline
+~~~~~~~
+
+The trial synthesis of revision 2 at 1.176 ns on the updated Liberty gives 15,077 cells and 2,376.1 um2 of cells after the scan swap, and the 20 macros take 5,290.2 um2. At 46% the core needs 2,376.1 / 0.46 + 5,290.2 = 10,455.6 um2, 83.49 x 125.23 um at 1.5:1. Columns that stand on the south edge start on the M4 grid at any core height, so the core is sized in whole rows and sites:
+
+====== =================== =========== ===============
+Rows   Core                Utilization Die
+====== =================== =========== ===============
+308    124.740 x 83.160 um 46.74%      11,300.6 um2
+309    125.118 x 83.430 um 46.15%      11,358.2 um2
+310    125.550 x 83.700 um 45.53%      11,442.4 um2
+====== =================== =========== ===============
+
+We take 309 rows and 2,317 sites, the step nearest 46%, and fix that outline in the settings and the specification. The die adds the 2.16 um margin on each side, 129.438 x 87.750 um, inside the 11,500 um2 goal. From then on the floorplan takes the outline as it is and stops when a netlist's cells fall outside 45% to 47% of it, 2,316.8 to 2,419.7 um2 after the scan swap (F20).
+
+Columns
+~~~~~~~
+
+A core 83.43 um tall holds two macros in a column, never three. The 13 tables and 7 queue macros therefore stand in ten columns on the south edge: six of two tables (67.20 um), one of table 12 and checkpoint 0 (61.60 um) and three of two queue macros (56.08 um). The columns take 84.0 um of the width with the grid's rounding, which leaves 41.0 um for channels. The two columns on the core edges face inward and the eight others stand back to back in pairs, so every channel is faced by two columns. Every row segment between halos must still be crossed by a VDD and a VSS strap pair (release 1.1's rule), which a channel of 6.3 um with 4.2 um of rows meets only where its faces are set from the strap positions.
+
+The arrangement was chosen at global route (``runs/north.rst``). The checkpoint macros sit on top of their columns, next to the north band where the history lies, and the training fields face the central channel, under the trainer. The kept arrangement, west to east:
+
+=============================== ======== ==================================================
+Column or channel               Width    Faces and contents
+=============================== ======== ==================================================
+Tables 0, 1                     8.36 um  east, into the first channel
+First channel                   6.30 um  table lanes
+Tables 2, 3 and 4, 5            16.72 um west and east
+Second channel                  6.30 um  table lanes
+Table 12, checkpoint 0          8.36 um  west, into the second channel
+Training fields 2, 3            8.36 um  east, into the central channel
+Central channel                 15.60 um queue, register port, crossings, south pins
+Training field 0, checkpoint 1  8.36 um  west, into the central channel
+Training field 1, checkpoint 2  8.36 um  east, into the fourth channel
+Fourth channel                  6.60 um  table lanes
+Tables 6, 7 and 8, 9            16.72 um west and east
+Fifth channel                   6.30 um  table lanes
+Tables 10, 11                   8.36 um  west, into the fifth channel
+=============================== ======== ==================================================
+
+Regions
+~~~~~~~
+
+The north band above the columns is 16.2 um deep over the table columns, 21.8 um over table 12's and 27.4 um over the queue columns, and runs the whole width. It takes the request, response and update registers under their pins, the history unit with its buffer and the row hashes in its west half, and the trainer in its east half. The synthesized netlist keeps unit names on its registers alone, so the budget is set by region, from the cell areas that the arrangement runs measured at global route (``scripts/region_area.py``, ``runs/north.rst``), and checked on the routed layout:
+
+=============== ======== ============================================= ============ ==================
+Region          Width    Units (by their registers)                    Global route Routed
+=============== ======== ============================================= ============ ==================
+North band      full     history, row hashes, port registers, trainer  975 um2      975 um2, 53-64%
+First channel   6.33 um  table lanes, history                          220 um2      220 um2, 42%
+Second channel  6.33 um  table lanes, history, queue                   247 um2      248 um2, 47%
+Central channel 15.64 um history, register port, pipeline, queue       748 um2      748 um2, 57%
+Fourth channel  6.62 um  table lanes, trainer                          261 um2      261 um2, 47%
+Fifth channel   6.33 um  table lanes, trainer                          226 um2      226 um2, 43%
+=============== ======== ============================================= ============ ==================
+
+The central channel is the densest, because it holds part of the history under the band, the queue logic beside four queue macros, the register port and the crossings, and it was given 15.6 um for that reason. The four others hold about 40 um2 of lanes for each table face and are set from the strap positions.
+
+Pins
+~~~~
+
+The 89 core-side pins stand on the north edge in the order of ``flow/west_pins.txt``, from the west end, the same order as the base's from north to south. They lie on M5, the vertical layer that the south pins use, at a 0.72 um pitch (15 tracks) about the middle of the edge, from 33.1 to 96.4 um. A pin whose track lies within 0.072 um of an M5 strap pair moves to the next free track east, which keeps the order. The register port, clocks, resets and scan take the south edge under the central channel, which reaches the register port. 91 pins on every second M5 track need 8.7 um, so the span is the central channel's 15.6 um. The pin check (``make north-pins``) reads edge, order, layer and strap clearance from the DEF.
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+The ``clk`` pin stands in the south span, so the tree's trunk climbs the central channel to the north band, where the port registers set the port skew. The macro clock buffers follow the base's rule, each hung up to three levels above the leaf nearest its pins with the buffer whose lead comes nearest the aim, and every macro must be clocked within 30 ps of its feeders. The derivative's leaves lie farther from the columns' pins than the base's, and with x8 as the weakest buffer the tables stood 18 to 28 ps ahead on the tree's estimates against a 10 ps aim, so x4 and x6 buffers are offered too (``runs/north.rst``). The grid keeps the base's layers, pitches and macro crossings. Each macro's M4 supply pins are crossed by its own M5 straps as in the base and the M8 and M9 meshes cover the whole die, so the static drop is set by the macros' own supply paths as in the base, and is expected near the base's 1.06%, inside 2.5%.
+
 Power grid
 ----------
 
