@@ -46,12 +46,167 @@ Continuous integration
 
 A clean clone of commit ``a1661c2`` ran ``.ci/run`` with an empty ``HOME``, after the release run had ended and with nothing else on the machine: ``10 passed, 0 failed``, ``CI took 413 s``. The early runs do not run ``rebuilt``, and the revision's step runs the mended replay in its bench check.
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The targets of the 850 MHz block stood as below at release 1.5, whose run rebuilt the base, the ECO and revision 2 byte for byte. Figures come from the sign-off runs recorded in ``runs/signoff.csv``: ``signoff run --record`` on the base layout and on the ECO's layout, both at commit ``e941830`` (SIGNOFF PASS, 28 and 29 passed), and from the project's own checks on the same builds, unless the row says otherwise. Where the two differ, the ECO's figure follows the base's. Revision 2's recorded run (``signoff run --record`` on the revision's database, whose DEF release 1.3 rebuilt byte for byte, SIGNOFF PASS, 29 passed) gives the figures of the row on the metal-only revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 32 14
+
+   * - Target
+     - Limit
+     - Measured (base, ECO)
+     - State
+   * - Core clock at SS, setup
+     - 1,176 ps, 35 ps uncertainty, 5% OCV
+     - +153.1 ps, +92.4 ps worst slack, TNS 0
+     - met
+   * - Hold at SS, TT and FF
+     - 8 ps uncertainty
+     - +2.4 ps, +3.2 ps worst slack (FF); +7.3 ps, +7.4 ps at TT; +8.9 ps, +12.9 ps at SS
+     - met
+   * - Configuration clock
+     - 5.0 ns, asynchronous
+     - timed, crossings listed and bounded (crossings check)
+     - met
+   * - Scan shift
+     - 10 ns, eight chains
+     - setup +5.36 ns, +5.26 ns at SS; eight chains of 4,016 flops shifted through on the placed, routed and ECO netlists (``make scan-shift``, ``make final-scan-shift``, ``make eco-scan-shift``)
+     - met
+   * - Port budgets
+     - request 530 ps, resolution 470 ps, response 590 ps, register port 2.0 ns
+     - sdc and constrained checks pass, port skew 15.6 ps, 15.0 ps on ``clk`` (limit 58.8 ps)
+     - met
+   * - Response latency
+     - fifth cycle after the request
+     - fifth cycle in every bench run, against the model
+     - met
+   * - Throughput
+     - 1,000 predictions and 1,000 trainings per 1,000 cycles
+     - 1,000 and 1,000 (bench run ``workload``, from the block's own counters)
+     - met
+   * - Vt mix
+     - SLVT at most 32% of cells
+     - 6.7% (1,276 of 19,056 and 1,276 of 19,057 cells, ``make vt-mix``, ``make eco-vt-mix``), the clock buffers being SLVT
+     - met
+   * - Static IR drop
+     - 2.5% per rail
+     - 0.77% and 1.06%, 0.73% and 1.07% on VDD and VSS (estimate: typical macro views and the specification's macro powers)
+     - met
+   * - Die area
+     - at most 11,500 um2
+     - 11,379 um2 (core 83.484 x 125.28 um)
+     - met
+   * - Utilization at the floorplan
+     - 46% +- 1% of the core less macros
+     - 45.44% (``make check``); 48.3% with the spare cells, 51.5% of the free area once routed
+     - met
+   * - Routing layers
+     - signals M1 to M7, M8 and M9 power
+     - signals on M2 to M7, block supply pins on M9
+     - met
+   * - DRC, LVS, routing
+     - no class of error beyond a stock block's
+     - DRC 0 judged markers, LVS pass, router 0, on both
+     - met
+   * - Equivalence
+     - placed netlist equal to the RTL
+     - proved, spare cells left out of the copy (``make equiv``); sign-off's equiv and rtl pass on both
+     - met
+   * - Testbench, coverage, gate level
+     - every run passes, 90% lines and branches
+     - 12 runs pass on the RTL and both netlists; 99.5% of lines and 97.1% of branches
+     - met
+   * - Mutants
+     - 85% of all, 70% in control logic
+     - 29 of 30 and 19 of 20 caught (``runs/mutants.rst``)
+     - met
+   * - Late kit update
+     - no banned instance, every target at +15% M1 to M5 capacitance, macros, pins and outline kept
+     - 7,921 xp33 instances replaced, 0 left (``make banned-check``); frozen check 0 changes to ports, logic, pins, pin order and outline; every spare cell kept (``runs/eco.rst``)
+     - met
+   * - Spare cells
+     - about 1% of the cell area, of types the kit update keeps
+     - 11 clusters, 242 cells, 24.5 um2 (1.04% of the synthesized cells), fixed, 11 spare flops in the ``clk`` chains (``runs/spares.rst``)
+     - met
+   * - Cells
+     - about 50,000; at most 150,000 synthesized
+     - 15,311 synthesized, 19,056 placed
+     - below the estimate
+   * - Hold cells
+     - at most 2,600 on the base
+     - 896, 897 (``make layout-figures`` with its bound, ``make eco-figures``)
+     - met
+   * - Clock insertion
+     - mean ``clk`` arrival at SS at most 220 ps on the base, macros within 30 ps of their feeders
+     - 191.2 ps, 192.9 ps (sign-off's goal check on the base); 208.3 ps latest-arrival mean in ``make clock-report``; macros -6.7 to +17.8 ps
+     - met
+   * - Cell area
+     - at most 2,800 um2 on the base
+     - 2,661 um2, 2,719 um2 (sign-off's goal check on the base)
+     - met
+   * - Metal-only revision
+     - spare cells alone, no cell added, removed, moved or resized, clock tree and scan chains kept, M6 to M9 and V5 up held, every base limit on the updated kit
+     - 18 spare cells; frozen check with held layers passes (0 cells changed, 36 nets rerouted); masks M2 to M5 and V1 to V4 changed (``make metal-masks``); SIGNOFF PASS for ``sylhet_bpu_metal`` (29 passed, ``runs/metal.rst``)
+     - met
+
+1 GHz grade
+~~~~~~~~~~~
+
+The 1 GHz grade ``sylhet_bpu_fast`` (``doc/fast.rst``) takes revision 2's RTL through synthesis and layout again on the updated kit at a 1.000 ns ``clk``, in release 1.3's outline with every pin where release 1.3 has it, so it drops into the same slot. ``make fast`` builds it in ``build/fast`` with the base's stage scripts and ``flow/fast_settings.tcl``, and ``make signoff-fast`` runs its sign-off and own checks. ``doc/fast.png`` is the grade's layout, drawn by ``make fast`` (``flow/picture.tcl``) from the final DEF of commit ``15f3a1c``. Synthesis at the clock took every register group past 1.0 ns without SLVT swaps or an RTL change, and the runs that decided the settings are in ``runs/fast.rst``. Its figures from the sign-off run ``build/fast/signoff`` beside release 1.3's base and revision 2:
+
+=============================================== ========================= ======================== =========================
+Figure                                          Release 1.3 base          Revision 2               1 GHz grade
+=============================================== ========================= ======================== =========================
+``clk`` period at SS                            1,176 ps                  1,176 ps                 1,000 ps
+kit                                             installed                 updated, by ECO          updated, from synthesis
+setup at SS, TT, FF                             +153.1, +365.6, +443.8 ps +92.4, +313.8, +408.3 ps +75.8, +202.5, +270.9 ps 
+hold at SS, TT, FF                              +8.9, +7.3, +2.4 ps       +12.9, +7.4, +3.2 ps     +15.5, +7.4, +1.6 ps
+synthesized cells, placed cells                 15,311, 19,056            15,335, 19,057           15,116, 18,604
+cell area after the scan swap, at the floorplan 2,348.6 um2, 45.44%       as the base              2,376.4 um2, 45.98%
+cell area routed (sign-off)                     2,660.75 um2              2,718.86 um2             2,709.17 um2
+SLVT share of the routed cells                  6.7%                      6.7%                     4.7%
+hold cells, at macro inputs                     896, 500                  897, 500                 815, 455
+mean ``clk`` arrival at SS, skew                191.2 ps, 33.0 ps         192.9 ps, 32.7 ps        188.2 ps, 36.9 ps
+power of the bench's workload                   126.79 mW                 126.99 mW                149.05 mW
+static drop, worst rail                         1.06%                     1.07%                    1.30%
+wire length, DRC markers judged                 146,027 um, 0             147,095 um, 0            147,010 um, 0
+sign-off verdict                                PASS                      PASS                     PASS (release 1.5)
+=============================================== ========================= ======================== =========================
+
+The grade's figures come from its recorded sign-off run (``signoff run --record`` on ``build/signoff/fast``, SIGNOFF PASS with 29 checks passed), which release 1.5 repeated from a clean clone (SIGNOFF PASS, 30 passed, ``rebuilt`` included). Release 1.4's run of the same layout ended SIGNOFF OPEN, because the testbench's replay of ``random`` seed 1 compared two passes that started from different queue contents. The mended replay passes at every ``clk`` period from 0.990 to 1.010 ns and at 1.176 ns (``runs/fast.rst``).
+
+State of the project
+~~~~~~~~~~~~~~~~~~~~
+
+Closed at release 1.5:
+
+- The specification (``doc/interface.rst``), the plan with its derived sizes and channel budget (``doc/plan.rst``), the review table (``doc/design_review.rst``), the reference model (``model/``) and the integration notes (``doc/integration.rst``).
+- The RTL at 13 tables (``runs/table_count.rst``), frozen and changed since only for recorded reasons (``runs/rtl_freeze.rst``). Releases 1.1 and 1.2 changed no RTL.
+- The testbench, written from the specification, with twelve runs that pass on the RTL and on both netlists, and the mutant check. The released testbench is locked and sign-off's lock check compares it, so ``signoff/pending`` is the project's one pending list. Revision 2's patch of it (``eco/tb.patch``) replays one traffic in mode 0 and mode 3 from one block state and checks that premise itself (``runs/fast.rst``).
+- The base layout on the kit as installed: the core derived from the netlist (58 steps of 2.16 um, 45.44%), six macro columns chosen from three arrangements run to global route (``runs/floorplan.rst``), spare cells, scan chains put in order by clock leaf once the tree stands, an SLVT clock tree that hangs each macro on the register tree, hold repair only under a 3 ps margin, routed timing on sign-off's extraction (``runs/correlation.rst``), the power grid and the routed, filled database. The dont-use list bars only the cells that the kit has in one weak drive and the flops that the scan swap cannot replace.
+- The late kit update: ``make kit`` builds the updated kit, ``make eco`` replaces every banned instance on the signed-off base, and its own sign-off passes (``runs/eco.rst``).
+- Revision 2 in metal: the specification (``doc/revision.rst``), the patches of ``eco/``, ``make metal`` on release 1.2's kit-update database, its sign-off configuration ``signoff/sylhet_bpu_metal.toml`` and its own checks (``runs/metal.rst``).
+- The 1 GHz grade in release 1.3's outline and pins on the updated kit, with its plan (``doc/plan.rst``), specification (``doc/fast.rst``), constraints, flow settings, sign-off configuration ``signoff/sylhet_bpu_fast.toml`` and own checks (``runs/fast.rst``), signed off in release 1.5.
+- The hand-off views of revision 2's database and of the grade's (``make views``, release 1.2's with ``VIEW_SOURCE=eco``), checked by ``make views-check`` against the database's DEF and its sign-off run's port timing, each input at its own drive, every arc on sign-off's report or extraction (``doc/integration.rst``). Their LEF and Liberty are committed in ``views/`` and compared by sign-off with the views just built.
+
+Open at release 1.5: nothing is pending in ``signoff/pending``. The weaknesses that remain are listed in the run records:
+
+- hold margins of 2.4 ps at FF on the base, 3.2 ps on the ECO and 1.6 ps on the grade, given up on purpose for 4,318 fewer hold cells on the base (``runs/recovery.rst``);
+- 455 to 500 hold cells at the macro inputs, which a larger macro clock lead did not remove on the grade;
+- the spread of 30 to 55 ps between runs that keeps the arrangement comparison from separating by timing (``runs/floorplan.rst``);
+- a cell count far below the 50,000 estimate;
+- a views' check that takes each input's drive from the model's own session rather than from the model's pin capacitance;
+- a replay whose traffic before the replay still follows the clock ratio (``runs/fast.rst``).
+
 Release 1.4
 -----------
 
 Release 1.4 is commit ``15f3a1c``. It adds the 1 GHz grade ``sylhet_bpu_fast`` (``runs/fast.rst``) as a fourth level of ``make signoff``, beside release 1.3's base, ECO and revision 2.
 
-It was built by ``make signoff`` from a clean clone of that commit beside the project's locked files, with an empty build folder, on 8 threads for the layout. The run rebuilt the base to GDS, the updated kit, the ECO, revision 2's sources, synthesis and metal-only database, and the grade's synthesis and layout to GDS, the last beside the base's sign-off. It ran the base, the ECO and revision 2 as release runs, the grade's sign-off, and every own check, with the hand-off views of all three databases. It took 103 minutes 5 seconds and ended with exit 2, because one own check of the grade failed.
+It was built by ``make signoff`` from a clean clone of that commit beside the project's locked files, with an empty build folder, on 8 threads for the layout. The run rebuilt the base to GDS, the updated kit, the ECO, revision 2's sources, synthesis and metal-only database, and the grade's synthesis and layout to GDS, the last beside the base's sign-off. It ran the base, the ECO and revision 2 as release runs, the grade's sign-off, and every own check, with the hand-off views of all three databases. It took 103 minutes 5 seconds and ended with exit 2, because one own check of the grade failed. The grade was therefore not signed off in release 1.4.
 
 ::
 
@@ -143,6 +298,26 @@ command (``.ci/run`` with an empty ``HOME``, 8 threads, with nothing else runnin
 failed`` in 1,232 s, the revision's design and bench checks among them. That is over the 20-minute
 aim on this machine. An earlier clean-clone run at 4 threads beside a sign-off run took 1,312 s.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 changes the function in two points and nothing else. With ``CTRL.MODE`` = 3 a weak conditional slot is answered with the fetch unit's guess (held), so it never overrides, and ``ID`` reads ``0x5342_020D``. It was made on release 1.2's kit-update database with 18 of the 242 spare cells, rewired in M2 to M5 and the vias between them, with every other net, every mask from M6 up and every base layer as released. The patches of ``eco/`` apply to copies of the RTL, model and testbench, so release 1.2 still builds byte for byte. Its figures beside release 1.2's, from the sign-off runs ``build/signoff/eco`` and ``build/signoff/metal`` on the updated kit, ``make metal-timing`` and the layer comparison of ``scripts/compare_gds_layers.py`` (release 1.2's ECO against its base: 24 layers differ, base layers and V0 among them):
+
+============================================== ======================= =======================
+Figure                                         Release 1.2 (ECO)       Revision 2
+============================================== ======================= =======================
+``ID``, ``CTRL.MODE`` = 3                      ``0x5342_010D``, mode 0 ``0x5342_020D``, holds
+cells added, removed, resized, moved           1, 0, 7,921, 1,033      0, 0, 0, 0
+nets rerouted                                  9,502                   36
+masks changed against the previous database    24 layers, M1 to M7     M2 to M5, V1 to V4
+spare cells used, left                         0, 242                  18, 224
+setup at SS, hold at FF                        +92.4, +3.2 ps          +92.4, +3.2 ps
+setup at SS, sum registers to ``rsp_*``        +430.9 ps               +194.8 ps
+setup at SS, register read to ``reg_rdata``    +1,008.5 ps             +964.4 ps
+power, mean ``clk`` arrival at SS              126.98 mW, 192.9 ps     126.99 mW, 192.9 ps
+wire length, vias                              146,844 um, 195,628     147,095 um, 195,913
+============================================== ======================= =======================
+
 Release 1.2
 -----------
 
@@ -203,6 +378,27 @@ command (``.ci/run`` with an empty ``HOME``, 4 threads, beside the release run):
 failed`` in 862 s. An earlier attempt of it shared its folder with a stopped run that was still
 writing and failed, so it was repeated in a folder of its own.
 
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 took back the hold padding and the clock depth of release 1.1 with every target held (``runs/recovery.rst``). Its figures come from the recorded sign-off runs of the layouts of commit ``e941830`` (``build/flow/signoff`` and ``build/signoff/eco``), and those of release 1.1 from the recorded runs of its layouts (``build/signoff/base11`` and ``build/signoff/eco``, ``runs/eco.rst``). A row that names a make target comes from it on the same layouts, and the last row from ``make correlation`` against the same runs (``runs/correlation.rst``).
+
+============================================= ===================== =====================
+Figure of the base (sign-off unless named)    Release 1.1           Release 1.2
+============================================= ===================== =====================
+hold cells (``make layout-figures``)          5,214                 896
+mean ``clk`` arrival at SS                    252.2 ps              191.2 ps
+``clk`` tree buffers, depth to the flops      514, 6 to 8           262, 5 to 7
+cell area (``cell_area_um2``)                 2,940 um2             2,661 um2
+placed cells                                  23,631                19,056
+power, of it clock tree and hold cells        127.2, 2.29, 0.42 mW  126.8, 2.08, 0.21 mW
+setup at SS                                   +124.9 ps             +153.1 ps
+hold at FF                                    +10.5 ps              +2.4 ps
+ECO: setup, hold at FF                        +74.3, +11.1 ps       +92.4, +3.2 ps
+ECO: hold cells, mean ``clk`` arrival at SS   5,214, 254.6 ps       897, 192.9 ps
+flow's setup less sign-off's, worst 300 ends  -12.4 ps (median)     0.0 ps (median)
+============================================= ===================== =====================
+
 Release 1.1
 -----------
 
@@ -261,8 +457,8 @@ Release 1.0
 
 Release 1.0 is commit ``cffd4f9`` (later commits up to ``7ec38e7`` change documents only). Its
 ``make signoff`` from a clean clone gave SIGNOFF PASS for both databases in 38 minutes 41 seconds,
-with ``lock`` not applicable because the clone lay outside the project's workspace. Its floorplan
-read 39.8% against 46% +- 1%, so it was not signed off by the project's own standard. A clean checkout of ``7ec38e7``
+with ``lock`` not applicable because the clone lay outside the project's workspace. Its 60-step core
+read 39.8% at the floorplan against 46% +- 1%, so it was not signed off by the project's own standard. A clean checkout of ``7ec38e7``
 gave ``9_final.def`` ``206d9fd9f583b5fb...`` and ``10_eco.def`` ``d99b75073c3ad2b5...`` (the first
 16 hex digits of each SHA-256), the second equal to the recorded ECO's. The tag ``v1.0`` named in the
 README of that release never reached other checkouts, so the releases are named by commit.
