@@ -47,6 +47,15 @@ same, weak flags buffered (release 1.3)     metal          +92.4   0     +3.2   
 1 GHz, pins, lead 20, 25 ps margin          GDS            +64.8   0     -6.7   none      0          -     not read   ``fast.rst``
 same, hold 15 ps early at the inputs        GDS            +36.3   0     +3.0   none      0          -     not read   ``fast.rst``
 same, lead 10, two levels (1 GHz grade)     GDS            +75.8   0     +1.6   none      0          0     2,709      ``fast.rst``
+north even, 125.118 x 83.430 um core        global route   +125.1  0     +3.0   26 edges  not run    -     2,696      ``north.rst``
+north split                                 global route   +61.8   0     +3.3   12 edges  not run    -     2,698      ``north.rst``
+north checkpoints_up                        global route   +123.3  0     -2.5   3 edges   not run    -     2,683      ``north.rst``
+north fields_centre                         global route   +117.8  0     +3.3   3 edges   not run    -     2,677      ``north.rst``
+north by_unit                               global route   +136.6  0     +3.2   1 edge    not run    -     2,711      ``north.rst``
+north fields_centre_up                      global route   +78.0   0     +3.2   6 edges   not run    -     2,657      ``north.rst``
+north fields_east_channel                   global route   +70.1   0     +3.2   5 edges   not run    -     2,697      ``north.rst``
+north fields_centre, x8 weakest macro clock GDS            +110.8  0     +3.4   9 edges   0          -     not read   ``north.rst``
+same, x4 and x6 macro clocks (derivative)   GDS            +148.5  0     +2.5   3 edges   0          0     2,679      ``north.rst``
 =========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
 
 Rows from the fifth on that reached GDS or the ECO give sign-off's figures, and the others the
@@ -57,7 +66,7 @@ more capacitance. The row with the chains ending on reset flops failed sign-off'
 four pins, which the next row cured. The first two rows ran with the grid of the sixth row, and
 the third and fourth with an earlier one. The clock tree runs between them are in
 ``clock_tree.rst``. The 1 GHz rows are timed at 1.000 ns on the updated kit, and the third of them gives
-the flow's setup on extracted wires with sign-off's hold.
+the flow's setup on extracted wires with sign-off's hold. The north rows are the derivative's on the updated kit in its own outline: its seven arrangements at global route with the settings of the kept build (cell area by ``scripts/region_area.py``), the first routed build with the flow's figures on extracted wires, its clock report having failed, and the signed-off build with sign-off's figures. Their overflow counts gcell edges over the adjusted capacity after repair, each with free tracks.
 
 The rows of the 58-step core start with the first run of each six-column arrangement at global
 route, before the spare cells (``floorplan.rst`` gives two later runs of each). Their cell area is
