@@ -211,7 +211,7 @@ South-edge pins                register port, clocks, resets and scan, M5       
 Macros                         six columns flush with the north edge             ten columns standing on the south edge
 Kit                            installed, then the update by ECO                 updated kit from synthesis on
 Views                          ``views/metal``                                   ``views/north``, its own abstract and timing models
-Power and IR drop              126.99 mW, 1.071% on VSS                          its own, from its sign-off run (``runs/north.rst``)
+Power and IR drop              126.99 mW, 1.071% on VSS                          126.68 mW, 1.196% on the worst rail (``runs/north.rst``)
 ============================== ================================================= =========================================================
 
 Both blocks take their core-side pins in the order of ``flow/west_pins.txt``, with ``req_valid`` first. On the derivative the order runs from west to east, so ``req_valid`` is the westmost pin of the north edge. Note that this is not the base turned by a quarter turn clockwise, which would put ``req_valid`` at the east end, so the chip's bus from the fetch unit must be ordered for the derivative.
