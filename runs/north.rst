@@ -143,7 +143,7 @@ Two faults of the check came out on the derivative, and both are mended for ever
 Continuous integration
 ----------------------
 
-CI runs sign-off's early run on the derivative's synthesized netlist with the other levels' (``make signoff-early-north``, 58 s on its own). Its time with the whole of CI is in ``runs/release.rst``.
+CI runs sign-off's early run on the derivative's synthesized netlist with the other levels' (``make signoff-early-north``, 58 s on its own). The whole of CI took 602 s on a clean clone with an empty ``HOME`` and nothing else on the machine, 11 steps passed (``runs/release.rst``).
 
 Left open
 ---------

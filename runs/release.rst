@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``f6ea2a8``. It adds the north-edge derivative ``sylhet_bpu_north`` (``doc/north.rst``, ``runs/north.rst``) as a fifth level of ``make signoff``, beside release 1.5's base, ECO, revision 2 and 1 GHz grade, which it rebuilds byte for byte. It also mends two faults of the views' check that the derivative showed, which every level's views now pass with (``runs/north.rst``), and moves the history of the releases from the README to this file.
+
+It was built by ``make signoff`` from a clean clone of that commit beside the project's locked files, with an empty build folder, on 8 threads for the layout. The run rebuilt the base to GDS, the updated kit, the ECO, revision 2's sources, synthesis and metal-only database, the grade's and the derivative's synthesis and layout to GDS, and the hand-off views of revision 2, the grade and the derivative before their sign-off runs. It ran all five sign-offs as release runs and every own check. It took 7,188 s (119 minutes 48 seconds), 31 minutes more than release 1.5, since the derivative's layout and sign-off run after the grade's, and ended with exit 0::
+
+    SIGNOFF PASS sylhet_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_metal: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS sylhet_bpu_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS sylhet_bpu_north: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The derivative's release run passed one check more than its recorded run, ``record``, which compared its figures with the 21 rows that the recorded run had written to ``runs/signoff.csv``. Every own check passed, ``make views-check`` of all four sources, ``make north-pins`` and the derivative's floorplan check on the fixed outline among them, and all 60 bad inputs failed as expected, the derivative's three pin edits in both checks, its outline a row taller, its netlist outside the outline and its swapped LEF pins among them. ``signoff/pending`` is empty.
+
+The DEFs and GDS files of the base, the ECO, revision 2 and the grade came out byte for byte equal to release 1.5's, and the derivative's equal to its recorded run in the working build:
+
+================= ==================================================================== ==================================================================== ==================
+Database          DEF SHA-256                                                          GDS SHA-256                                                          DEF equal to
+================= ==================================================================== ==================================================================== ==================
+``9_final``       ``393a43f62b4cc3ffb9ece7934527ac1b9f5e7694a9424a154d84c207bbb85b20`` ``200efac46f4a26739e492f49890dbda7bdd72acb6426a289f53105dcfc91bd26`` release 1.5's
+``10_eco``        ``7417c3c65f2efeed967dfd078e172c41f6cb4867139cffc2d832462b62716b5e`` ``a125166a2ffd9f69083bc4f994617b2a067aeb111c495ca77a06c85e555b7a55`` release 1.5's
+``11_metal``      ``b9851819153a2c7462521a525fc458cb8ec2316ea09a59b1465f4356774eab6a`` ``239bbf6a6f14e22687d60ac5aae44b45d404a2ef3ed5044e145b3102f9abf84f`` release 1.5's
+``fast/9_final``  ``123860a7728b17be0555fe2d1d35cdbf5aa172358576501915ff318f7b361290`` ``129eded43ce7349f50425b60414ada2de087105c91982cfbc009ecc4fff11a46`` release 1.5's
+``north/9_final`` ``91765c724d531594abf211181f427a143c3e1ada810a53d4527bc76a62269f62`` ``fc0ce53040f8cafbfe83ca9eeaa980b9079bf5c31463593d8e5dc16f163a8583`` the recorded run's
+================= ==================================================================== ==================================================================== ==================
+
+The committed LEF and Liberty of ``views/metal``, ``views/fast`` and ``views/north`` were byte for byte those that the run built. The derivative's other hand-off views are given by their SHA-256 (those of revision 2 and of the grade are release 1.5's). Its GDS is the database's, and its SPEF names the date of its extraction, so its hash changes with every build:
+
+===================== ====================== ====================================================================
+Views                 File                   SHA-256
+===================== ====================== ====================================================================
+North-edge derivative ``sylhet_bpu.v``       ``061e71aa346da9210f26582262dbf3591fb6da9664035f704e116962d558e59b``
+                      ``sylhet_bpu_power.v`` ``cb7186990aae332b02fb94d6197816c28bd88623233fe6f839dbb3bc20ee8385``
+===================== ====================== ====================================================================
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``9928efe`` (the release commit with documents added) ran ``.ci/run`` with an empty ``HOME``, after the release run had ended and with nothing else on the machine: ``11 passed, 0 failed``, ``CI took 602 s``, inside the 20-minute aim. The new step is sign-off's early run of the derivative on its synthesized netlist (``make signoff-early-north``). A clean clone of the release commit ``f6ea2a8`` had passed the same 11 steps in 831 s beside the release run (load about 10 on the 15 cores).
+
+Open at release 1.6: nothing is pending in ``signoff/pending``. The derivative's weaknesses are listed in ``runs/north.rst`` (its global route's overflow against the adjusted capacity, arrangements within the spread between runs, south pins on strap tracks, hold at FF of +2.5 ps), beside release 1.5's below.
+
 Release 1.5
 -----------
 
