@@ -377,7 +377,7 @@ The 89 core-side pins stand on the north edge in the order of ``flow/west_pins.t
 Clock and power
 ~~~~~~~~~~~~~~~
 
-The ``clk`` pin stands in the south span, so the tree's trunk climbs the central channel to the north band, where the port registers set the port skew. The macro clock buffers follow the base's rule, each hung up to three levels above the leaf nearest its pins with the buffer whose lead comes nearest the aim, and every macro must be clocked within 30 ps of its feeders. The derivative's leaves lie farther from the columns' pins than the base's, and with x8 as the weakest buffer the tables stood 18 to 28 ps ahead on the tree's estimates against a 10 ps aim, so x4 and x6 buffers are offered too (``runs/north.rst``). The grid keeps the base's layers, pitches and macro crossings. Each macro's M4 supply pins are crossed by its own M5 straps as in the base and the M8 and M9 meshes cover the whole die, so the static drop is set by the macros' own supply paths as in the base, and is expected near the base's 1.06%, inside 2.5%. Sign-off read 1.20% on the derivative (``runs/north.rst``).
+The ``clk`` pin stands in the south span, so the tree's trunk climbs the central channel to the north band, where the port registers set the port skew. The macro clock buffers follow the base's rule, each hung up to three levels above the leaf nearest its pins with the buffer whose lead comes nearest the aim, and every macro must be clocked within 30 ps of its feeders. On the derivative's first tree, with x8 as the weakest buffer, the tables stood 18 to 28 ps ahead on the tree's estimates against a 10 ps aim and two of them left the window once routed, so x4 and x6 buffers are offered too (``runs/north.rst``). The grid keeps the base's layers, pitches and macro crossings. Each macro's M4 supply pins are crossed by its own M5 straps as in the base and the M8 and M9 meshes cover the whole die, so the static drop is set by the macros' own supply paths as in the base, and is expected near the base's 1.06%, inside 2.5%. Sign-off read 1.20% on the derivative (``runs/north.rst``).
 
 Power grid
 ----------
