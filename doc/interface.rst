@@ -8,7 +8,7 @@ Conventions
 
 Every flop is clocked on the rising edge. Cycle *n* is the clock period that starts at rising edge *n* and ends at edge *n* + 1. A value that an input holds in cycle *n* is sampled at edge *n* + 1. An output "in cycle *n*" is driven by a register loaded at edge *n*.
 
-All core-side ports (``req_``, ``rsp_``, ``res_``, ``rdr_``, ``rst_n``) are synchronous to ``clk``. The register port (``reg_``, ``cfg_rst_n``) is synchronous to ``cfg_clk``. The two clocks are asynchronous.
+All core-side ports (``req_``, ``rsp_``, ``res_``, ``rdr_``, ``rst_n``) are synchronous to ``clk``. The register port (``reg_``, ``cfg_rst_n``) is synchronous to ``cfg_clk``. The two clocks are asynchronous. ``clk`` runs at up to its rated frequency (850 MHz, 1 GHz for the grade) and at least one ninth of the ``cfg_clk`` frequency, and ``cfg_clk`` at up to 200 MHz.
 
 Ports
 -----
@@ -90,7 +90,7 @@ Port            Dir    Width Meaning
 ``reg_addr``    in     3     register address
 ``reg_wdata``   in     32    write data
 ``reg_ack``     out    1     transfer acknowledge, four-phase
-``reg_rdata``   out    32    read data, valid while ``reg_ack`` is high, 0 otherwise
+``reg_rdata``   out    32    read data, valid while ``reg_ack`` is high for a read, 0 otherwise
 =============== ====== ===== ==========================================================
 
 Prediction
@@ -102,12 +102,16 @@ Each block is predicted from ``NUM_TABLES`` tables of 4-bit two's complement cou
 
    row_t = pc[14:8] ^ rotl7(pc[21:15], t mod 7) ^ F_t
 
-where ``rotl7(x, k)`` rotates a 7-bit value left by *k*, ``F_0`` is zero and ``F_t`` is the 7-bit fold of history length ``L(k)`` with *k* = *t* in short mode. In long mode T2, T4, T6 and T8 use *k* = 13, 14, 15 and 16 instead. The sixteen lengths are:
+where ``rotl7(x, k)`` rotates a 7-bit value left by *k*, ``F_0`` is zero and ``F_t`` is the 7-bit fold of history length ``L(k)`` with *k* = *t* in short mode. With *T* = ``NUM_TABLES`` there are *T* + 3 lengths, ``L(1)`` to ``L(T + 3)``, and in long mode T2, T4, T6 and T8 use *k* = *T*, *T* + 1, *T* + 2 and *T* + 3 instead (13 to 16 with 13 tables). The lengths for each table count are:
 
-==== == == == == == == == == == === === === === === === ===
-k    1  2  3  4  5  6  7  8  9  10  11  12  13  14  15  16
-L(k) 2  4  6  8  10 14 18 24 34 48  68  98  138 198 282 400
-==== == == == == == == == == == === === === === === === ===
+=== ====================================================
+*T* ``L(1)`` to ``L(T + 3)``
+=== ====================================================
+10  2 4 6 8 12 18 28 44 68 106 166 258 400
+11  2 4 6 8 10 16 24 34 52 78 118 178 266 400
+12  2 4 6 8 10 14 20 28 42 60 88 128 188 274 400
+13  2 4 6 8 10 14 18 24 34 48 68 98 138 198 282 400
+=== ====================================================
 
 For slot *s*, ``sum_s`` is the sum over the tables of (2 *c* + 1), where *c* is the slot's counter at the entry (range -195 to 195). The predictor's own direction is ``dir_s = (sum_s >= 0)`` and the slot is weak when ``|sum_s| <= theta``. With ``guess_s = req_taken[s]`` and ``cond_s = req_cond[s]``:
 
@@ -139,7 +143,7 @@ A redirect in cycle *R* restores the history to the state just after the named b
 
 The redirect also drops the requests of cycles *R* - 4 to *R*. They get no response. The response of the request of cycle *R* - 5 is already on the pins in cycle *R* and is not withdrawn. The request of cycle *R* is still counted as a prediction. A dropped request makes no queue write after edge *R* + 1: the requests of cycles *R* - 4 to *R* - 2 have stored their checkpoints (at edges *R* - 1 to *R* + 1), those of cycles *R* - 1 and *R* store none, and none of the five stores its training fields.
 
-A redirect is always accepted outside reset and is counted in REDIRECTS. It restores nothing when its entry has not been written since the core reset (the history is then left as it is) and flushes no other block, but it still drops the five requests, whose entries are freed, and is still counted.
+A redirect is always accepted outside reset and is counted in REDIRECTS. It restores nothing when its entry has not been written since the core reset (the history is then left as it is) and flushes no other block, but it still drops the five requests, whose entries are freed, and is still counted. An entry counts as written for a redirect once a checkpoint has been stored in it, and for a resolution once training fields have been stored in it.
 
 Training
 --------
@@ -156,7 +160,7 @@ The new counters are written to the tables at edge *T* + 4. A request in cycle *
 
 The threshold ``theta`` starts at ``NUM_TABLES`` (13) and a signed count ``tc`` at 0. Each trained resolution adds the number of updated mispredicted slots to ``tc`` and subtracts the number of updated correct ones. A total of 63 or more raises ``theta`` by one (at most 255) and clears ``tc``. A total of -64 or less lowers ``theta`` by one (at least 0) and clears ``tc``. The new values hold from cycle *T* + 2.
 
-The aliasing monitor keeps one tag bit for each of the 1,024 entries of table T11 and an alias count ``ac`` from 0 to 255. A block's tag is the XOR of ``req_pc[47:22]``. For each resolution that updates at least one slot, the monitor compares the stored tag of the block's T11 entry with the block's tag. A mismatch raises ``ac`` by one and a match lowers it by one, both saturating. The block's tag is then stored. The mode turns long when ``ac`` reaches 255 and short when it reaches 0. These changes hold from cycle *T* + 3, so requests from cycle *T* + 2 on use the new mode. CTRL.MODE can force either mode.
+The aliasing monitor keeps one tag bit for each of the 1,024 entries of table T(``NUM_TABLES`` - 2) (T11 at 13 tables) and an alias count ``ac`` from 0 to 255. A block's tag is the XOR of ``req_pc[47:22]``. For each resolution that updates at least one slot, the monitor compares the stored tag of that table's entry that the block read with the block's tag. A mismatch raises ``ac`` by one and a match lowers it by one, both saturating. The block's tag is then stored. The mode turns long when ``ac`` reaches 255 and short when it reaches 0. These changes hold from cycle *T* + 3, so requests from cycle *T* + 2 on use the new mode. CTRL.MODE can force either mode.
 
 A resolution is ignored when its entry has not been written since the core reset, when its block was guess-only because of the clear window, or when CTRL.TRAIN is 0 in cycle *T* + 1. An ignored resolution changes nothing and is not counted. Every other resolution is trained and counted in TRAININGS, also one with ``res_cond`` = 00, which updates no counter.
 
@@ -164,9 +168,9 @@ A block predicted while CTRL.PREDICT was 0 is answered with its guesses, but it 
 
 The block stores its entry's fields at edge *n* + 6 and its history checkpoint at edge *n* + 3. The fetch target queue names a block in a resolution or redirect no earlier than cycle *n* + 6, the cycle after its response, and reuses an index only after its resolution or after a redirect has flushed or dropped its block.
 
-A resolution in cycle *T* frees its entry, and a request may name that entry again from cycle *T* + 1 on. A redirect in cycle *R* frees the entries of every block that it flushes and of the requests that it drops, and a request may name any of them again from cycle *R* + 1 on, while the replaced blocks' own queue writes are still in the pipeline. Queue writes follow request order: the new block's checkpoint is stored at edge *R* + 4 at the earliest and its fields at edge *R* + 7, after every write of the blocks that it replaces, and a dropped request writes nothing after edge *R* + 1. A resolution or redirect naming a reused entry in cycle *n* + 6 or later therefore finds the new block's fields and checkpoint.
+A block may be resolved more than once (one slot at a time, for example) until a request names its entry again. Each resolution trains and is counted as above, and the last one frees the entry. When that resolution is in cycle *T*, a request may name the entry again from cycle *T* + 1 on. A redirect in cycle *R* frees the entries of every block that it flushes and of the requests that it drops, and a request may name any of them again from cycle *R* + 1 on, while the replaced blocks' own queue writes are still in the pipeline. Queue writes follow request order: the new block's checkpoint is stored at edge *R* + 4 at the earliest and its fields at edge *R* + 7, after every write of the blocks that it replaces, and a dropped request writes nothing after edge *R* + 1. A resolution or redirect naming a reused entry in cycle *n* + 6 or later therefore finds the new block's fields and checkpoint.
 
-A redirect flushes every block younger than the one it names. A redirect names a block on the current path: one in flight that no earlier redirect has flushed, or an entry never written since the core reset. The history buffer keeps only the current path, so a restore to a flushed block would take its folds from the checkpoint but its later leaving bits from positions that the newer path has overwritten. A resolved block is still on the current path, and a redirect to it restores its history exactly while its checkpoint is at most 312 insertions old (the buffer's 512 pairs less the 200 of the longest fold). A redirect to an older block than an earlier redirect's is allowed.
+A redirect flushes every block younger than the one it names. A redirect names a block on the current path: one in flight that no earlier redirect has flushed, or an entry never written since the core reset. The history buffer keeps only the current path, so a restore to a flushed block would take its folds from the checkpoint but its later leaving bits from positions that the newer path has overwritten. A resolved block is still on the current path, and a redirect to it restores its history exactly while its checkpoint is at most 312 insertions old (the buffer's 512 pairs less the 200 of the longest fold), counting the insertions of requests that a redirect later dropped or flushed. A redirect to an older block than an earlier redirect's is allowed.
 
 Reset
 -----
@@ -179,7 +183,7 @@ A core reset alone clears the history, the queue entries, the tables (by the cle
 
 After a core reset the block writes zero to every counter, one row per cycle. Requests of cycles *A* to *A* + 128 are guess-only and their resolutions are ignored. The request of cycle *A* + 129 is the first that is predicted from the tables, and it reads every counter as 0. STATUS.CLEARING is 1 during the reset and in cycles *A* to *A* + 129, and 0 from cycle *A* + 130.
 
-``cfg_rst_n`` is sampled at every rising edge of ``cfg_clk`` in the same way. A configuration reset alone returns CTRL to its default on both sides and drops any transfer in progress on the register port (with *X'* the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is low, ``reg_ack`` and ``reg_rdata`` are 0 from cycle *X'* + 2 until the reset ends). Prediction goes on throughout: the core's copy of CTRL keeps its old value (or takes a CTRL write already in flight) until at most the fourth rising edge of ``clk`` after edge *X'* + 1, and holds the default from then on, as above. A core-side transfer that the reset cut short is not completed. After the reset the configuration side sends the default CTRL to the core side once more by itself. If *E'* is the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is high again, the register port samples ``reg_req`` from cycle *E'* + 1 on, and acknowledges the first request once that transfer has landed.
+``cfg_rst_n`` is sampled at every rising edge of ``cfg_clk`` in the same way, and stays low for at least two ``clk`` periods. A configuration reset alone returns CTRL to its default on both sides and drops any transfer in progress on the register port (with *X'* the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is low, ``reg_ack`` and ``reg_rdata`` are 0 from cycle *X'* + 2 until the reset ends). Prediction goes on throughout: the core's copy of CTRL keeps its old value (or takes a CTRL write already in flight) until at most the fourth rising edge of ``clk`` after edge *X'* + 1, and holds the default from then on, as above. A core-side transfer that the reset cut short is not completed. After the reset the configuration side sends the default CTRL to the core side once more by itself. If *E'* is the first ``cfg_clk`` cycle in which ``cfg_rst_n`` is high again, the register port samples ``reg_req`` from cycle *E'* + 1 on, and acknowledges the first request once that transfer has landed.
 
 Register port
 -------------
@@ -250,4 +254,4 @@ Requests that meet
 Throughput
 ----------
 
-The block accepts one request and one resolution every cycle, whatever the redirect rate. A sustained run with a request and a resolution every cycle and a redirect in about 5% of cycles gives 1,000 predictions and 1,000 trainings per 1,000 cycles, counted by PREDICTIONS and TRAININGS. Responses then number 1,000 per 1,000 cycles less five for each redirect, when redirects are at least five cycles apart.
+The block accepts one request and one resolution every cycle, whatever the redirect rate. A sustained run with a request and a resolution every cycle and a redirect in about 5% of cycles gives 1,000 predictions and 1,000 trainings per 1,000 cycles, counted by PREDICTIONS and TRAININGS. The trainings then come from blocks resolved one slot at a time, because the redirects drop and flush about a quarter of the blocks or more. Responses then number 1,000 per 1,000 cycles less five for each redirect, when redirects are at least five cycles apart.
