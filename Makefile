@@ -874,7 +874,7 @@ clean-flow:
 #   syntheses, and the base's placement. Then the revision's run, the longest, starts at once in one
 #   slot, and the other steps follow one another in the second.
 # A step's output shows when it ends, and ci-function's after the others.
-CI_STEPS := ci-function ci-revision ci-layout equiv signoff-early $(addprefix signoff-early-,$(EARLY_LEVELS)) \
+CI_STEPS := ci-function ci-revision ci-crossing ci-layout equiv signoff-early $(addprefix signoff-early-,$(EARLY_LEVELS)) \
 	signoff-early-bad bad-inputs
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_FUNCTION_JOBS := 6
@@ -890,6 +890,9 @@ ci-function:
 # those of the updated kit.
 ci-revision: metal-src $(KIT)/manifest.txt
 	signoff run -j $(THREADS) --out build/signoff/ci_revision --only design,bench signoff/$(TOP)_metal.toml
+
+# Revision 2's crossing testbench and its fault.
+ci-crossing: crossing crossing-bad
 
 # The ECO's early run on a copy of its constraints in which the request ports have no setup budget must fail.
 EARLY_BAD := build/signoff/early_bad
@@ -928,7 +931,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci ci-steps ci-function ci-revision signoff-early-bad $(CI_MARKS)
+.PHONY: ci ci-steps ci-function ci-revision ci-crossing signoff-early-bad $(CI_MARKS)
 
 # VIEWS
 # Hand-off views on the updated kit, for chip integration. By default they are revision 2's, from the

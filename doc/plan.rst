@@ -108,7 +108,7 @@ Clock        Port        ``func``                 ``shift``
 ``cfg_clk``  ``cfg_clk`` 5.0 ns                   10 ns
 ============ =========== ======================== =======================
 
-The two clocks are asynchronous. Control values cross from ``cfg_clk`` to ``clk`` and status and counters cross back over one four-phase request and acknowledge channel, with two-flop synchronizers on the request and on the acknowledge and the data held stable while the request is up. The core reset leaves the core side of the channel alone, because it must not cut a transfer short. The configuration reset reaches the core side through a third two-flop synchronizer (``u_cfg_rst_sync``, fed from the ``cfg_rst_n`` pin register): it clears the core side's acknowledge, holds off new transfers and sets the core's copy of CTRL to its default, so the core starts with the default CTRL whichever reset ends first. After a configuration reset the ``cfg_clk`` side waits 32 cycles before it sends the default CTRL, so that a transfer cut short by the reset has finished on the core side first. That wait holds while the core clock runs at least one ninth as fast as ``cfg_clk``, which both modes meet (1.176 ns against 5 ns, and 10 ns against 10 ns).
+The two clocks are asynchronous. Control values cross from ``cfg_clk`` to ``clk`` and status and counters cross back over one four-phase request and acknowledge channel, with two-flop synchronizers on the request and on the acknowledge and the data held stable while the request is up. The core reset leaves the core side of the channel alone, because it must not cut a transfer short. The configuration reset reaches the core side through a third two-flop synchronizer (``u_cfg_rst_sync``, fed from the ``cfg_rst_n`` pin register): it clears the core side's acknowledge, holds off new transfers and sets the core's copy of CTRL to its default, so the core starts with the default CTRL whichever reset ends first. Revision 2 also holds off transfers after that reset until the synchronized request has been seen low (``doc/revision.rst``). After a configuration reset the ``cfg_clk`` side waits 32 cycles before it sends the default CTRL, so that a transfer cut short by the reset has finished on the core side first. That wait holds while the core clock runs at least one ninth as fast as ``cfg_clk``, which both modes meet (1.176 ns against 5 ns, and 10 ns against 10 ns).
 
 Both resets come from the core's reset controller already synchronized. Each is registered at its pin and used as a synchronous reset, so every flop can be a scan flop and release is exact to the cycle. Every clock-gate enable includes its domain's reset, so gated flops are reset too.
 

@@ -1,7 +1,7 @@
 Sylhet-BPU revision 2
 =====================
 
-Revision 2 of Sylhet-BPU adds one behaviour to the released block: with ``CTRL.MODE`` = 3 the predictor holds back its answer for a weak slot and lets the fetch unit's guess stand. It is made in metal only, on the released database, from the spare cells that the base carries. Everything that ``interface.rst`` specifies holds for revision 2 as well, except the points below. Nothing else changes at the ports, in the registers or in the timing of any response.
+Revision 2 of Sylhet-BPU makes two changes to the released block. With ``CTRL.MODE`` = 3 the predictor holds back its answer for a weak slot and lets the fetch unit's guess stand, and after a configuration reset the core side of the register channel takes no transfer until it has seen the request low. ``sylhet_bpu_metal`` makes both in metal only, on the released database, from the spare cells that the base carries. Everything that ``interface.rst`` specifies holds for revision 2 as well, except the points below. Nothing else changes at the ports, in the registers or in the timing of any response.
 
 Identification
 --------------
@@ -91,3 +91,10 @@ These rows add to the base's table.
      - CTRL keeps MODE = 3. The reset drops the requests in flight as in the base, and the first predicted request after it (cycle *A* + 129) is held when weak
    * - Configuration reset alone while MODE = 3
      - Prediction goes on. The core's copy returns to MODE = 0 at an edge *k* as in the base, and requests take the hold as the window above gives. The first request whose cycle *n* + 4 falls at or after *k* is not held
+
+Configuration reset during a transfer
+-------------------------------------
+
+A configuration reset of one ``cfg_clk`` cycle drops the channel's request at the ``cfg_clk`` edge at which the reset ends, and the request and the reset reach ``clk`` through separate two-flop synchronizers, which can pass the two falls on different ``clk`` edges. Revision 2 sets a flag (``core_wait``) with the synchronized reset and clears it once the synchronized request is low, and the core side takes no transfer while the flag is set. A CTRL write that the reset cut short therefore never lands after the default, and the core's copy of CTRL holds the default as Reset in ``interface.rst`` gives, at every phase of the two clocks. The flag clears before the request of the default CTRL arrives while ``clk`` runs at least one ninth as fast as ``cfg_clk``.
+
+The base has no such flag. When its request synchronizer passes the fall one ``clk`` edge after the reset synchronizer, the cut write lands after the default and stays until the configuration side's own re-send of the default lands. A reset of two or more ``cfg_clk`` cycles is not affected in either, because the request then falls a whole ``cfg_clk`` cycle before the reset ends.
