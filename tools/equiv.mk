@@ -284,3 +284,34 @@ metal-bench-fault-$(1): metal-faults-unpatched eco/faults/$(1).patch $(CASES)/me
 	$$(call expect_failure,metal_bench_$(1),$$(call metal_bench_runs,$(METAL_FAULT_DIR)/$(1)/src,$(CASES)/metal_bench_$(1)/run.txt,$(METAL_FAULT_DIR)/$(1)),$(METAL_FAULT_DIR)/$(1)/result.txt)
 endef
 $(foreach fault,$(METAL_BENCH_FAULTS),$(eval $(call metal_bench_fault_rule,$(fault))))
+
+# CROSSING TESTBENCH
+# Revision 2's register port with the testbench's synchronizer model, which delays the request crossing
+# or resolves its first stage a cycle late, at every clk phase. It must pass on revision 2's sources and
+# fail with eco/faults/request_taken_after_reset.patch, which takes the request as soon as the
+# configuration reset ends. A run passes on exit 0 with BENCH PASS as its last verdict.
+CROSSING_DIR = $(METAL)/crossing
+CROSSING_FILES := rtl/bpu_pkg.sv tb/crossing/bpu_sync.sv rtl/bpu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+	rtl/bpu_regs.sv tb/crossing/crossing_tb.sv
+METAL_CHECKS += crossing crossing-bad
+
+.PHONY: crossing crossing-bad
+
+crossing_run = ( $(SIMULATE) --timescale 1ns/1ps --top crossing_tb $(addprefix $(1)/,$(CROSSING_FILES)) > $(2) 2>&1; \
+	status=$$?; grep -E '^RESULT|BENCH (PASS|FAIL)' $(2); grep -m 5 '^ERROR' $(2); \
+	verdict=$$(grep -E 'BENCH (PASS|FAIL)' $(2) | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$${verdict%BENCH PASS}" != "$$verdict" ]; then echo "PASS crossing: $$verdict"; \
+	else echo "FAIL crossing: exit $$status, $${verdict:-no verdict}, see $(2)"; exit 1; fi )
+
+crossing: $(METAL_SRC)/applied
+	@mkdir -p $(CROSSING_DIR)
+	@$(call crossing_run,$(METAL_SRC),$(CROSSING_DIR)/crossing.log)
+
+crossing-bad: $(METAL_SRC)/applied eco/faults/request_taken_after_reset.patch $(CASES)/crossing_cut_write/expect.txt
+	@rm -rf $(CROSSING_DIR)/fault && mkdir -p $(CROSSING_DIR)/fault
+	@cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(CROSSING_DIR)/fault/
+	@patch -s -p1 -d $(CROSSING_DIR)/fault < eco/faults/request_taken_after_reset.patch \
+		|| { echo "FAIL crossing_cut_write: the fault does not apply"; exit 1; }
+	@! diff -rq $(METAL_SRC)/rtl $(CROSSING_DIR)/fault/rtl > /dev/null \
+		|| { echo "FAIL crossing_cut_write: the fault changed nothing"; exit 1; }
+	$(call expect_failure,crossing_cut_write,$(call crossing_run,$(CROSSING_DIR)/fault,$(CROSSING_DIR)/fault/crossing.log),$(CROSSING_DIR)/fault/result.txt)
