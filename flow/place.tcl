@@ -3,6 +3,22 @@ open_design 4_gplace
 estimate_parasitics -placement
 
 # PORT BUFFERS AND DESIGN RULES
+# A repair buffer of global placement that is an input's only load makes buffer_ports pass that input
+# by, and setup repair may later remove it, which leaves the port unbuffered. Such buffers go first.
+set placement_port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match rebuffer* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend placement_port_buffers [$inst getName]
+    }
+}
+if {[llength $placement_port_buffers]} {
+    puts "Repair buffers removed ahead of the port buffers: $placement_port_buffers"
+    remove_buffers {*}$placement_port_buffers
+}
+
 # The fan-out limit is what gives scan_en its buffer tree.
 buffer_ports
 set_max_fanout $scan_enable_fanout [current_design]
