@@ -75,14 +75,14 @@ sylhet_bpu_metal,core_area_um2,10458.9
 sylhet_bpu_metal,die_area_um2,11379.4
 sylhet_bpu_metal,excepted_endpoints,284
 sylhet_bpu_metal,exceptions,5
-sylhet_bpu_metal,hold_slack_ns,0.003196
+sylhet_bpu_metal,hold_slack_ns,0.003197
 sylhet_bpu_metal,max_delays_ns,11.176
 sylhet_bpu_metal,period_ns,1.176
 sylhet_bpu_metal,power_mw,126.987
 sylhet_bpu_metal,setup_slack_ns,0.092443
-sylhet_bpu_metal,synth_cells,15335
-sylhet_bpu_metal,timed_endpoints,20912
-sylhet_bpu_metal,wire_length_um,147095
+sylhet_bpu_metal,synth_cells,15310
+sylhet_bpu_metal,timed_endpoints,20914
+sylhet_bpu_metal,wire_length_um,147146
 sylhet_bpu_north,bench_cycles,6312
 sylhet_bpu_north,bench_mispredict_pct,18.97
 sylhet_bpu_north,bench_predictions_per_kcycle,1000
