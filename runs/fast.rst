@@ -116,6 +116,42 @@ four-state                       no unknown output from cycle *A* on, RTL and ne
 views (``views-check``)          141 items, each input at its own drive and slew (below)                six cases
 ================================ ====================================================================== ===============================================
 
+Revision 2's request wait
+-------------------------
+
+The grade takes revision 2's RTL through synthesis, so the request wait of ``doc/revision.rst`` came with a new run of the whole flow on run 9's settings (run 11, ``build/fast``, 8 threads). Synthesis gave 15,077 cells, and the floorplan check reads 45.98% as before.
+
+Its first sign-off failed one item of ``electrical``::
+
+    FAIL  electrical   12 of 13 items passed, 54 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: req_valid
+
+Global placement's timing repair had left ``rebuffer12`` as ``req_valid``'s only load. ``buffer_ports`` then took the input as buffered and inserted 96 input buffers where every other level has 97, and setup repair in the same stage removed ``rebuffer12``, so ``req_valid`` drove an AND2 directly from 5_place on. The placement stage (``flow/place.tcl``) now removes such a repair buffer before the port buffers go in. The grade's placement then inserted 97 input buffers and every input but the unread ``reg_wdata[31:4]`` meets a buffer. No other level has such a buffer, and the base, the ECO and the derivative rebuilt byte for byte with the change.
+
+``signoff run --record`` on the rebuilt layout (``build/signoff/fast``) gave SIGNOFF PASS with 29 checks passed and rewrote the grade's rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS sylhet_bpu_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+======================================= ========================== ==========================
+Figure                                  Run 9 (release 1.6)        Run 11, request wait
+======================================= ========================== ==========================
+setup at SS, TT, FF (ps)                +75.8, +202.5, +270.9      +55.1, +180.7, +245.8
+hold at SS, TT, FF (ps)                 +15.5, +7.4, +1.6          +17.1, +7.8, +2.6
+shift setup at SS (ns)                  +5.26                      +5.18
+cell area routed (um2)                  2,709.17                   2,725.88
+synthesized, placed cells               15,116, 18,604             15,077, 18,842
+hold cells, at macro inputs             815, 455                   938, 491
+SLVT share of the routed cells          4.7%                       2.8%
+macro clocks against feeders at SS (ps) -8.8 to +14.8              -6.3 to +21.9
+clock skew, port skew (ps)              36.9, 14.1                 39.5, 17.0
+power (mW), of it macros                149.05, 141.62             149.03, 141.62
+IR drop, worst rail                     1.30%                      1.22%
+wire length (um), vias                  147,010, 196,299           145,497, 195,581
+DRC markers judged, router violations   0, 0                       0, 0
+======================================= ========================== ==========================
+
+Setup at SS lost 20.7 ps against run 9, about the spread between runs of one setting that the base shows (30 to 55 ps), and global route had no overflow. Flow and sign-off agree on the worst 300 setup ends within -0.0 ps at the median (``make correlation``). ``make fast-checks`` passed every check of the table above on run 11, each that judges against its bad input, with ``views-check`` on the rebuilt ``views/fast`` (141 items). ``fast-figures`` needs the base's sign-off run and ran with the release.
+
 Testbench replay near 1 GHz
 ---------------------------
 
