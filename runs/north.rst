@@ -140,6 +140,35 @@ Two faults of the check came out on the derivative, and both are mended for ever
 - Its TT run was not compared at all: sign-off's setup report gives the ``clk`` port's drive as 0.0068 ns and its hold report as 0.0067 ns, one step of the reports' 0.1 ps apart, and the check asked for one value. It now takes values within one step and their mean.
 - ``reg_rdata[14]`` read 3.08 ps slower at sign-off than in the model, outside the 3 ps bound. The check indexed the model's output arcs at sign-off's 4 fF load alone, while the model's output pin also carries 0.53 fF, the block's own wire to the port, which a chip's timer adds to the load. With that capacitance added every output arc comes within 1 ps at every corner. On the grade's release 1.5 database and sign-off run, the mended check passed all of its items too, with its outputs from -0.80 to -0.45 ps, where release 1.5 read up to +2.01 ps.
 
+Revision 2's request wait
+-------------------------
+
+The derivative takes revision 2's RTL through synthesis, so the request wait of ``doc/revision.rst`` came with run 3, the whole flow again on run 2's settings and outline (``build/north``, 8 threads). Synthesis gave 15,274 cells, and the floorplan check reads 46.42% on the fixed outline (2,390.0 um2 after the scan swap), inside the 45% to 47% window. Global route ended with 2 gcell edges over the adjusted capacity, each with free tracks (``GRT-9010``), and detailed routing with 0 violations. Placement's removal of a repair buffer that is an input's only load (``runs/fast.rst``) found none here, and a rebuild from placement with it gave the same DEF.
+
+``signoff run --record`` on run 3 (``build/north/signoff``) gave SIGNOFF PASS with 29 checks passed and rewrote the derivative's rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS sylhet_bpu_north: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=============================================== ============================= =============================
+Figure                                          Run 2 (release 1.6)           Run 3, request wait
+=============================================== ============================= =============================
+setup at SS, TT, FF                             +148.5, +316.5, +405.3 ps     +164.8, +338.4, +429.3 ps
+hold at SS, TT, FF                              +15.4, +8.2, +2.5 ps          +14.7, +8.7, +2.4 ps
+synthesized cells, placed cells                 15,057, 18,514                15,274, 18,678
+utilization at the floorplan                    46.15%                        46.42%
+cell area routed (sign-off)                     2,679.12 um2                  2,695.94 um2
+SLVT share of the routed cells                  5.9%                          3.3%
+hold cells, at macro inputs                     698, 340                      753, 362
+macro clocks against their feeders at SS        -7.0 to +20.2 ps              -2.5 to +17.1 ps
+clock skew                                      32.1 ps                       34.5 ps
+power of the bench's workload                   126.68 mW                     126.88 mW
+static drop, worst rail                         1.20%                         1.29%
+wire length                                     145,094 um                    143,963 um
+global route overflow, DRC markers judged       3 edges, 0                    2 edges, 0
+=============================================== ============================= =============================
+
+The setup gain lies within the spread between runs that this record gives above. ``make north-checks`` passed every check of the table above on run 3, each that judges against its bad input, with ``views-check`` on the rebuilt ``views/north`` (141 items, sign-off less model from -1.13 to +0.55 ps at every corner). ``north-figures`` ran once the grade's new run was signed off.
+
 Continuous integration
 ----------------------
 

@@ -70,16 +70,16 @@ sylhet_bpu_north,bench_responses_per_kcycle,778
 sylhet_bpu_north,bench_trainings_per_kcycle,1000
 sylhet_bpu_north,bench_window_end_ns,7240.16
 sylhet_bpu_north,bench_window_start_ns,2535.73
-sylhet_bpu_north,cell_area_um2,2679.12
+sylhet_bpu_north,cell_area_um2,2695.94
 sylhet_bpu_north,core_area_um2,10438.6
 sylhet_bpu_north,die_area_um2,11358.2
 sylhet_bpu_north,excepted_endpoints,284
 sylhet_bpu_north,exceptions,5
-sylhet_bpu_north,hold_slack_ns,0.002479
+sylhet_bpu_north,hold_slack_ns,0.002423
 sylhet_bpu_north,max_delays_ns,11.176
 sylhet_bpu_north,period_ns,1.176
-sylhet_bpu_north,power_mw,126.683
-sylhet_bpu_north,setup_slack_ns,0.148505
-sylhet_bpu_north,synth_cells,15057
-sylhet_bpu_north,timed_endpoints,20914
-sylhet_bpu_north,wire_length_um,145094
+sylhet_bpu_north,power_mw,126.877
+sylhet_bpu_north,setup_slack_ns,0.164779
+sylhet_bpu_north,synth_cells,15274
+sylhet_bpu_north,timed_endpoints,20918
+sylhet_bpu_north,wire_length_um,143963

@@ -14,7 +14,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.048 0 66.072 0.084 ;
+        RECT  65.28 0 65.304 0.084 ;
     END
   END cfg_clk
   PIN cfg_rst_n
@@ -22,7 +22,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.568 0 65.592 0.084 ;
+        RECT  63.456 0 63.48 0.084 ;
     END
   END cfg_rst_n
   PIN clk
@@ -30,7 +30,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.992 0 65.016 0.084 ;
+        RECT  65.088 0 65.112 0.084 ;
     END
   END clk
   PIN rdr_end_taken
@@ -118,7 +118,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.704 0 64.728 0.084 ;
+        RECT  63.84 0 63.864 0.084 ;
     END
   END reg_ack
   PIN reg_addr[0]
@@ -126,7 +126,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.72 0 66.744 0.084 ;
+        RECT  65.568 0 65.592 0.084 ;
     END
   END reg_addr[0]
   PIN reg_addr[1]
@@ -134,7 +134,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.816 0 66.84 0.084 ;
+        RECT  65.76 0 65.784 0.084 ;
     END
   END reg_addr[1]
   PIN reg_addr[2]
@@ -142,7 +142,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.008 0 67.032 0.084 ;
+        RECT  65.664 0 65.688 0.084 ;
     END
   END reg_addr[2]
   PIN reg_rdata[0]
@@ -150,7 +150,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.2 0 67.224 0.084 ;
+        RECT  67.104 0 67.128 0.084 ;
     END
   END reg_rdata[0]
   PIN reg_rdata[10]
@@ -158,7 +158,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.8 0 64.824 0.084 ;
+        RECT  69.024 0 69.048 0.084 ;
     END
   END reg_rdata[10]
   PIN reg_rdata[11]
@@ -166,7 +166,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.144 0 66.168 0.084 ;
+        RECT  68.256 0 68.28 0.084 ;
     END
   END reg_rdata[11]
   PIN reg_rdata[12]
@@ -174,7 +174,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.512 0 64.536 0.084 ;
+        RECT  68.928 0 68.952 0.084 ;
     END
   END reg_rdata[12]
   PIN reg_rdata[13]
@@ -182,7 +182,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.896 0 64.92 0.084 ;
+        RECT  69.312 0 69.336 0.084 ;
     END
   END reg_rdata[13]
   PIN reg_rdata[14]
@@ -190,7 +190,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.608 0 64.632 0.084 ;
+        RECT  69.12 0 69.144 0.084 ;
     END
   END reg_rdata[14]
   PIN reg_rdata[15]
@@ -198,7 +198,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.376 0 65.4 0.084 ;
+        RECT  68.832 0 68.856 0.084 ;
     END
   END reg_rdata[15]
   PIN reg_rdata[16]
@@ -206,7 +206,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.528 0 66.552 0.084 ;
+        RECT  67.68 0 67.704 0.084 ;
     END
   END reg_rdata[16]
   PIN reg_rdata[17]
@@ -214,7 +214,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.872 0 67.896 0.084 ;
+        RECT  69.504 0 69.528 0.084 ;
     END
   END reg_rdata[17]
   PIN reg_rdata[18]
@@ -222,7 +222,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.68 0 67.704 0.084 ;
+        RECT  66.624 0 66.648 0.084 ;
     END
   END reg_rdata[18]
   PIN reg_rdata[19]
@@ -230,7 +230,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.216 0 69.24 0.084 ;
+        RECT  65.472 0 65.496 0.084 ;
     END
   END reg_rdata[19]
   PIN reg_rdata[1]
@@ -238,7 +238,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.776 0 67.8 0.084 ;
+        RECT  66.912 0 66.936 0.084 ;
     END
   END reg_rdata[1]
   PIN reg_rdata[20]
@@ -246,7 +246,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.832 0 68.856 0.084 ;
+        RECT  67.296 0 67.32 0.084 ;
     END
   END reg_rdata[20]
   PIN reg_rdata[21]
@@ -254,7 +254,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.544 0 68.568 0.084 ;
+        RECT  68.352 0 68.376 0.084 ;
     END
   END reg_rdata[21]
   PIN reg_rdata[22]
@@ -262,7 +262,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.696 0 69.72 0.084 ;
+        RECT  69.216 0 69.24 0.084 ;
     END
   END reg_rdata[22]
   PIN reg_rdata[23]
@@ -270,7 +270,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.504 0 69.528 0.084 ;
+        RECT  66.72 0 66.744 0.084 ;
     END
   END reg_rdata[23]
   PIN reg_rdata[24]
@@ -278,7 +278,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.352 0 68.376 0.084 ;
+        RECT  68.16 0 68.184 0.084 ;
     END
   END reg_rdata[24]
   PIN reg_rdata[25]
@@ -286,7 +286,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.256 0 68.28 0.084 ;
+        RECT  67.872 0 67.896 0.084 ;
     END
   END reg_rdata[25]
   PIN reg_rdata[26]
@@ -294,7 +294,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.888 0 69.912 0.084 ;
+        RECT  64.224 0 64.248 0.084 ;
     END
   END reg_rdata[26]
   PIN reg_rdata[27]
@@ -302,7 +302,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.792 0 69.816 0.084 ;
+        RECT  64.704 0 64.728 0.084 ;
     END
   END reg_rdata[27]
   PIN reg_rdata[28]
@@ -310,7 +310,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.448 0 68.472 0.084 ;
+        RECT  67.776 0 67.8 0.084 ;
     END
   END reg_rdata[28]
   PIN reg_rdata[29]
@@ -318,7 +318,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.984 0 70.008 0.084 ;
+        RECT  66.048 0 66.072 0.084 ;
     END
   END reg_rdata[29]
   PIN reg_rdata[2]
@@ -326,7 +326,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.104 0 67.128 0.084 ;
+        RECT  67.2 0 67.224 0.084 ;
     END
   END reg_rdata[2]
   PIN reg_rdata[30]
@@ -342,7 +342,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  69.6 0 69.624 0.084 ;
+        RECT  68.064 0 68.088 0.084 ;
     END
   END reg_rdata[31]
   PIN reg_rdata[3]
@@ -350,7 +350,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.968 0 67.992 0.084 ;
+        RECT  66.144 0 66.168 0.084 ;
     END
   END reg_rdata[3]
   PIN reg_rdata[4]
@@ -358,7 +358,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.76 0 65.784 0.084 ;
+        RECT  64.128 0 64.152 0.084 ;
     END
   END reg_rdata[4]
   PIN reg_rdata[5]
@@ -366,7 +366,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.24 0 66.264 0.084 ;
+        RECT  64.032 0 64.056 0.084 ;
     END
   END reg_rdata[5]
   PIN reg_rdata[6]
@@ -374,7 +374,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.472 0 65.496 0.084 ;
+        RECT  67.008 0 67.032 0.084 ;
     END
   END reg_rdata[6]
   PIN reg_rdata[7]
@@ -382,7 +382,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.416 0 64.44 0.084 ;
+        RECT  63.936 0 63.96 0.084 ;
     END
   END reg_rdata[7]
   PIN reg_rdata[8]
@@ -390,7 +390,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.088 0 65.112 0.084 ;
+        RECT  67.392 0 67.416 0.084 ;
     END
   END reg_rdata[8]
   PIN reg_rdata[9]
@@ -398,7 +398,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.912 0 66.936 0.084 ;
+        RECT  67.968 0 67.992 0.084 ;
     END
   END reg_rdata[9]
   PIN reg_req
@@ -406,7 +406,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.184 0 65.208 0.084 ;
+        RECT  64.608 0 64.632 0.084 ;
     END
   END reg_req
   PIN reg_wdata[0]
@@ -414,7 +414,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.296 0 67.32 0.084 ;
+        RECT  66.24 0 66.264 0.084 ;
     END
   END reg_wdata[0]
   PIN reg_wdata[10]
@@ -502,7 +502,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.392 0 67.416 0.084 ;
+        RECT  66.336 0 66.36 0.084 ;
     END
   END reg_wdata[1]
   PIN reg_wdata[20]
@@ -566,7 +566,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.368 0 58.392 0.084 ;
+        RECT  58.464 0 58.488 0.084 ;
     END
   END reg_wdata[27]
   PIN reg_wdata[28]
@@ -574,7 +574,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.464 0 58.488 0.084 ;
+        RECT  58.56 0 58.584 0.084 ;
     END
   END reg_wdata[28]
   PIN reg_wdata[29]
@@ -582,7 +582,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.56 0 58.584 0.084 ;
+        RECT  58.656 0 58.68 0.084 ;
     END
   END reg_wdata[29]
   PIN reg_wdata[2]
@@ -590,7 +590,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.584 0 67.608 0.084 ;
+        RECT  65.952 0 65.976 0.084 ;
     END
   END reg_wdata[2]
   PIN reg_wdata[30]
@@ -598,7 +598,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.656 0 58.68 0.084 ;
+        RECT  58.752 0 58.776 0.084 ;
     END
   END reg_wdata[30]
   PIN reg_wdata[31]
@@ -606,7 +606,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.752 0 58.776 0.084 ;
+        RECT  58.848 0 58.872 0.084 ;
     END
   END reg_wdata[31]
   PIN reg_wdata[3]
@@ -614,7 +614,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  67.488 0 67.512 0.084 ;
+        RECT  65.856 0 65.88 0.084 ;
     END
   END reg_wdata[3]
   PIN reg_wdata[4]
@@ -622,7 +622,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.848 0 58.872 0.084 ;
+        RECT  58.944 0 58.968 0.084 ;
     END
   END reg_wdata[4]
   PIN reg_wdata[5]
@@ -630,7 +630,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.944 0 58.968 0.084 ;
+        RECT  59.232 0 59.256 0.084 ;
     END
   END reg_wdata[5]
   PIN reg_wdata[6]
@@ -638,7 +638,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.04 0 59.064 0.084 ;
+        RECT  59.328 0 59.352 0.084 ;
     END
   END reg_wdata[6]
   PIN reg_wdata[7]
@@ -646,7 +646,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.136 0 59.16 0.084 ;
+        RECT  59.424 0 59.448 0.084 ;
     END
   END reg_wdata[7]
   PIN reg_wdata[8]
@@ -654,7 +654,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.232 0 59.256 0.084 ;
+        RECT  59.52 0 59.544 0.084 ;
     END
   END reg_wdata[8]
   PIN reg_wdata[9]
@@ -662,7 +662,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.328 0 59.352 0.084 ;
+        RECT  59.712 0 59.736 0.084 ;
     END
   END reg_wdata[9]
   PIN reg_write
@@ -670,7 +670,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  66.624 0 66.648 0.084 ;
+        RECT  65.376 0 65.4 0.084 ;
     END
   END reg_write
   PIN req_cond[0]
@@ -1310,7 +1310,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.368 0 70.392 0.084 ;
+        RECT  58.368 0 58.392 0.084 ;
     END
   END rst_n
   PIN scan_en
@@ -1318,7 +1318,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  68.16 0 68.184 0.084 ;
+        RECT  68.544 0 68.568 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1326,7 +1326,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.424 0 59.448 0.084 ;
+        RECT  59.808 0 59.832 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1334,7 +1334,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.52 0 59.544 0.084 ;
+        RECT  59.904 0 59.928 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1342,7 +1342,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.712 0 59.736 0.084 ;
+        RECT  60 0 60.024 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1350,7 +1350,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.808 0 59.832 0.084 ;
+        RECT  60.096 0 60.12 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1390,7 +1390,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.672 0 60.696 0.084 ;
+        RECT  70.368 0 70.392 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1398,7 +1398,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  70.752 0 70.776 0.084 ;
+        RECT  70.464 0 70.488 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1406,7 +1406,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.288 0 60.312 0.084 ;
+        RECT  70.56 0 70.584 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1414,7 +1414,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60 0 60.024 0.084 ;
+        RECT  70.656 0 70.68 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1422,7 +1422,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.576 0 60.6 0.084 ;
+        RECT  59.04 0 59.064 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1430,7 +1430,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.48 0 60.504 0.084 ;
+        RECT  70.752 0 70.776 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1438,7 +1438,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.096 0 60.12 0.084 ;
+        RECT  70.848 0 70.872 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1446,7 +1446,7 @@ MACRO sylhet_bpu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.192 0 60.216 0.084 ;
+        RECT  59.136 0 59.16 0.084 ;
     END
   END scan_out[7]
   PIN VDD
