@@ -56,7 +56,7 @@ Routing
    :width: 300
    :alt: Revision 2's changed nets on the die, new nets red, rewired nets yellow, spare cells in use cyan
 
-``doc/metal.png`` is drawn by ``make metal-picture`` (``flow/metal_picture.tcl``) from the revision's DEF: new nets red, rewired nets yellow, spare cells in use cyan. The long pair runs from the weak flags' buffers in the south band to cluster 3 in the west region, and the short nets at the south-west corner are the ``ID`` gates of cluster 0.
+``doc/metal.png`` is drawn by ``make metal-picture`` (``flow/metal_picture.tcl``) from the revision's DEF: new nets red, rewired nets yellow, spare cells in use cyan. The long pair runs from the weak flags' buffers in the south band to cluster 3 in the west region, and the short nets at the south-west corner are the ``ID`` gates and the request wait of cluster 0.
 
 - The changed nets take 348.6 um of wire: M2 8.8, M3 11.9, M4 195.2 and M5 132.7 um, with vias VIA12 to VIA45.
 - ``make metal-check``: the other 20,389 nets and all text outside the nets section are byte-identical to the released DEF, and the changed nets use M1 to M5 only. A DEF with one held M2 wire moved by 36 nm fails it (``tests/cases/metal_held_moved``).
@@ -178,6 +178,49 @@ Fault (``eco/faults``)  Change on revision 2's bench                            
 
 In both runs the premise check gives the only error line. An idle cycle changes no state, and in this run the other start's quiet blocks happened to leave the counters, STATUS and the program blocks equal, so without the premise check both faults would pass. On the mended bench ``make metal-faults`` still fails the slot matrix, the mode 3 clear window and the replay with their own lines, with the error counts above, and the copy without a fault passes (the replay drove the same inputs in both passes for 2,382 cycles, with 52 and 2 slot 0 overrides in mode 0 and mode 3).
 
+Request wait after a configuration reset
+----------------------------------------
+
+Revision 2's RTL later gained the ``core_wait`` flop of ``doc/revision.rst``, and we made it in metal on the same released database, from cluster 0 at the south-west corner, about 15 um east of the register port's core side. Fifteen more pin moves in ``flow/metal_edits.txt``:
+
+================== ======== ============================================================================
+Spare cell         Cluster  Function
+================== ======== ============================================================================
+``flop_0``         0        ``core_wait``, whose QN stays the scan input of ``u_train.alias_count[4]``
+``oai22_0``        0        its D, ``core_cfg_rst | core_wait & core_request``, from the inverted
+                            outputs of the two synchronizers (``_02794_`` on B1 and B2, ``_02796_``)
+``inv_1``          0        ``core_request`` from the request synchronizer's QN
+``nand2_0``        0        the complement of ``core_take``, which replaces the request's QN on the
+                            ``core_start`` NOR4 (``_18161_``) and the ``core_ack`` AOI211 (``_26378_``)
+================== ======== ============================================================================
+
+The flop keeps its clock, scan enable and place in the chain. The patch now uses 22 of the 242 spare cells (cluster 0 keeps 14, the others as above) and changes 42 nets: the 36 above, the new ``metal_wait_next``, ``metal_request`` and ``metal_take_n``, and ``_02794_``, ``_02796_`` and ``spare_0_flop_0_qn``. The six nets of the wait take 57.1 um of wire, 50.0 um of it on M4, and the router's check found no violation.
+
+``signoff run --record`` on the new ``build/metal/11_metal.def`` (``build/signoff/metal``) gave SIGNOFF PASS with 30 checks passed, ``mutants`` and ``gatesim`` among them. The figures that moved, against the revision's recorded run of release 1.6:
+
+=========================== =============== ===============
+Figure                      Release 1.6     With the wait
+=========================== =============== ===============
+setup slack at SS (ns)      0.092443        0.092443
+hold slack at FF (ns)       0.003196        0.003197
+synthesized cells           15,335          15,310
+timed endpoints             20,912          20,914
+wire length (um)            147,095         147,146
+=========================== =============== ===============
+
+The new logic's own paths in mode ``func``, from the run's ``sta.tsv``:
+
+=========================== ================ ================ ================
+Endpoint                    SS               TT               FF
+=========================== ================ ================ ================
+``spare_0_flop_0/D`` setup  +962.0 ps        +1,018.7 ps      +1,049.6 ps
+``spare_0_flop_0/D`` hold   +70.8 ps         +45.6 ps         +29.3 ps
+``core_ack`` D setup        +794.2 ps        +899.1 ps        +959.8 ps
+``core_ack`` D hold         +74.0 ps         +49.5 ps         +32.4 ps
+=========================== ================ ================ ================
+
+Every own check of ``METAL_CHECKS`` passed on the new database, each against its bad input, ``metal-figures`` aside, which needs the ECO's sign-off run and was run after it (below). ``make crossing`` gives 885 trials with no failure on revision 2's sources, and ``make crossing-bad`` 271 failures with the request fault. ``make metal-equiv`` proves the routed netlist equal to the mended RTL with 22 spares kept. Against revision 2's RTL without the wait the checker found no relation between the registers and gave no answer (exit 2), so that netlist is not shown equal to the old RTL either.
+
 Not covered
 -----------
 
@@ -187,9 +230,9 @@ Not covered
 Every sign-off figure
 ---------------------
 
-The table below was generated by ``make metal-figures`` (``scripts/signoff_figures.py``) from the two
-release runs of release 1.3 (``runs/release.rst``), the ECO's and the revision's, and is copied here
-unchanged.
+The table below was generated by ``make metal-figures`` (``scripts/signoff_figures.py``) from the
+ECO's sign-off run and the revision's recorded run with the request wait (``build/signoff/eco`` and
+``build/signoff/metal``), and is copied here unchanged.
 
 ===================================== =============== ==========
 figure                                release 1.2 ECO revision 2
@@ -219,20 +262,20 @@ verdict                               PASS            PASS
 ``bench_cycles``                      6312            6312
 ``bench_min_cycles``                  1605            1605
 ``bench_max_cycles``                  88293           88493
-``rtl_simulation_s``                  2.796           3.554
-``lines_percent``                     99.458          99.4609
+``rtl_simulation_s``                  1.548           1.794
+``lines_percent``                     99.458          99.4638
 ``branches_percent``                  97.093          97.1591
 ``mutants_percent``                   96.6667         96.6667
-``control_mutants_percent``           95              95
-``synth_cells``                       15311           15335
-``logic_cells``                       15301           15325
-``registers``                         4005            4005
+``control_mutants_percent``           95              100
+``synth_cells``                       15311           15310
+``logic_cells``                       15301           15300
+``registers``                         4005            4006
 ``crossings``                         171             171
 ``cells_added``                       1               0
 ``cells_removed``                     0               0
 ``cells_resized``                     7921            0
 ``cells_moved``                       1033            0
-``nets_rerouted``                     9502            36
+``nets_rerouted``                     9502            42
 ``die_area_um2``                      11379.4         11379.4
 ``die_width_um``                      87.804          87.804
 ``die_height_um``                     129.6           129.6
@@ -243,13 +286,13 @@ verdict                               PASS            PASS
 ``cell_area_um2``                     2718.86         2718.86
 ``macro_area_um2``                    5290.21         5290.21
 ``utilisation_pct``                   77.5582         77.5582
-``wire_length_um``                    146844          147095
-``vias``                              195628          195913
+``wire_length_um``                    146844          147146
+``vias``                              195628          195958
 ``wire_length_M1_um``                 0               0
-``wire_length_M2_um``                 19641.8         19614.7
-``wire_length_M3_um``                 40187           40163.3
-``wire_length_M4_um``                 20577.6         20751.7
-``wire_length_M5_um``                 27445.7         27572.9
+``wire_length_M2_um``                 19641.8         19612.7
+``wire_length_M3_um``                 40187           40163.1
+``wire_length_M4_um``                 20577.6         20801.2
+``wire_length_M5_um``                 27445.7         27576.3
 ``wire_length_M6_um``                 22206.1         22206.1
 ``wire_length_M7_um``                 16786.2         16786.2
 ``wire_length_M8_um``                 0               0
@@ -258,58 +301,58 @@ verdict                               PASS            PASS
 ``router_violations``                 0               0
 ``power_mw``                          126.983         126.987
 ``internal_power_mw``                 94.8899         94.8907
-``switching_power_mw``                2.98202         2.98493
+``switching_power_mw``                2.98202         2.98502
 ``leakage_power_mw``                  2.61154         2.61154
-``clock_power_mw``                    2.10494         2.1051
+``clock_power_mw``                    2.10494         2.10514
 ``sequential_power_mw``               2.56052         2.56071
-``combinational_power_mw``            1.59329         1.59654
+``combinational_power_mw``            1.59329         1.5966
 ``macro_power_mw``                    120.725         120.725
 ``pad_power_mw``                      0               0
 ``workload_ns``                       7422.44         7422.44
-``workload_energy_nj``                942.528         942.555
+``workload_energy_nj``                942.528         942.556
 ``ir_drop_pct``                       1.07114         1.07114
 ``ir_drop_mv``                        7.498           7.498
 ``drc_violations``                    0               0
-``drc_stock_markers``                 31642           31642
-``wire_capacitance_SS_pf``            25.5175         25.5707
-``wire_capacitance_TT_pf``            25.5175         25.5707
-``wire_capacitance_FF_pf``            25.5175         25.5707
+``drc_stock_markers``                 31642           31644
+``wire_capacitance_SS_pf``            25.5175         25.5842
+``wire_capacitance_TT_pf``            25.5175         25.5842
+``wire_capacitance_FF_pf``            25.5175         25.5842
 ``setup_slack_func_SS_ns``            0.092443        0.092443
-``hold_slack_func_SS_ns``             0.012901        0.012857
-``setup_slack_func_TT_ns``            0.315717        0.313804
+``hold_slack_func_SS_ns``             0.012901        0.012719
+``setup_slack_func_TT_ns``            0.315717        0.313808
 ``hold_slack_func_TT_ns``             0.00738         0.00738
-``setup_slack_func_FF_ns``            0.407832        0.408284
-``hold_slack_func_FF_ns``             0.003203        0.003196
-``setup_slack_shift_SS_ns``           5.25692         5.25144
-``hold_slack_shift_SS_ns``            0.012901        0.012857
-``setup_slack_shift_TT_ns``           5.49642         5.49372
+``setup_slack_func_FF_ns``            0.407832        0.408194
+``hold_slack_func_FF_ns``             0.003203        0.003197
+``setup_slack_shift_SS_ns``           5.25692         5.25042
+``hold_slack_shift_SS_ns``            0.012901        0.012719
+``setup_slack_shift_TT_ns``           5.49642         5.49261
 ``hold_slack_shift_TT_ns``            0.00738         0.00738
-``setup_slack_shift_FF_ns``           5.62765         5.62666
-``hold_slack_shift_FF_ns``            0.003203        0.003196
+``setup_slack_shift_FF_ns``           5.62765         5.62557
+``hold_slack_shift_FF_ns``            0.003203        0.003197
 ``period_ns``                         1.176           1.176
 ``period_clk_ns``                     1.176           1.176
 ``period_cfg_clk_ns``                 5               5
 ``setup_slack_ns``                    0.092443        0.092443
-``hold_slack_ns``                     0.003203        0.003196
-``clock_arrival_cfg_clk_func_SS_ns``  0.0563989       0.0564034
-``clock_arrival_clk_func_SS_ns``      0.192914        0.192936
-``clock_arrival_cfg_clk_func_TT_ns``  0.0424644       0.0424683
-``clock_arrival_clk_func_TT_ns``      0.148579        0.148596
-``clock_arrival_cfg_clk_func_FF_ns``  0.0349874       0.0349908
-``clock_arrival_clk_func_FF_ns``      0.125362        0.125376
-``clock_arrival_cfg_clk_shift_SS_ns`` 0.0563989       0.0564034
-``clock_arrival_clk_shift_SS_ns``     0.192914        0.192936
-``clock_arrival_cfg_clk_shift_TT_ns`` 0.0424644       0.0424683
-``clock_arrival_clk_shift_TT_ns``     0.148579        0.148596
-``clock_arrival_cfg_clk_shift_FF_ns`` 0.0349874       0.0349908
-``clock_arrival_clk_shift_FF_ns``     0.125362        0.125376
-``clock_latency_ns``                  0.192914        0.192936
-``clock_skew_ns``                     0.032753        0.03272
-``port_skew_ns``                      0.0150148       0.0149933
-``clock_slew_ps``                     27.72           27.725
-``timed_endpoints``                   20912           20912
+``hold_slack_ns``                     0.003203        0.003197
+``clock_arrival_cfg_clk_func_SS_ns``  0.0563989       0.0563969
+``clock_arrival_clk_func_SS_ns``      0.192914        0.192948
+``clock_arrival_cfg_clk_func_TT_ns``  0.0424644       0.0424629
+``clock_arrival_clk_func_TT_ns``      0.148579        0.148606
+``clock_arrival_cfg_clk_func_FF_ns``  0.0349874       0.0349861
+``clock_arrival_clk_func_FF_ns``      0.125362        0.125384
+``clock_arrival_cfg_clk_shift_SS_ns`` 0.0563989       0.0563969
+``clock_arrival_clk_shift_SS_ns``     0.192914        0.192948
+``clock_arrival_cfg_clk_shift_TT_ns`` 0.0424644       0.0424629
+``clock_arrival_clk_shift_TT_ns``     0.148579        0.148606
+``clock_arrival_cfg_clk_shift_FF_ns`` 0.0349874       0.0349861
+``clock_arrival_clk_shift_FF_ns``     0.125362        0.125384
+``clock_latency_ns``                  0.192914        0.192948
+``clock_skew_ns``                     0.032753        0.032696
+``port_skew_ns``                      0.0150148       0.0149812
+``clock_slew_ps``                     27.72           27.722
+``timed_endpoints``                   20912           20914
 ``exceptions``                        5               5
 ``excepted_endpoints``                284             284
 ``max_delays_ns``                     11.176          11.176
-``all_levels_cells``                  15301           15325
+``all_levels_cells``                  15301           15300
 ===================================== =============== ==========
