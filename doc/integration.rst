@@ -146,18 +146,20 @@ The gate outputs are open. A metal-only fix takes a spare gate's inputs off its 
 Revision 2
 ----------
 
-The views are those of revision 2, which differs from release 1.2 in function at two points only (``doc/revision.rst``):
+The views are those of revision 2, which differs from release 1.2 in function at three points only (``doc/revision.rst``):
 
 - ``ID`` reads ``0x5342_020D``. Its byte above ``NUM_TABLES`` is the revision, 1 in release 1.2.
 - ``CTRL.MODE`` = 3 still takes the history lengths from the monitor, and in addition a weak conditional slot (``|sum_s| <= theta``) is held: it is answered with the fetch unit's guess, never overrides, and still sets ``rsp_weak``. The mode is taken in cycle *n* + 4 of a request, so a CTRL write that lands at core edge *k* gives the requests of cycles *k* - 4 to *k* - 2 the old PREDICT and lengths with the new hold. Training, the counters and the register map's counts are those of mode 0.
+- After a configuration reset the core side of the register channel takes no transfer until it has seen the request low, so a CTRL write cut short by a reset of one ``cfg_clk`` cycle never lands after the default. Release 1.2 can let it land one ``clk`` edge after the default, when its request synchronizer passes the fall an edge later than the reset synchronizer.
 
-The revision was made in metal on release 1.2's kit-update database with 18 spare cells, and no cell was added, removed, moved or resized. Its GDS differs from release 1.2's in eight masks: M2, M3, M4 and M5 and the vias V1 to V4. M1, V0, M6 to M9, V5 to V9, the pins and every base layer are unchanged (``make metal-masks``). Ports, pins, the clock tree and the scan chains are as released, so the abstract and the pin tables above hold for both releases.
+The revision was made in metal on release 1.2's kit-update database with 22 spare cells, one spare flop among them, and no cell was added, removed, moved or resized. Its GDS differs from release 1.2's in eight masks: M2, M3, M4 and M5 and the vias V1 to V4. M1, V0, M6 to M9, V5 to V9, the pins and every base layer are unchanged (``make metal-masks``). Ports, pins, the clock tree and the scan chains are as released, so the abstract and the pin tables above hold for both releases.
 
 ============== ======================================== ==================
 Cluster        Spare cells used                         Left of 22
 ============== ======================================== ==================
-0              ``nor2_0``, ``nor2_1``, ``inv_0``,        18
-               ``tiehi_0``
+0              ``nor2_0``, ``nor2_1``, ``inv_0``,        14
+               ``inv_1``, ``nand2_0``, ``oai22_0``,
+               ``flop_0``, ``tiehi_0``
 2              ``buf_0``, ``buf_1``                     20
 3              ``nor2_0`` to ``nor2_2``, ``nand2_0`` to  10
                ``nand2_2``, ``inv_0`` to ``inv_2``,
@@ -165,7 +167,7 @@ Cluster        Spare cells used                         Left of 22
 1, 4 to 10     none                                     22 each
 ============== ======================================== ==================
 
-224 spare cells are left for later metal-only fixes, every spare flop among them. The database of revision 2 is read back from its DEF, so its last stage sets ``dont_touch`` again on all 242 spare cells, the flops included, and on the 22 tie nets, and ``make metal-dont-touch`` checks every one (``runs/metal.rst``).
+220 spare cells are left for later metal-only fixes, ten spare flops among them. The database of revision 2 is read back from its DEF, so its last stage sets ``dont_touch`` again on all 242 spare cells, the flops included, and on the 22 tie nets, and ``make metal-dont-touch`` checks every one (``runs/metal.rst``).
 
 1 GHz grade
 -----------
@@ -182,15 +184,15 @@ VDD and VSS                    8 M9 straps each at 10.8 um                      
 Port delays (absolute)         request 530, resolution and redirect 470, response 590 ps, register port 2.0 ns the same
 Kit                            installed, then the update by ECO                                               updated kit from synthesis on
 Views                          ``views/metal``, built in ``build/views`` (``make views``)                      ``views/fast``, built in ``build/views_fast``
-Mean ``clk`` arrival at SS, FF 192.9 ps, 125.4 ps                                                              188.2 ps, 120.3 ps
-Power of the bench's workload  126.99 mW                                                                       149.05 mW, 141.62 mW in the macros
-Static drop, worst rail        1.071%                                                                          1.300% (9.10 mV), macros at 1.77 and 1.18 mW
-Spare cells                    224 left                                                                        242, none used
+Mean ``clk`` arrival at SS, FF 192.9 ps, 125.4 ps                                                              190.3 ps, 122.2 ps
+Power of the bench's workload  126.99 mW                                                                       149.03 mW, 141.62 mW in the macros
+Static drop, worst rail        1.071%                                                                          1.223%, macros at 1.77 and 1.18 mW
+Spare cells                    220 left                                                                        242, none used
 ============================== =============================================================================== ======================================================
 
-Figures of the grade come from its sign-off run ``build/signoff/fast`` (``runs/fast.rst``) and those of revision 2 from ``build/signoff/metal``. Both are signed off in release 1.5 (``runs/release.rst``), and ``make views-check`` passes every item of both sets of views.
+Figures of the grade come from its sign-off run ``build/signoff/fast`` (``runs/fast.rst``) and those of revision 2 from ``build/signoff/metal``. Both are signed off in release 1.7 (``runs/release.rst``), and ``make views-check`` passes every item of both sets of views.
 
-The grade's internal hold margin at FF is +1.6 ps, and the chip's own flat timing reads hold inside a block a few ps worse than the block alone, so the chip should time the grade flat or with its own margin at the block's inputs.
+The grade's internal hold margin at FF is +2.6 ps, and the chip's own flat timing reads hold inside a block a few ps worse than the block alone, so the chip should time the grade flat or with its own margin at the block's inputs.
 
 North-edge derivative
 ---------------------
@@ -211,7 +213,7 @@ South-edge pins                register port, clocks, resets and scan, M5       
 Macros                         six columns flush with the north edge             ten columns standing on the south edge
 Kit                            installed, then the update by ECO                 updated kit from synthesis on
 Views                          ``views/metal``                                   ``views/north``, its own abstract and timing models
-Power and IR drop              126.99 mW, 1.071% on VSS                          126.68 mW, 1.196% on the worst rail (``runs/north.rst``)
+Power and IR drop              126.99 mW, 1.071% on VSS                          126.88 mW, 1.295% on the worst rail (``runs/north.rst``)
 ============================== ================================================= =========================================================
 
 Both blocks take their core-side pins in the order of ``flow/west_pins.txt``, with ``req_valid`` first. On the derivative the order runs from west to east, so ``req_valid`` is the westmost pin of the north edge. Note that this is not the base turned by a quarter turn clockwise, which would put ``req_valid`` at the east end, so the chip's bus from the fetch unit must be ordered for the derivative.
@@ -225,7 +227,7 @@ The models are written from ``constraints/views.sdc`` (``constraints/fast_views.
 
 The register port uses ``reg_wdata[3:0]`` only. ``reg_wdata[31:4]`` reach no cell inside the block, so the models give them a pin capacitance and no arc.
 
-The figures below are values of the models' own tables, as ``make views-check`` printed them for the views of release 1.2's ECO database (the layout of commit ``e941830``). On revision 2's views the block's own figures of the core-side arcs in this table moved by 0.5 ps or less. The register port's moved more, because its read path now also reaches ``reg_rdata[9]`` through the revision's ``ID`` gates: the setup of ``reg_req`` by +4.4 ps (ss), +2.0 ps (tt) and +0.7 ps (ff), and the ``cfg_clk`` minimum period by +2.6 ps at ss. Across all arcs the largest move is +5.6 ps, on the setup of ``reg_addr[2:0]`` at ss. They are read at 0 ps of slew on every input pin and, on the outputs, at the 4 fF load of the constraints plus the block's own wire to the pin (4.229 fF on ``rsp_valid``, 4.240 fF on ``reg_ack``). A setup or hold figure is the larger of the rise and fall values, a minimum clock-to-output delay or insertion the smaller and a maximum the larger. Setup and hold count from the clock edge at the clock pin, so an input whose data delay to its register is shorter than the clock insertion there shows a small or negative setup and a large hold (``req_valid``). A figure marked (est.) rests on a path through a macro (the last column of ``build/views/reports/figures_<corner>.txt``). The macro's typical view stands in at every corner with the constraints' derates of 10%, so such a figure is an estimate.
+The figures below are values of the models' own tables, as ``make views-check`` printed them for the views of release 1.2's ECO database (the layout of commit ``e941830``). On revision 2's views the block's own figures of the core-side arcs in this table moved by 0.1 ps or less. The register port's moved more, and its read path now also reaches ``reg_rdata[9]`` through the revision's ``ID`` gates: the setup of ``reg_req`` by +6.5 ps (ss), +3.8 ps (tt) and +2.1 ps (ff), and the ``cfg_clk`` minimum period by +3.6 ps at ss. Across all arcs the largest move is +6.6 ps, on the setup of ``reg_addr[2:0]`` at ss. They are read at 0 ps of slew on every input pin and, on the outputs, at the 4 fF load of the constraints plus the block's own wire to the pin (4.229 fF on ``rsp_valid``, 4.240 fF on ``reg_ack``). A setup or hold figure is the larger of the rise and fall values, a minimum clock-to-output delay or insertion the smaller and a maximum the larger. Setup and hold count from the clock edge at the clock pin, so an input whose data delay to its register is shorter than the clock insertion there shows a small or negative setup and a large hold (``req_valid``). A figure marked (est.) rests on a path through a macro (the last column of ``build/views/reports/figures_<corner>.txt``). The macro's typical view stands in at every corner with the constraints' derates of 10%, so such a figure is an estimate.
 
 ========================================= ============================== ============================== ==============================
 Figure (ps)                               ss                             tt                             ff
@@ -257,26 +259,26 @@ Check of the views
 
 A sign-off figure passes within 3 ps of the model both ways, for every port alike. The 3 ps cover the rounding of the reports and what the two timers still read apart. Both runs extract the same layout with OpenROAD and the same rules, so the wires get no allowance. At least half of each clock's ports must also lie within the bound.
 
-The block's own figures also name the endpoint of the path that sets each setup and hold figure, and sign-off's figure of that arc is taken at that endpoint alone. Sign-off keeps only the worst path to each endpoint, so where another start point is the worst there, its report has no figure for the port. Such arcs are timed by ``scripts/arc_timing.tcl`` from the port to that endpoint on the sign-off run's own ``parasitics/<CORNER>.spef``, with the router's timer, the kit's Liberty of that corner alone and sign-off's ``func.sdc`` and ``shift.sdc``, in one session for each corner and mode (``reports/signoff_arcs_<corner>.tsv``). The file names the DEF and SPEF that it read with their SHA-256, and both must be those of the check. The same sessions time the arcs that the report holds, and each must agree with it within 1 ps, or the timing is not used. Every required arc must have a figure from the report or from this timing, and an arc with neither fails the check. On revision 2's views the timing agreed with the report within -0.10 to +0.33 ps (ss), -0.21 to +0.34 ps (tt) and -0.12 to +0.14 ps (ff) on 175 to 177 arcs per corner, and it supplied 13, 12 and 11 setup arcs and 4 hold arcs per corner. Seven of them are the register port's address and control bits, and the others setup of ``reg_wdata[3:0]`` and of some ``res_ftq_idx`` and ``rdr_ftq_idx`` bits and hold of ``res_ftq_idx[5]``.
+The block's own figures also name the endpoint of the path that sets each setup and hold figure, and sign-off's figure of that arc is taken at that endpoint alone. Sign-off keeps only the worst path to each endpoint, so where another start point is the worst there, its report has no figure for the port. Such arcs are timed by ``scripts/arc_timing.tcl`` from the port to that endpoint on the sign-off run's own ``parasitics/<CORNER>.spef``, with the router's timer, the kit's Liberty of that corner alone and sign-off's ``func.sdc`` and ``shift.sdc``, in one session for each corner and mode (``reports/signoff_arcs_<corner>.tsv``). The file names the DEF and SPEF that it read with their SHA-256, and both must be those of the check. The same sessions time the arcs that the report holds, and each must agree with it within 1 ps, or the timing is not used. Every required arc must have a figure from the report or from this timing, and an arc with neither fails the check. On revision 2's views the timing agreed with the report within -0.03 to -0.00 ps (ss), +0.00 to +0.04 ps (tt) and -0.05 to -0.03 ps (ff) on 175 to 177 arcs per corner, and it supplied 13, 12 and 11 setup arcs and 4 hold arcs per corner. Seven of them are the register port's address and control bits, and the others setup of ``reg_wdata[3:0]`` and of some ``res_ftq_idx`` and ``rdr_ftq_idx`` bits and hold of ``res_ftq_idx[5]``.
 
-``make views-check`` and ``make views-check VIEW_SOURCE=fast`` against the recorded sign-off runs of release 1.5's layouts (``signoff run --record``, ``build/signoff/metal`` and ``build/signoff/fast``) passed all 141 items of each. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways, for revision 2 and then for the grade.
+``make views-check`` and ``make views-check VIEW_SOURCE=fast`` against the recorded sign-off runs of release 1.7's layouts (``signoff run --record``, ``build/signoff/metal`` and ``build/signoff/fast``) passed all 141 items of each. The table gives sign-off's figure less the model's in ps, as the range, the median in brackets and the count of ports within 3 ps both ways, for revision 2 and then for the grade.
 
 ======================== ============================ ============================ ============================
 Figure (ports)           ss                           tt                           ff
 ======================== ============================ ============================ ============================
 Revision 2
-setup (96)               -1.05 to +0.52 (+0.31), 96   -0.52 to +0.49 (+0.29), 96   +0.03 to +0.53 (+0.38), 96
-hold (96)                -0.67 to -0.30 (-0.47), 96   -0.79 to -0.40 (-0.51), 96   -0.65 to -0.37 (-0.46), 96
-output, late (53)        +0.46 to +1.41 (+0.74), 53   +0.09 to +0.76 (+0.26), 53   -0.11 to +0.32 (-0.01), 53
-output, early (53)       +0.41 to +1.45 (+0.63), 53   +0.23 to +0.96 (+0.39), 53   +0.14 to +0.73 (+0.30), 53
+setup (96)               -1.03 to +0.51 (+0.37), 96   -0.52 to +0.52 (+0.32), 96   -0.01 to +0.52 (+0.39), 96
+hold (96)                -0.62 to -0.26 (-0.42), 96   -0.76 to -0.38 (-0.48), 96   -0.63 to -0.36 (-0.45), 96
+output, late (53)        -0.89 to -0.57 (-0.75), 53   -0.77 to -0.58 (-0.73), 53   -0.77 to -0.55 (-0.68), 53
+output, early (53)       -0.47 to +0.07 (-0.46), 53   -0.44 to +0.05 (-0.41), 53   -0.40 to -0.08 (-0.36), 53
 1 GHz grade
-setup (96)               -0.00 to +0.38 (+0.16), 96   +0.12 to +0.34 (+0.22), 96   +0.23 to +0.38 (+0.34), 96
-hold (96)                -0.54 to +1.53 (-0.40), 96   -0.56 to +1.27 (-0.51), 96   -0.58 to +1.21 (-0.44), 96
-output, late (53)        +0.80 to +2.01 (+1.35), 53   +0.36 to +1.08 (+0.66), 53   +0.16 to +0.60 (+0.28), 53
-output, early (53)       +0.96 to +1.88 (+1.21), 53   +0.54 to +1.17 (+0.68), 53   +0.23 to +0.62 (+0.33), 53
+setup (96)               +0.10 to +0.38 (+0.28), 96   -0.46 to +0.53 (+0.42), 96   -0.44 to +0.51 (+0.42), 96
+hold (96)                -0.56 to +0.50 (-0.42), 96   -0.61 to +0.55 (-0.45), 96   -0.63 to +0.39 (-0.53), 96
+output, late (53)        -0.89 to -0.53 (-0.54), 53   -0.76 to -0.43 (-0.44), 53   -0.66 to -0.47 (-0.52), 53
+output, early (53)       -0.37 to -0.00 (-0.32), 53   -0.36 to -0.17 (-0.23), 53   -0.47 to -0.20 (-0.21), 53
 ======================== ============================ ============================ ============================
 
-With the median drive of release 1.4 the worst setup figures were +2.99 ps (revision 2, ``scan_in[2]``) and +3.01 ps (the grade, ``scan_in[4]``, which drives a hold buffer). The grade's hold of ``res_ftq_idx[1]`` (+1.53 ps at ss) is the router's lighter load on ``macro_clock_18`` (``tools/README.rst``).
+With the median drive of release 1.4 the worst setup figures were +2.99 ps (revision 2, ``scan_in[2]``) and +3.01 ps (the grade, ``scan_in[4]``, which drives a hold buffer).
 
 ``make views-bad`` runs six bad inputs through the check, each of which passes only if the check fails with the line of its ``expect.txt``. They are the LEF with the two northmost west pins swapped (``tests/cases/views_bad``), the ss model with the setup arc of ``req_valid`` 20 ps short (``tests/cases/views_bad_arc``), the sign-off run with its SS timing in place of FF (``tests/cases/views_bad_corner``), and the ss timing on sign-off's extraction with the setup of ``reg_wdata[0]`` 20 ps short (``tests/cases/views_bad_timed``) or left out (``tests/cases/views_bad_untimed``), and the ss figures with no drive at any input (``tests/cases/views_bad_drive``, which fails on the setup of ``scan_in[4]``). All six fail the check as they must. The last three need a sign-off run of the same layout.
 

@@ -43,8 +43,9 @@ Core                                125.118 x 83.430 um (10,438.6 um2)
 Die                                 129.438 x 87.750 um (11,358.2 um2)
 Macros                              13 table and 7 queue macros, 5,290.2 um2
 Core less macros                    5,148.4 um2
-Cells after the scan swap (trial)   2,376.1 um2 of 15,077 cells
-Utilization at the floorplan        46.15%, window 45% to 47%
+Cells after the scan swap (trial)   2,376.1 um2 of 15,077 cells, 46.15%
+Cells after the scan swap (built)   2,390.0 um2 of 15,274 cells, 46.42%
+Utilization window                  45% to 47%
 =================================== =========================================
 
 The outline was sized once, from the trial synthesis of revision 2 at 1.176 ns on the updated Liberty. It is fixed. The floorplan script takes the core as given, and it stops with the figure when a netlist fills less than 45% or more than 47% of the core less macros, that is 2,316.8 to 2,419.7 um2 of cells after the scan swap. It never sizes the core again for a new netlist. The die stays 141.8 um2 under the 11,500 um2 goal.

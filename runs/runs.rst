@@ -42,11 +42,14 @@ same, first scan links kept (release 1.2)   GDS            +153.1  0     +2.4   
 same, kit update by ECO (release 1.2)       ECO            +92.4   0     +3.2   none      0          0     2,719      ``eco.rst``
 revision 2 in metal, weak flags unbuffered  metal          -       -     -      -         -          -     2,719      ``metal.rst``
 same, weak flags buffered (release 1.3)     metal          +92.4   0     +3.2   -         0          0     2,719      ``metal.rst``
+same, request wait from cluster 0           metal          +92.4   0     +3.2   -         0          0     2,719      ``metal.rst``
 1 GHz trial, base settings, release pins    global route   +16.1   0     +3.2   none      not run    -     2,724      ``fast.rst``
 1 GHz, south pins by the pin placer         GDS            +50.4   0     +3.1   none      0          0     2,693      ``fast.rst``
 1 GHz, pins, lead 20, 25 ps margin          GDS            +64.8   0     -6.7   none      0          -     not read   ``fast.rst``
 same, hold 15 ps early at the inputs        GDS            +36.3   0     +3.0   none      0          -     not read   ``fast.rst``
 same, lead 10, two levels (1 GHz grade)     GDS            +75.8   0     +1.6   none      0          0     2,709      ``fast.rst``
+same, request wait, req_valid unbuffered    GDS            +50.1   0     +2.8   none      0          0     2,724      ``fast.rst``
+same, repair buffer removed before ports    GDS            +55.1   0     +2.6   none      0          0     2,726      ``fast.rst``
 north even, 125.118 x 83.430 um core        global route   +125.1  0     +3.0   26 edges  not run    -     2,696      ``north.rst``
 north split                                 global route   +61.8   0     +3.3   12 edges  not run    -     2,698      ``north.rst``
 north checkpoints_up                        global route   +123.3  0     -2.5   3 edges   not run    -     2,683      ``north.rst``
@@ -56,6 +59,7 @@ north fields_centre_up                      global route   +78.0   0     +3.2   
 north fields_east_channel                   global route   +70.1   0     +3.2   5 edges   not run    -     2,697      ``north.rst``
 north fields_centre, x8 weakest macro clock GDS            +110.8  0     +3.4   9 edges   0          -     not read   ``north.rst``
 same, x4 and x6 macro clocks (derivative)   GDS            +148.5  0     +2.5   3 edges   0          0     2,679      ``north.rst``
+same, request wait                          GDS            +164.8  0     +2.4   2 edges   0          0     2,696      ``north.rst``
 =========================================== ============== ======= ===== ====== ========= ========== ===== ========== ======================
 
 Rows from the fifth on that reached GDS or the ECO give sign-off's figures, and the others the
@@ -83,5 +87,5 @@ figures of the LVT tree and of the ECO that repaired hold on estimates stand clo
 The two metal rows rewire spare cells of release 1.2's ECO database and route only the changed nets
 on M2 to M5, so no cell moves and no global route runs. The first was read for slew only
 (``make metal-timing``) and missed the limit on six pins of the two weak flags (465 and 419 ps at SS
-against 320 ps). The second gives sign-off's figures.
+against 320 ps). The second gives sign-off's figures, and so does the third, which adds the request wait of ``doc/revision.rst``.
 
