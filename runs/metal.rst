@@ -181,7 +181,23 @@ In both runs the premise check gives the only error line. An idle cycle changes 
 Request wait after a configuration reset
 ----------------------------------------
 
-Revision 2's RTL later gained the ``core_wait`` flop of ``doc/revision.rst``, and we made it in metal on the same released database, from cluster 0 at the south-west corner, about 15 um east of the register port's core side. Fifteen more pin moves in ``flow/metal_edits.txt``:
+A configuration reset of one ``cfg_clk`` cycle during a CTRL write drops ``cross_request`` at the edge at which ``cfg_rst`` falls, and the two falls reach ``clk`` through ``u_cfg_rst_sync`` and ``u_request_sync``. Where the request's synchronizer passed its fall one ``clk`` edge later, ``core_start`` took the cut write after the default, and the core's copy kept it until the configuration side's own re-send of the default landed. The sign-off bench is zero-delay and samples both falls at one edge, so it cannot show this. ``make crossing`` runs ``tb/crossing`` (added by ``eco/tb.patch``): ``bpu_regs`` with a synchronizer model that delays the request crossing or resolves its first stage one edge late, a one-cycle reset during a CTRL write of 0x2 at every phase of ``clk`` against ``cfg_clk``, and a check that the core's copy holds the default from the fourth ``clk`` edge after *X'* + 1 on. Trials with the cut write after the default:
+
+=========================== ========= ============================= ======================
+``clk``, request crossing   Phases    Revision 2 before the wait    With the wait
+=========================== ========= ============================= ======================
+1.176 ns, 0 ps later        118       0                             0
+1.176 ns, 30 ps later       118       3                             0
+1.176 ns, 60 ps later       118       6                             0
+1.176 ns, 600 ps later      118       60                            0
+1.176 ns, first stage late  118       118                           0
+1.000 ns, 0 ps later        50        0                             0
+1.000 ns, 30/60/600 ps      50 each   1, 3, 30                      0
+1.000 ns, first stage late  50        50                            0
+45 ns, 20-cycle reset       9 each    0                             0
+=========================== ========= ============================= ======================
+
+The RTL before the wait is kept as ``eco/faults/request_taken_after_reset.patch``, and ``make crossing-bad`` must fail on it with the cut write. Revision 2's RTL then gained the ``core_wait`` flop of ``doc/revision.rst``, and we made it in metal on the same released database, from cluster 0 at the south-west corner, about 15 um east of the register port's core side. Fifteen more pin moves in ``flow/metal_edits.txt``:
 
 ================== ======== ============================================================================
 Spare cell         Cluster  Function
