@@ -41,6 +41,27 @@ sylhet_bpu_eco,setup_slack_ns,0.092443
 sylhet_bpu_eco,synth_cells,15311
 sylhet_bpu_eco,timed_endpoints,20912
 sylhet_bpu_eco,wire_length_um,146844
+sylhet_bpu_fast,bench_cycles,6421
+sylhet_bpu_fast,bench_mispredict_pct,18.97
+sylhet_bpu_fast,bench_predictions_per_kcycle,1000
+sylhet_bpu_fast,bench_redirects_per_kcycle,44
+sylhet_bpu_fast,bench_responses_per_kcycle,778
+sylhet_bpu_fast,bench_trainings_per_kcycle,1000
+sylhet_bpu_fast,bench_window_end_ns,6241.6
+sylhet_bpu_fast,bench_window_start_ns,2240.73
+sylhet_bpu_fast,cell_area_um2,2725.88
+sylhet_bpu_fast,core_area_um2,10458.9
+sylhet_bpu_fast,die_area_um2,11379.4
+sylhet_bpu_fast,excepted_endpoints,284
+sylhet_bpu_fast,exceptions,5
+sylhet_bpu_fast,hold_slack_ns,0.002616
+sylhet_bpu_fast,max_delays_ns,11
+sylhet_bpu_fast,period_ns,1
+sylhet_bpu_fast,power_mw,149.03
+sylhet_bpu_fast,setup_slack_ns,0.055094
+sylhet_bpu_fast,synth_cells,15077
+sylhet_bpu_fast,timed_endpoints,20916
+sylhet_bpu_fast,wire_length_um,145497
 sylhet_bpu_metal,bench_cycles,6312
 sylhet_bpu_metal,bench_mispredict_pct,18.97
 sylhet_bpu_metal,bench_predictions_per_kcycle,1000
