@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 is commit ``25e63ad``. Revision 2's RTL gains the request wait after a configuration reset (``doc/revision.rst``), with the crossing testbench that shows the cut CTRL write without it (``runs/metal.rst``), and every level that carries revision 2 takes it: ``sylhet_bpu_metal`` by four more spare cells in metal, and the 1 GHz grade and the north-edge derivative by a new run of synthesis and layout. The base and its ECO are release 1.6's, byte for byte, and keep the released register channel. The placement stage now removes a repair buffer that is an input's only load before the port buffers go in (``runs/fast.rst``).
+
+It was built by ``make signoff`` from a clean clone of that commit beside the project's locked files, with an empty build folder, on 8 threads for the layout, as release 1.6 was. It took 3,676 s (61 minutes 16 seconds) and ended with exit 0::
+
+    SIGNOFF PASS sylhet_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sylhet_bpu_metal: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS sylhet_bpu_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS sylhet_bpu_north: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed, ``make crossing`` (885 trials, 0 failures) and ``make views-check`` of all four sources among them, and all 61 bad inputs failed as expected, the crossing testbench's request fault among them. ``signoff/pending`` is empty. A first run of the same commit less one fix (``c474d02``) took 4,175 s and ended with exit 2: every check passed except the grade's ``record``, because a pipeline had truncated ``runs/signoff.csv`` before it read it, and the grade's commit had dropped its 21 rows. Commit ``25e63ad`` restores them from the recorded run, and nothing else changed between the two runs. Both runs built the same DEF and GDS files.
+
+================= ==================================================================== ==================================================================== ==================
+Database          DEF SHA-256                                                          GDS SHA-256                                                          DEF equal to
+================= ==================================================================== ==================================================================== ==================
+``9_final``       ``393a43f62b4cc3ffb9ece7934527ac1b9f5e7694a9424a154d84c207bbb85b20`` ``200efac46f4a26739e492f49890dbda7bdd72acb6426a289f53105dcfc91bd26`` release 1.6's
+``10_eco``        ``7417c3c65f2efeed967dfd078e172c41f6cb4867139cffc2d832462b62716b5e`` ``a125166a2ffd9f69083bc4f994617b2a067aeb111c495ca77a06c85e555b7a55`` release 1.6's
+``11_metal``      ``8324c92583f3f3ba5770f11b12b1ea3f53b82a83a11909e123c34cea9c950b47`` ``865ac2508ccc00028e74ac12fccd6cc4bd22b0cf72e7b3f6ed2185a5e0ea75b0`` the recorded run's
+``fast/9_final``  ``a6f562890191801cec76dd48c66ead809a5071fdb74f910494cf3533ce044ee6`` ``e0a8fdbca5d88ee91d65078743b848b3b264cb7e9f27519fa8c10f6e442ad603`` the recorded run's
+``north/9_final`` ``48e4bfe912ee9b93b950960d3ca1b4ace4e3e854a34ce4d2301349af93dc6ab1`` ``b1ccbf31e006daf57ace02d34f3a2ee281c62a319b83b07c3804e9f85a35053a`` the recorded run's
+================= ==================================================================== ==================================================================== ==================
+
+The committed LEF and Liberty of ``views/metal``, ``views/fast`` and ``views/north`` were byte for byte those that the run built. The netlists of the hand-off views:
+
+===================== ====================== ====================================================================
+Views                 File                   SHA-256
+===================== ====================== ====================================================================
+Revision 2            ``sylhet_bpu.v``       ``11e9b02c76c255ebd6d75745afbaeb3bdfe169700cc11f2655a208941a2824c7``
+                      ``sylhet_bpu_power.v`` ``e44d94e5ced4a7bc2ce86c39e43a2b3a9851e19b29f0f111be9872e94a276508``
+1 GHz grade           ``sylhet_bpu.v``       ``7b782bbd14df9d4898702054c6d559a23f4159fd3872dc6916ff209590e85583``
+                      ``sylhet_bpu_power.v`` ``c3e5c8add1171a39906cb16171bd610a099045c3cb8b250c00d89a187a6dd8ca``
+North-edge derivative ``sylhet_bpu.v``       ``b56f8b3dfc42302b8d8679cd0025130cab91bff92ad3bc856e795833c440b409``
+                      ``sylhet_bpu_power.v`` ``edc80cc541b0efeb20c1f299f089af3a7dafe0c4530d289fbe45067fd27709da``
+===================== ====================== ====================================================================
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of ``c474d02``, whose code is the release commit's, ran ``.ci/run`` with an empty ``HOME`` beside the first release run: ``12 passed, 0 failed``, ``CI took 415 s``. The new step is ``ci-crossing`` (``make crossing`` and ``make crossing-bad``).
+
+Open at release 1.7: nothing is pending in ``signoff/pending``. The base and the ECO keep the register channel in which a CTRL write cut short by a one-cycle configuration reset can land after the default. The crossing testbench runs on the RTL with a model of the synchronizers, and the netlists are tied to it by equivalence alone. The grade's setup at SS fell from +75.8 to +55.1 ps with the new run, within the spread between runs. The weaknesses of release 1.6 below stand, with the derivative's overflow now 2 gcell edges and its hold at FF +2.4 ps.
+
 Release 1.6
 -----------
 
