@@ -42,7 +42,7 @@ North-edge derivative ``sylhet_bpu.v``       ``b56f8b3dfc42302b8d8679cd0025130ca
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A clean clone of ``c474d02``, whose code is the release commit's, ran ``.ci/run`` with an empty ``HOME`` beside the first release run: ``12 passed, 0 failed``, ``CI took 415 s``. The new step is ``ci-crossing`` (``make crossing`` and ``make crossing-bad``).
+A clean clone of commit ``b255757`` (the release commit with documents added) ran ``.ci/run`` with an empty ``HOME``, after the release run had ended and with nothing else on the machine: ``12 passed, 0 failed``, ``CI took 343 s``. A clean clone of ``c474d02``, whose code is the release commit's, had passed the same 12 steps in 415 s beside the first release run. The new step is ``ci-crossing`` (``make crossing`` and ``make crossing-bad``).
 
 Open at release 1.7: nothing is pending in ``signoff/pending``. The base and the ECO keep the register channel in which a CTRL write cut short by a one-cycle configuration reset can land after the default. The crossing testbench runs on the RTL with a model of the synchronizers, and the netlists are tied to it by equivalence alone. The grade's setup at SS fell from +75.8 to +55.1 ps with the new run, within the spread between runs. The weaknesses of release 1.6 below stand, with the derivative's overflow now 2 gcell edges and its hold at FF +2.4 ps.
 
